@@ -126,7 +126,7 @@ A reset of one domain alone does the following.
 Converter input
 ---------------
 
-A word is taken at each rising edge of clk_converter with converter_valid high. It crosses to the core domain through an asynchronous FIFO and is split into its four samples, stream 0 first, one per core cycle. The core takes a sample every cycle and a word every four, so the FIFO never fills at 245.76 MHz. A sample of a disabled stream is discarded.
+A word is taken at each rising edge of clk_converter with converter_valid high. It crosses to the core domain through an asynchronous FIFO and is split into its four samples, stream 0 first, one per core cycle. The core takes a sample every cycle and a word every four, so the FIFO never fills at 245.76 MHz. A sample of a disabled stream is discarded. The first word taken after the converter domain leaves reset carries sample x[0] of the new sequence of every enabled stream, because the stream restart reaches the resampler before that word does.
 
 Resampling
 ----------

@@ -98,7 +98,7 @@ Ports
      - in, out
      - 16, 16
      - all
-     - Scan chain ends, tied low in the RTL and stitched in the layout
+     - Scan chain ends, stitched in the layout (scan_out is tied low in the RTL)
 
 Every input is registered at the port and every output comes from a register. baseband_ready drives only register enables (a two-entry skid buffer).
 
@@ -131,7 +131,7 @@ A word is taken at each rising edge of clk_converter with converter_valid high. 
 Resampling
 ----------
 
-Each stream has its own step register (RATE), a position p, a four-sample history and a 32-bit sample index. RATE holds the input samples per output sample, f_in / f_out, as an unsigned number with 8 integer and 24 fraction bits. The usual values are 2.0 (0x0200_0000) for 100 MHz NR at 122.88 MS/s, 8.0 (0x0800_0000) for LTE at 30.72 MS/s, and 3.072 (0x0312_6E98, truncated) for Wi-Fi at 80 MS/s. An integer part of zero is taken as one, so at most one output follows each input. The Farrow structure follows "A new digital front-end for flexible reception in software defined radio", section 4.1.
+Each stream has its own step register (RATE), a position p, a four-sample history and a 32-bit sample index. RATE holds the input samples per output sample, f_in / f_out, as an unsigned number with 8 integer and 24 fraction bits. The usual values are 2.0 (0x0200_0000) for 100 MHz NR at 122.88 MS/s, 8.0 (0x0800_0000) for LTE at 30.72 MS/s, and 3.072 (0x0312_6E98, rounded) for Wi-Fi at 80 MS/s. An integer part of zero is taken as one with the fraction kept, so at most one output follows each input. A write to RATE or SHIFT takes effect at the stream's next input sample and restarts nothing. The Farrow structure follows "A new digital front-end for flexible reception in software defined radio", section 4.1.
 
 For each input sample x[n] of the stream:
 
@@ -193,7 +193,7 @@ Peak detector and reports
 
 Each context is idle or in an excursion. An idle context whose sample n crosses starts an excursion: the first-crossing index and the peak index are both n, and M, C and E at n are kept. In an excursion a crossing sample with a larger M becomes the peak, and an equal M keeps the earlier peak. The first sample that does not cross ends the excursion and makes a report from the kept values. That sample belongs to no excursion. A window restart abandons an excursion without a report.
 
-Each context has one pending-report slot, and the tile never stalls for reports. A report that finds its context's slot still full is dropped and sets the tile's bit in STATUS.REPORT_LOST. A tile offers its pending reports to the output scheduler one at a time, lowest context first. The offer is masked by the tile's enable, so a disabled tile offers nothing and its slots keep their contents until the enable rises, which clears them.
+Each context has one pending-report slot, and the tile never stalls for reports. A report that finds its context's slot still full is dropped and sets the tile's bit in STATUS.REPORT_LOST. A tile offers its pending reports to the output scheduler one at a time, in round-robin order of its contexts. The offer is masked by the tile's enable, so a disabled tile offers nothing and its slots keep their contents until the enable rises, which clears them.
 
 Window restart
 --------------
@@ -201,8 +201,8 @@ Window restart
 A context's window restarts (C = E = 0, f = 0, idle) when:
 
 - its LAG, WINDOW or CONTROL register is written,
-- its tile's TILE_STREAM register is written, or the tile's enable rises, which also clears the tile's queue and pending reports,
-- its stream restarts,
+- its tile's TILE_STREAM register is written or the tile's enable rises. Either also clears the tile's queue and the pending-report slots of all its contexts,
+- its stream restarts, which also clears the pending-report slots of every context on the stream,
 - a sample of its stream is dropped at its tile's queue.
 
 A write to THRESHOLD takes effect at the next update and restarts nothing.
@@ -226,7 +226,7 @@ Each stream writes every resampler output at full precision ({yI, yQ}, 32 bits) 
 
 A report from a context with its capture bit set starts a read-out of its stream when none is active there. The start is the first-crossing index minus LOOKBACK. If that is below h_oldest (or below zero), the start is h_oldest and the header beat is flagged as clamped. A capture report that meets an active read-out of its stream is sent with its capture-busy flag set and starts nothing.
 
-The read-out sends READOUT_LENGTH samples (bit 0 ignored, so an even number) in index order, two to a beat, waiting for the writer when it reaches h_next. It ends with a status beat. If the next sample to send falls below h_oldest, the read-out ends at once with an overrun status. Read-outs of different streams are interleaved beat by beat.
+LOOKBACK and READOUT_LENGTH are sampled when the read-out starts. The read-out sends READOUT_LENGTH samples (bit 0 ignored, so an even number, and zero gives the header and a complete status only) in index order, two to a beat, waiting for the writer when it reaches h_next. It ends with a status beat. If the next sample to send falls below h_oldest, the read-out ends at once with an overrun status. Read-outs of different streams are interleaved beat by beat.
 
 Baseband stream
 ---------------
@@ -342,18 +342,18 @@ The ring carries packets of bytes, one byte per clk_ring cycle with ring_in_vali
    * - write response
      - header (id of the responding node, type 2, status)
 
-Response status is 0 done, 1 core in reset, 2 unmapped address (a read returns zero data and a write changes nothing).
+Response status is 0 done, 1 core in reset, 2 unmapped address. A read with status 1 or 2 returns zero data, and a write with status 1 or 2 changes nothing.
 
 A node takes a request whose header carries its ring_node_id and forwards every other packet (other ids, responses, type 3) unchanged, each byte one ring cycle after it arrived. It sends its response after the access completes, within 16 ring cycles of the request's last byte. A request that ends before its last byte is discarded without an access or a response. Bytes beyond a request's length are discarded.
 
-The ring master keeps at most one access outstanding on the whole ring. It sends the next packet only after the response arrives, or 32 ring cycles after the request if none arrives. So a response never meets a packet to forward. If one does, the arriving packet is discarded to its end.
+The ring master keeps at most one access outstanding on the whole ring. It sends the next packet only after the response arrives, or 32 ring cycles after the request's last byte if none arrives, which covers a ring of up to eight nodes. So a response never meets a packet to forward. If one does, the arriving packet is discarded to its end.
 
 A node takes a packet only if it sampled ring_in_valid low in the cycle before the packet's first byte. This rule applies after the node's reset (where a sample taken while still in reset counts) and after a packet that ended short, so a node that missed the start of a packet discards the rest of it.
 
 Registers
 ---------
 
-Registers are 32 bits wide at byte addresses that are multiples of four. Unlisted bits read as zero and ignore writes. Every register is in the core domain and resets with rst_core_n.
+Registers are 32 bits wide at byte addresses that are multiples of four. Unlisted bits read as zero and ignore writes. Every register is in the core domain and resets with rst_core_n. A STATUS bit that is set by an event in the cycle of a write that clears it stays set. The counters wrap at 2^32. SNAPSHOT reads as zero.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -478,7 +478,7 @@ Where requests meet
    * - A ring write to a context in the cycle that a run uses it
      - The update in that cycle uses the old settings. A write to LAG, WINDOW or CONTROL restarts the window before the next update. A THRESHOLD write is used from the next update.
    * - Two reports ready in one cycle, in one tile or in several
-     - Each waits in its own slot. The order between them is free. Neither is lost unless its own slot is full at its context's next report.
+     - Each waits in its own slot. The order between tiles is free, and a tile offers its slots in round-robin order. Neither is lost unless its own slot is full at its context's next report.
    * - Read-out overrun
      - The read-out ends with status 1 and STATUS.OVERRUN is set. Every sample already sent was exact.
    * - Second capture during a read-out of the same stream
@@ -486,7 +486,7 @@ Where requests meet
    * - Two streams capture at once
      - Both read-outs run, interleaved beat by beat.
    * - Tile remap (TILE_STREAM write) with samples queued
-     - The queue is emptied, every context of the tile restarts, and pending reports are kept. Samples of the new stream are taken from the next one that reaches the switch.
+     - The queue is emptied, every context of the tile restarts, and its pending reports are dropped, so no report leaves with the new stream's number. Samples of the new stream are taken from the next one that reaches the switch.
    * - Delay-line write and read on one bank in one cycle
      - The write goes first. The read is granted in a later cycle. Write data never goes stale, because the reads that need a word come at least one batch after it is written.
    * - Tile disabled with a report offered

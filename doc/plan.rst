@@ -1,6 +1,158 @@
 Stowage-DFE plan
 ================
 
+Stowage-DFE is the receive digital front-end of one antenna pair in the small-cell baseband SoC. It takes four carrier streams from the converter, resamples each stream to its standard's rate, searches every stream for OFDM symbol timing by cyclic-prefix correlation, and sends detection reports and burst read-outs to the baseband. The chip holds two slices built from one GDS, which differ only in their ring address strap. The block is built in ASAP7 for 1.125 GHz, with about 50,000 cells and 16 SRAM macros as placed.
+
+What is seen at the ports and registers is specified in "Stowage-DFE interface", and this document refers to its sections by title instead of repeating them.
+
+Data flow
+---------
+
+The converter delivers four streams (two antennas, two carriers each) as complex 16-bit samples at 245.76 MS/s, all four in one 128-bit word per converter cycle. A word crosses into the core domain through an asynchronous FIFO and is split into its four samples, one per core cycle. The split runs at 983.04 MS/s against 1,125 MHz. It keeps the core 87.4% busy, and the FIFO drains faster than it fills.
+
+The cubic Farrow resampler is shared by the four streams and takes one input sample per cycle. Each stream has a position, a four-sample history and a sample index. The rate word is f_in/f_out. The position counts down by one at each input and the rate word is added at each output. The fraction left in the position is then the interpolation point of the next output, and at most one output follows each input. The structure follows "A new digital front-end for flexible reception in software defined radio", section 4.1. The arithmetic is given in the interface section Resampling.
+
+Each resampler output is used three ways:
+
+- it is written at full precision into its stream's burst buffer, four samples to a 128-bit word,
+- it is quantized to 4-bit I and Q, as section 4.2.1 of the same paper argues, and written into its stream's delay line, eight samples to a 64-bit word,
+- the quantized sample goes through the tile switch to the processing tile, or the two tiles, that serve its stream.
+
+A processing tile holds eight hypothesis contexts, each with a lag L, a window W and a threshold. For each sample and context it updates the moving sums of correlation and energy, tests the metric of section 3 of the paper, and follows the metric through an excursion above the threshold. The delayed samples come from the stream's delay line through a word buffer in the tile. An excursion ends in a report, which waits in its context's slot until the output scheduler takes it. A report from a context with capture set starts a read-out of the stream's burst buffer, counted back from the first-crossing index. Reports and read-out beats leave on one 64-bit valid/ready stream in the baseband domain. The register ring reaches the configuration registers, which sit in the core domain beside the logic that uses them.
+
+Throughput
+----------
+
+A tile makes one correlator update per core cycle. The full load is four NR streams at 122.88 MS/s with eight contexts each:
+
+::
+
+   4 x 122.88 MS/s x 8 = 3,932 M updates/s
+   3,932 / 1,125       = 3.495 updates per core cycle, 87.4% of four tiles
+
+The other standards load a tile less. With eight contexts on one stream:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Standard
+     - Output rate
+     - RATE
+     - Core cycles per sample
+     - Tile load
+   * - NR, 100 MHz
+     - 122.88 MS/s
+     - 2.0
+     - 9.16
+     - 87.4%
+   * - Wi-Fi
+     - 80 MS/s
+     - 3.072
+     - 14.06
+     - 56.9%
+   * - LTE, 20 MHz
+     - 30.72 MS/s
+     - 8.0
+     - 36.62
+     - 21.8%
+
+The tile count NUM_TILES (4 to 6) is the sizing parameter and is set after trial synthesis. A stream is served by one tile, or by two that split its contexts.
+
+Delay line
+----------
+
+Each stream's delay line is three 256x64 macros, 768 words of eight 4-bit complex samples, 6,144 samples in all. Words are written in circular order, and the bank is the word address divided by 256. The largest case in the supported standards, NR at 30 kHz subcarrier spacing with L = 4,096 and W = 352, needs 4,448 samples.
+
+L and W are multiples of 8 with 16 <= L <= 4,096, 16 <= W <= 2,048 and L + W <= 6,080. We show that a word that a tile reads has been written before the read and is not overwritten before it.
+
+- Batch b holds samples 8b to 8b + 7, in lanes 0 to 7 of word b (modulo 768). For an offset D that is a multiple of 8, the delayed samples 8b - D to 8b + 7 - D are exactly word b - D/8. A batch therefore needs one word for each of the offsets L, W and L + W.
+- The newest word needed is b - 2 (D = 16). Its last sample, 8b - 9, is written before sample 8b - 5 reaches the tile, and the first refill for batch b is requested only after sample 8b - 5 has been used (see Word buffer). An offset of 8 would ask for word b - 1 while it is still being packed, which is why L and W start at 16.
+- The oldest word needed is b - 760 (D = 6,080). It shares its location with word b + 8 and stays valid until the writer completes word b + 8, after sample 8b + 71.
+- While an update of batch b is still to be made, the oldest sample that waits for it is at most 8b + 7 and sits in the tile queue. The queue holds at most 16 samples. At most one more sample of the stream is between the quantizer register and the tile input register, because a stream's samples are at least four core cycles apart. The newest sample written is therefore at most 8b + 23, which completes word b + 2.
+
+In the worst case the words b - 760 to b + 2 are in use, 763 of the 768, and five words are spare. The 8-word margin below 6,144 is what keeps the oldest needed word from being overwritten by a writer that runs ahead of the tile by the queue and the write staging. To overwrite it the writer would have to get 48 samples further ahead, and its queue drops samples long before that. A drop restarts the windows, and the fill count then keeps any overwritten word out of the sums.
+
+Word buffer
+~~~~~~~~~~~
+
+Each tile holds three words per context (24 words, 1,536 bits), one for each offset. Lane i of a buffer word holds the delayed sample for batch position i. When a context has used lanes 0 to 3 of a word, the tile requests the next batch's word for that offset and keeps its lanes 0 to 3, and it does the same for lanes 4 to 7. When both halves are free at the time of the read, one read fills all eight lanes. A refill is therefore requested four samples ahead of its first use, and a run of k samples takes k cycles without waiting on the memory.
+
+A stream makes at most 48 reads per batch (eight contexts, three offsets, two halves). At 122.88 MS/s a batch lasts 8 x 9.155 = 73.2 core cycles, and the reads take 66% of the memory tile's single read port. The port also takes the stream's write, one per batch, which goes first on a conflict.
+
+The refill deadline holds at full load. A context uses lane 0 of the next batch at least 40 core cycles after it used lane 3 of the current one, because the tile makes eight updates for each of the four samples between and seven more for the other contexts at the two ends. The 24 half-word reads for one half of a batch, the write that goes first and a return of two or three cycles take at most 28 core cycles. These figures are for eight contexts on a stream. A stream at 122.88 MS/s that is split over two tiles with more contexts in all can fall behind on its refills, and its queue then drops samples.
+
+A read made before a window restart or a remap can return after it. The tile tells such words apart by their read tag and discards them.
+
+Tile queue
+~~~~~~~~~~
+
+The queue holds 16 samples, two batches. At full NR load a tile needs eight cycles per sample, one per context. A stream's inputs are at least four core cycles apart (4.58 on average), and at 122.88 MS/s it keeps every second one, so its samples arrive at least eight core cycles apart (9.16 on average). A tile with eight contexts therefore keeps up with any arrival pattern while its refills are on time, and the queue only takes up the difference between arrivals and runs and any wait for a refill. model/throughput.py runs the four streams at full load with the converter's word timing, the runs and the read-port arbitration, and prints the bound on the queue occupancy. The bound must stay below 16. What a full queue does is given in the interface section Throughput and latency.
+
+Latency
+-------
+
+Latency is counted in core cycles from the resampler output register. The stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Unit
+   * - 0
+     - Resampler output register, with the sample index
+     - farrow_resampler
+   * - 1
+     - Quantizer register, which also feeds the delay-line write
+     - quantizer
+   * - 2
+     - Switch register, beside the tiles
+     - tile_switch
+   * - 3
+     - Tile input register (queue bypass when the queue is empty)
+     - processing_tile
+   * - 4
+     - Issue register, with q(n) and the three delayed lanes from the word buffer
+     - processing_tile
+   * - 5
+     - Products, difference and accumulate with bypass
+     - processing_tile
+   * - 6, 7
+     - Metric multiplies
+     - processing_tile
+   * - 8
+     - Compare, peak detector input
+     - processing_tile
+
+In a tile that is idle with an empty queue, a sample's first update reaches the compare register in cycle 8, within 9 core cycles (8.0 ns) of the resampler output register. That is less than one sample period at 122.88 MS/s (8.14 ns). The baseband sizes its burst look-back on this bound. Contexts are updated in order, one per cycle, and the eighth context reaches the compare register in cycle 15. A report leaves the tile in the cycle after the compare that ends its excursion. The RTL may regroup the stages as long as both figures hold.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Wrapper
+     - Macro
+     - Size (um)
+     - Count
+     - Organization
+   * - Delay line
+     - sram_256x64
+     - fakeram_256x64
+     - 16.72 x 42
+     - 3 per stream, 12
+     - 768 words of 8 samples, circular, bank = word address / 256
+   * - Burst buffer
+     - sram_256x128
+     - fakeram_256x128
+     - 16.72 x 84
+     - 1 per stream, 4
+     - 256 words of 4 samples, circular
+
+The macros cover 12 x 702.24 + 4 x 1,404.48 = 14,045 um2. The kit's Liberty for both is typical-only, with 218 ps clock to output and 50 ps setup and hold on the inputs, and sign-off applies a 10% derate to it. Every figure that rests on it is an estimate. The kit's simulation model ORs each write into the old word and leaves the array unknown, so the testbench and the project's own simulations must use a corrected model with the same pins. The macro pins are all on the left edge on M4, and the macros are placed unrotated (R0 or MY) with their pins toward a logic channel.
+
 Units and internal interfaces
 -----------------------------
 
@@ -23,7 +175,7 @@ Every unit is one module in its own file under rtl/. Signals named here are the 
      - Four phase accumulators and histories, the shared cubic Farrow datapath, sample index and write position per stream, stream restart
    * - quantizer
      - top
-     - Shift and saturation to 4 bits, quantizer register that feeds the delay-line write, the burst-buffer write and the tile switch
+     - Shift and saturation to 4 bits, quantizer register that feeds the delay-line write and the tile switch (the burst buffers take the resampler output at full precision)
    * - delay_line
      - top, one per stream
      - Write packer, three sram_256x64, read arbiter, bank select and unpack
@@ -177,3 +329,371 @@ Top-level internal signals
      - output_scheduler
      - burst_buffer
      - Word reads of the burst buffer and the writer's count h_next
+
+Clocks and modes
+----------------
+
+The block has four clocks, asynchronous to each other. The SDC names each clock after its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Period
+     - Source
+     - Enters
+     - Setup uncertainty
+   * - clk_core
+     - 1.125 GHz
+     - 0.8889 ns
+     - chip PLL
+     - west edge, beside the delay-line array
+     - 26.7 ps
+   * - clk_converter
+     - 245.76 MHz
+     - 4.069 ns
+     - converter PLL
+     - south edge
+     - 122.1 ps
+   * - clk_baseband
+     - 800 MHz
+     - 1.25 ns
+     - baseband fabric
+     - north edge
+     - 37.5 ps
+   * - clk_ring
+     - 100 MHz
+     - 10 ns
+     - register ring
+     - west edge
+     - 300 ps
+
+Setup uncertainty is 3% of the period and hold uncertainty is 8 ps, in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - scan_enable
+     - Timed at
+   * - func
+     - as above
+     - 0
+     - setup at SS (0.63 V, 100 C) with OCV, hold at SS and FF
+   * - shift
+     - all four at 100 MHz (300 ps setup uncertainty)
+     - 1
+     - setup at SS, hold at SS and FF
+
+The SDC that the flow repairs with leaves scan_enable free. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1. With scan_enable tied, the registers behind the gates would go untimed in shift and their scan paths would get no hold repair. Sign-off's shift mode sets scan_enable to 1.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Clock
+     - Input delay
+     - Output delay
+   * - converter
+     - south, east of the keep-out
+     - clk_converter
+     - 1.8 ns of 4.069 ns
+     -
+   * - baseband
+     - north
+     - clk_baseband
+     - 0.69 ns of 1.25 ns
+     - 0.69 ns of 1.25 ns
+   * - ring
+     - west
+     - clk_ring
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+   * - every data port in shift
+     -
+     - its domain's clock at 100 MHz
+     - 4 ns of 10 ns
+     - 4 ns of 10 ns
+
+Port delays count from the mean clock arrival at the port registers. Each input goes straight into a register and each output comes from one. Sign-off drives each input with a BUFx2_ASAP7_75t_R and loads each output with 10 fF.
+
+Resets
+------
+
+Each domain has an active-low reset input. It clears that domain's reset_sync asynchronously and is released at the synchronizer's second clock edge. The logic uses the synchronized reset synchronously, because no ASAP7 scan flop has an asynchronous clear. The two flops of each synchronizer keep their asynchronous clear and are the only flops outside the scan chains.
+
+A reset of one domain alone clears that domain and flushes both sides of every FIFO and handshake that it borders. The domain's synchronized reset is passed to each neighbour through a sync_2ff, and the neighbour holds its side of the crossing empty while it sees the reset. What each reset does at the ports is given in the interface section Clocks and resets. The implementation adds these points:
+
+- The converter side releases its reset at least one converter cycle (4.58 core cycles) before it writes the first word. The release crosses to the core through a sync_2ff and the word's write pointer through the FIFO's own synchronizer, so the stream restart is seen in the core at least three core cycles ahead of the first word's write pointer.
+- The baseband side of baseband_port keeps the kind and stream of each open packet. It can then close them with abort beats while the core side is still in reset.
+- The core makes a register write in one cycle, at most three core cycles after the handshake request rises, which is well before the next ring edge (10 ns). A ring reset therefore finds the write either not yet requested or complete, and the abandoned access is atomic.
+- The ring node sees the core's synchronized reset through a sync_2ff and answers accesses during a core reset itself.
+
+Clock-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From, to
+     - Scheme
+   * - Converter words (128 bits)
+     - clk_converter, clk_core
+     - async_fifo with Gray pointers
+   * - Baseband beats (data 64, last, user 4)
+     - clk_core, clk_baseband
+     - async_fifo with Gray pointers
+   * - Register access (address, write data, write flag) and its response (read data, status)
+     - clk_ring, clk_core and back
+     - request and acknowledge through sync_2ff, data held until acknowledged
+   * - Reset state of a neighbouring domain
+     - each domain, its neighbours
+     - sync_2ff on a level
+   * - Reset inputs
+     - asynchronous, each domain
+     - reset_sync, asynchronous assertion and synchronous release
+
+Clock gating
+------------
+
+Clock gates use the clock_gate wrapper around the kit's ICG, with the test enable on scan_enable. Three kinds of functional gate are placed, and synthesis adds gates for register enables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Count
+     - Enabled by
+     - Gated logic
+   * - Memory tile
+     - 4
+     - the stream's enable, held until the stream's read-out status beat is queued
+     - delay_line of the stream
+   * - Burst buffer
+     - 4
+     - the same as its memory tile
+     - burst_buffer of the stream
+   * - Processing tile
+     - NUM_TILES
+     - TILE_ENABLE bit of the tile, inside the tile
+     - queue, word buffer, contexts, peak detector, report slots
+
+Every functional gate is held open while the core's synchronized reset is asserted, so that the reset reaches the registers behind it. Configuration registers, enables, the update counters and the ring-facing logic stay on the ungated clock. A context written while its tile is disabled keeps its value. A unit clears its working state in its first cycle after its enable rises, and no state from before a disable survives.
+
+A tile that serves a disabled stream can be left with a read request to the stopped memory tile. The request stays held and is granted once the clock runs again. The stream has restarted by then, and the tile discards the word by its tag.
+
+Scan
+----
+
+Every flop is a scan flop except the two in each reset synchronizer. The top has 16 chains and each processing tile has four. The tile's chains end at the tile's scan ports, and the top links them into its core-domain chains. The block has 16 scan inputs and 16 scan outputs. The split of the chains between domains follows the flop counts. Chains 0 to 11 are in the core domain, 12 and 13 in the converter domain, 14 in the baseband domain and 15 in the ring domain. The rules are:
+
+- a chain stays inside one clock domain,
+- its first and last flops are unskewed,
+- it crosses from one skew group to another at most once, with a lockup latch or hold delay at the crossing,
+- the reset synchronizer flops are in no chain.
+
+In shift mode scan_enable is 1 and all four clocks run at 100 MHz. The chain order comes from the layout and is listed with the hand-off views.
+
+Partitions
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Content
+     - Own cells (estimate)
+     - Cells limit
+   * - top
+     - stowage_dfe
+     - converter receive and input FIFO, resampler and quantizer, four delay lines, four burst buffers, tile switch, output scheduler, baseband FIFO and port, ring node, register bridge
+     - 24,000
+     - 48,000
+   * - partition
+     - processing_tile
+     - queue, word buffer, eight contexts, correlator, metric, peak detector, report slots
+     - 9,000
+     - 18,000
+
+The processing tile is hardened once and placed NUM_TILES times with no parameter override. The top is synthesized with the tile as a black box. With four tiles the estimate is 24,000 + 4 x 9,000 = 60,000 cells, 20% above the 50,000 planned for the block, and most of the excess is in the word buffers (1,536 bits a tile, with their lane multiplexers). Trial synthesis settles the count and NUM_TILES.
+
+The tile routes on M1 to M6 and has its supply pins on M6. Its 438 signal pins are on its west edge, toward the switch registers, and take 42 um of the edge at two M4 tracks apart. The top routes over the tiles on M7. Timing, insertion delay and skew across the two levels are checked flat by the project's scripts listed in the test plan.
+
+Floorplan
+---------
+
+The die is a tall rectangle of about 162 x 324 um. Its size is set so that the top's starting utilization is 53%, counted as sign-off counts it, with the top's standard cells and taps, the SRAM macros and each tile at its full footprint over the core area less the keep-out. The estimate is:
+
+- top standard cells, 24,000 at about 0.146 um2 each, 3,500 um2,
+- SRAM macros, 14,045 um2,
+- four tiles at 2,400 um2 each (9,000 cells at about 0.146 um2 is 1,310 um2, at about 55% utilization inside the tile),
+- the keep-out, 35 x 35 = 1,225 um2.
+
+::
+
+   (3,500 + 14,045 + 4 x 2,400) / 0.53 + 1,225 = 52,442 um2
+
+A 1:2 rectangle of that area is 161.9 um wide, and we take 162 x 324 um (52,488 um2, 53.0% after the keep-out). The cell areas are estimates. The size is settled at RTL freeze from the scan netlist, and the floorplan script computes it from this formula.
+
+The converter PLL keep-out, 35 x 35 um at the south-west corner, carries a placement blockage and a routing blockage on every layer, power grid included. The regions below are starting points. The floorplan script finds macros and ports by query and places them from these regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - Keep-out
+     - 0 to 35
+     - 0 to 35
+   * - Converter pins (south edge), converter receive, input FIFO
+     - 40 to 162
+     - 0 to 25
+   * - Resampler and quantizer
+     - 92 to 162
+     - 25 to 62
+   * - Delay-line array, four columns of three macros, one column per memory tile with its logic channel on the pin side
+     - 0 to 92
+     - 38 to 166
+   * - Switch registers, beside the tiles
+     - 92 to 112
+     - 62 to 262
+   * - Processing tiles, one column of four, about 50 x 50 um each
+     - 112 to 162
+     - 64 to 264
+   * - Burst buffers, four macros side by side
+     - 0 to 92
+     - 172 to 256
+   * - Output scheduler, baseband FIFO, baseband pins (north edge)
+     - 40 to 162
+     - 264 to 324
+   * - Ring node, ring and scan pins (west edge)
+     - 0 to 40
+     - 264 to 324
+
+A delay-line column is 23 um wide, a 16.72 um macro and a 6.3 um channel, and 126 um tall for three 42 um macros. Each memory tile's write packer, read arbiter, bank select and unpack sit in the channel beside its column. The delay-line macros are the densest load on the grid (2.5 mW over 702 um2, about 3.6 W/mm2), and the keep-out below them takes away their nearest bump. The power mesh is widened there (see Power). The four burst-buffer macros take 66.9 um of the 92 um width and 84 um of height. More than four tiles need a second column or a taller die, and the floorplan is then redrawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um)
+   * - South
+     - clk_converter, rst_converter_n, converter_valid, converter_data (131)
+     - x 40 to 162
+   * - North
+     - clk_baseband, rst_baseband_n, baseband_valid, baseband_ready, baseband_data, baseband_last, baseband_user (73)
+     - x 40 to 162
+   * - West
+     - clk_core, rst_core_n
+     - y 38 to 166, beside the delay-line array
+   * - West
+     - clk_ring, rst_ring_n, ring ports, ring_node_id, scan_enable, scan_in, scan_out (57)
+     - y 264 to 324
+
+Bus pins are in bit order, from west to east on the south and north edges. The pin order is handed over with the views.
+
+Clock tree
+----------
+
+Every clock has at most 350 ps of insertion delay at SS and at most 80 ps of skew. The only exceptions to the skew figure are the scheduled core offsets, each at most 120 ps from the clk_core mean. Insertion delay and skew are counted flat, from the clock port through the tile's own tree to every sink.
+
+The routed arrival of a scheduled sink may differ from its plan by up to 15 ps, and all sinks, scheduled ones included, are planned within 335 ps. A late group is what limits the mean. With a late offset of 120 ps the mean can be at most 335 - 120 = 215 ps, while unscheduled sinks within 40 ps of the mean would allow 295 ps. An early group only needs its sinks 120 ps ahead of the mean, and the delay-line macros come early by their position, because clk_core enters beside the delay-line array and the macros are its nearest sinks. We therefore prefer early offsets. Port registers are never skewed, because port delays count from their mean arrival.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+Two groups are scheduled. Their direction and size come from placed timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Offset
+     - Path that needs it
+   * - Delay-line macros
+     - the 12 fakeram_256x64 clock pins
+     - early preferred, at most 120 ps
+     - macro read through bank select and unpack into the switch register
+   * - Accumulators
+     - C and E registers of the eight contexts (472 flops a tile)
+     - from placed timing, at most 120 ps
+     - products, difference and accumulate with bypass (cycle 5)
+
+The schedule handed over lists each group or macro clock pin with its offset, the path that needs it, and its routed arrival at SS against plan. Every routed arrival must be within 15 ps of plan.
+
+An early macro clock shortens the setup of the macro's address and data inputs (50 ps in the kit's model). A late group needs hold delay on its short paths and on the scan paths into it. Hold buffers must stay under 10% of the standard-cell area, and SLVT cells at most 25% of the cells.
+
+Delay-line read budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read launches at the macro clock pin and is captured by the switch register in the same cycle. The figures below are an estimate, because they rest on the kit's typical-only macro Liberty. The clock derates are taken at their worst, with no common-path credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Core period
+     - 888.9
+   * - Setup uncertainty, 3%
+     - -26.7
+   * - Macro clock to output, 218 ps with the 10% derate
+     - -239.8
+   * - Clock derates, 5% of 335 ps at launch and at capture
+     - -33.5
+   * - Left for bank select, unpack, wire and register setup, with the 5% data derate
+     - 588.9
+   * - The same at nominal delay (588.9 / 1.05)
+     - 560.9
+
+The longest route runs from the south-west column to the switch register of the northern tile, up to about 280 um. An early macro offset adds up to 120 ps to the budget, and placed timing decides whether it is used.
+
+Power
+-----
+
+The SRAMs draw 2.5 mW per 256x64 and 4 mW per 256x128, 12 x 2.5 + 4 x 4 = 46 mW in all. The logic is expected to draw 40 to 80 mW at TT, an estimate until sign-off's power check runs on the workload's activity. At the upper end the block draws about 126 mW over 0.052 mm2, about 2.4 W/mm2.
+
+The static IR-drop limit is 3% of 0.7 V per rail at the typical corner, 21 mV. A tile cell sees the top's drop at the tile's supply pins plus the drop inside the tile. The two drops add, and the limit is shared out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Drop at 0.7 V
+   * - processing_tile
+     - 0.5%
+     - 3.5 mV
+   * - top
+     - 2.5%
+     - 17.5 mV
+   * - Block
+     - 3.0%
+     - 21 mV
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Grid
+   * - M1, M2
+     - rails on every row
+   * - M5, M6
+     - straps (M5 reaches the macros' M4 supply pins)
+   * - M7
+     - straps over the tiles, reaching their M6 supply pins
+   * - M8, M9
+     - mesh that carries the block's supply pins, widened beside the keep-out and over the delay-line array
+
+Signal routing stays on M1 to M7. Sign-off feeds each rail from bumps on a 40 um grid, each bump as points along its M9 strap under a 16 um pad. The tile's own run feeds it only where the top's M7 straps cross its pins, so no part of the drop goes uncounted.

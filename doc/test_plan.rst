@@ -1,0 +1,120 @@
+Test plan
+=========
+
+The block is verified at its ports by a self-checking testbench, written from "Stowage-DFE interface" and checked against the reference model in model/. Each bench run drives all four clocks and resets, and every beat at the baseband port and every ring response is compared with the model. An assertion in every run checks the two latency figures of the plan section Latency. Test inputs that the project writes are kept in tests/cases/.
+
+Each reset is tested alone, in mid-traffic, with an access in the first cycle after it ends. The Covers column names a section of the plan or of the interface, or a row of the design review. The design review table marks a test as planned until it exists and has been run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - What it shows
+     - Covers
+   * - workload
+     - bench run
+     - Four NR streams at 122.88 MS/s, eight contexts each, one tile per stream, sustained. The updates per core cycle, read from the SNAPSHOT counters, are at least 3.45, no sample is dropped, and the run gives the activity for the power check.
+     - Throughput, R1
+   * - mix (seeds 1 and 2)
+     - bench run
+     - NR, LTE and Wi-Fi streams at once, one of them split over two tiles, with captures. Wi-Fi bursts start with an STF at noise levels that move the peak across the plateau, and the first 640 read-out samples are checked against the model. The Wi-Fi resampler output (RATE 3.072) is checked sample by sample.
+     - Resampling, Burst read-out, R4, C3, C4
+   * - reset_converter
+     - bench run
+     - rst_converter_n alone in mid-traffic. Converter words are ignored, every enabled stream restarts, an active read-out ends with status 2, and the word taken at the first edge after the reset carries x[0] of every enabled stream.
+     - Clocks and resets, Stream restart
+   * - reset_core
+     - bench run
+     - rst_core_n alone with a report packet and read-outs open. The offered beat is held until taken, every open packet is closed by an abort beat, ring accesses during the reset answer status 1, registers read their reset values, and no later report carries an index from before the reset.
+     - Clocks and resets, R2, C5
+   * - reset_baseband
+     - bench run
+     - rst_baseband_n alone during a report packet and during read-outs. The partly sent report is dropped, the first beat after the reset starts a packet, and reports pending in the tiles are sent afterwards.
+     - Clocks and resets, C5
+   * - reset_ring
+     - bench run
+     - rst_ring_n at each byte of a passing packet and of a request to this node. No register changes in part, the packet that leaves the slice is whole or followed by an idle cycle, and the node takes the first packet after the reset.
+     - Register ring, R9
+   * - backpressure
+     - bench run
+     - baseband_ready held low for 10 us during a capture, two streams capturing at once, a second capture during a read-out, and a context that reports while its slot is full. Each burst is exact or ends with an overrun status, capture busy is set, a read-out ends at READOUT_LENGTH, REPORT_LOST is set, and the tile never stalls.
+     - Burst read-out, Baseband stream, R11, C4, C6
+   * - ring
+     - bench run
+     - Every register written and read back over the ring, unmapped addresses, packets for other nodes forwarded one cycle later, responses within 16 ring cycles, short and long packets, and a packet that arrives during a response.
+     - Register ring, Registers, C2
+   * - config
+     - bench run
+     - A context enabled in mid-traffic on noise and then given a new W, checked against the model. A tile disabled and enabled again during an excursion and with a report offered, a stream disabled during its read-out, a remap with samples queued, and ring writes to a context in the cycle that a run uses it.
+     - Window restart, Where requests meet, R2, R3, C1
+   * - model/dfe_model.py
+     - model
+     - The reference model of the interface, which gives the samples, reports and beats that the bench expects.
+     - Stowage-DFE interface
+   * - model/throughput.py
+     - model
+     - Four NR streams at full load with the converter's word timing, the runs, the refills and the read-port arbitration. It prints the updates per cycle, the read-port load and the bound on the tile queue, which must stay below 16.
+     - Word buffer, Tile queue, R1
+   * - four-state simulation
+     - own script (Icarus)
+     - Resets every domain, writes and reads back a context of a disabled tile and then enables the tile, and enables a stream in the first cycle after reset. No control output is unknown after reset.
+     - Resets, Clock gating, R2, R3
+   * - scan shift simulation
+     - own script
+     - A pattern shifted through every chain of the final netlist in shift mode, each chain's length checked against the chain list.
+     - Scan, R12
+   * - flat timing
+     - own script
+     - Setup and hold across the boundary between the top and the tiles, with the tile's netlist and parasitics in place, in both modes at SS and FF.
+     - Partitions
+   * - flat clock arrivals
+     - own script
+     - Insertion delay at SS from each clock port through the tile's tree to every sink, at most 350 ps. Skew of unscheduled sinks at most 80 ps, scheduled offsets at most 120 ps, every scheduled sink's routed arrival within 15 ps of plan, and port registers at the mean. It fills the routed column of the skew schedule.
+     - Clock tree, Skew schedule, R6
+   * - hold buffers and SLVT
+     - own script
+     - Hold-buffer area under 10% of the standard-cell area and SLVT cells at most 25% of the cells, at each level.
+     - Skew schedule
+   * - floorplan and scan targets
+     - own script, in CI
+     - On the placed design and the flow's settings: utilization counted as sign-off counts it, keep-out blockages on every layer, pin sides, macro orientation (R0 or MY) and overlaps, 16 chains each inside one domain with at most one skew-group crossing, and routing on M1 to M7.
+     - Floorplan, Scan, R5, R8, R12
+   * - trial synthesis
+     - flow run
+     - Cells of the top and the tile against their estimates and limits, the choice of NUM_TILES, and the scan netlist's cell area for the die size.
+     - Partitions, Floorplan
+   * - CTS trial
+     - flow run
+     - Clock tree on the placed top with the tile's views. Flat SS arrivals at every macro clock pin, every scheduled register and the mean, against 350 ps and the plan.
+     - Clock tree, R6
+   * - signoff function
+     - signoff check
+     - bench, coverage, mutants, and gatesim, whose runs from three random starts and from all ones give the same reports.
+     - Stowage-DFE interface, R3
+   * - signoff logic
+     - signoff check
+     - size, equiv, rtl, structure, and crossings, which finds the scheme of every crossing in the netlist.
+     - Partitions, Clock-domain crossings
+   * - signoff layout
+     - signoff check
+     - placement, macros, grid, routing, antenna, power on the workload's activity, and ir, with bump sources at the top (2.5%) and sources at the M7 crossings for the tile (0.5%).
+     - Floorplan, Power, R7
+   * - signoff decks
+     - signoff check
+     - drc and lvs on the GDS.
+     - Floorplan
+   * - signoff timing
+     - signoff check
+     - corners, parasitics, slack in func and shift at SS and FF (hold on scan inputs behind gates listed in shift at FF), clocks at the port registers, electrical, sdc, constrained and exceptions.
+     - Clocks and modes, Port budgets, R10, R12
+   * - signoff project
+     - signoff check
+     - lock, levels, goals (the workload's updates per cycle) and record.
+     - Throughput
+   * - signoff early
+     - signoff check, in CI
+     - Each level's SDC and taps before routing, on the placed database or the synthesized netlist.
+     - Clocks and modes, Port budgets
+
+The sign-off checks run at both levels, stowage_dfe and processing_tile, except where a row names one.

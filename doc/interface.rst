@@ -139,7 +139,7 @@ For each input sample x[n] of the stream:
 2. If p < 1.0, an output is made between x[n-2] and x[n-1] at fraction mu = p[23:12] (12 bits, the upper fraction bits of p), and then p = p + RATE - 1.0.
 3. Otherwise p = p - 1.0.
 
-p is 32 bits wide (8.24) and never negative. On a stream restart the history is cleared to zero, p is set to 2.0 and the sample index to zero, so the first output is x[0] of the new sequence.
+p is 32 bits wide (8.24) and never negative. On a stream restart the history is cleared to zero, p is set to 2.0 and the sample index to zero, so the first output is x[0] of the new sequence. (The 10923 / 65536 scaling adds one LSB to magnitudes of half scale and above, so x[0] is reproduced exactly only below half scale.)
 
 The output is computed separately for I and for Q, with x_m1 = x[n-3], x_0 = x[n-2], x_1 = x[n-1], x_2 = x[n], in exact integer arithmetic (floor is rounding toward minus infinity):
 

@@ -444,8 +444,8 @@ Registers are 32 bits wide at byte addresses that are multiples of four. Unliste
    * - 0x000
      - TILE_STREAM
      - RW
-     - t mod 4
-     - Stream served, bits 1 to 0. A write restarts every context of the tile
+     - 0
+     - Stream served, bits 1 to 0. A write restarts every context of the tile. Every tile serves stream 0 after reset, so software maps the tiles before enabling them
    * - 0x100 + 0x10 * h
      - LAG
      - RW

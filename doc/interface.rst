@@ -100,7 +100,7 @@ Ports
      - all
      - Scan chain ends, stitched in the layout (scan_out is tied low in the RTL)
 
-Every input is registered at the port and every output comes from a register. baseband_ready drives only register enables (a two-entry skid buffer).
+Every input is registered at the port and every output comes from a register. baseband_ready drives only register enables (a two-entry skid buffer). baseband_valid and ring_out_valid are gated by their domain's reset after the output register, so they fall as soon as the reset input is asserted.
 
 Clocks and resets
 -----------------
@@ -224,7 +224,7 @@ Burst read-out
 
 Each stream writes every resampler output at full precision ({yI, yQ}, 32 bits) into its burst buffer, four samples to a 128-bit word, 1,024 samples deep. A sample is held once its word is written, and samples are written in whole words, so the held samples are those with index h_oldest <= i < h_next, where h_next is the stream's output count rounded down to a multiple of four and h_oldest = max(0, h_next - 1,020). The four samples below h_oldest are not offered because their word is the next to be overwritten.
 
-A report from a context with its capture bit set starts a read-out of its stream when none is active there. The start is the first-crossing index minus LOOKBACK. If that is below h_oldest (or below zero), the start is h_oldest and the header beat is flagged as clamped. A capture report that meets an active read-out of its stream is sent with its capture-busy flag set and starts nothing.
+A report from a context with its capture bit set starts a read-out of its stream when none is active there. The start is the first-crossing index minus LOOKBACK. If that is below h_oldest (or below zero), the start is h_oldest and the header beat is flagged as clamped. The clamp is judged again when the first word is read, because the writer can pass the start in between, so a start can also move up then. A capture report that meets an active read-out of its stream is sent with its capture-busy flag set and starts nothing.
 
 LOOKBACK and READOUT_LENGTH are sampled when the read-out starts. The read-out sends READOUT_LENGTH samples (bit 0 ignored, so an even number, and zero gives the header and a complete status only) in index order, two to a beat, waiting for the writer when it reaches h_next. It ends with a status beat. If the next sample to send falls below h_oldest, the read-out ends at once with an overrun status. Read-outs of different streams are interleaved beat by beat.
 

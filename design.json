@@ -73,7 +73,35 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "stowage_dfe_tb",
+    "files": [
+      "tb/fakeram_256x64.sv",
+      "tb/fakeram_256x128.sv",
+      "tb/converter_driver.sv",
+      "tb/ring_master.sv",
+      "tb/baseband_monitor.sv",
+      "tb/stowage_dfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2",
+      "+test=reset_converter",
+      "+test=reset_core",
+      "+test=reset_baseband",
+      "+test=reset_ring",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=config",
+      "+test=remap"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/dfe_model.py",
   "macros": [
@@ -81,7 +109,12 @@
     "fakeram_256x128"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/stowage_dfe/config.mk",
+    "sdc": [
+      "constraints/stowage_dfe.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_updates_per_cycle",
     "claimed": null

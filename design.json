@@ -106,7 +106,8 @@
   "model": "model/dfe_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "processing_tile"
   ],
   "platform": "asap7",
   "flow": {

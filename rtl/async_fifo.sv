@@ -25,8 +25,10 @@ module async_fifo #(
   // the request no later than the jump. A read-side reset never clears anything: the read side
   // copies the synchronized write pointer, which discards every word in the FIFO. Each
   // acknowledge leaves a register at least one cycle after the pointer that it vouches for
-  // settled, so a side that sees the acknowledge also sees that pointer. A side raises a new
-  // request only after the last acknowledge has fallen.
+  // settled, so a side that sees the acknowledge also sees that pointer. The write side raises
+  // a new request only after the last acknowledge has fallen, because its pointer jump depends
+  // on it. The read side holds its request for the whole of its reset, since its flush is only
+  // the pointer copy and the request serves to stop the writer.
 
   logic [WIDTH-1:0] memory [DEPTH];
 
@@ -43,7 +45,6 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] write_read_gray;
 
   logic                read_request;
-  logic                read_pending;
   logic                read_acknowledge;
   logic                read_seen_request;
   logic                read_seen_acknowledge;
@@ -98,9 +99,11 @@ module async_fifo #(
   end
 
   // Writes stop in the cycle that the read request is seen, so the acknowledge follows the
-  // last pointer change by a cycle.
+  // last pointer change by a cycle. A write side in reset acknowledges once its own request
+  // holds the pointer at zero, so a read-side flush never waits for the converter to leave
+  // reset and the first word after that reset is taken.
   always_ff @(posedge write_clk) begin
-    write_acknowledge <= !write_reset && write_seen_request;
+    write_acknowledge <= write_seen_request && (!write_reset || write_request);
   end
 
   // WRITE POINTER AND STORE
@@ -146,25 +149,15 @@ module async_fifo #(
   end
 
   // READ SIDE FLUSH
-  assign read_hold       = read_reset || read_request || read_pending || read_seen_request;
+  assign read_hold       = read_reset || read_request || read_seen_request;
   assign read_caught_up  = (read_gray == read_write_gray);
   assign read_peer_reset = read_seen_request;
 
   always_ff @(posedge read_clk) begin
-    if (read_request) begin
-      if (!read_reset && read_seen_acknowledge && read_caught_up) begin
-        read_request <= 1'b0;
-      end
-    end else if ((read_reset || read_pending) && !read_seen_acknowledge) begin
+    if (read_reset) begin
       read_request <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge read_clk) begin
-    if (read_request || !read_seen_acknowledge) begin
-      read_pending <= 1'b0;
-    end else if (read_reset) begin
-      read_pending <= 1'b1;
+    end else if (read_seen_acknowledge && read_caught_up) begin
+      read_request <= 1'b0;
     end
   end
 

@@ -1,0 +1,194 @@
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+PROJECT_ROOT := $(CURDIR)
+PYTHON       ?= python3
+
+.PHONY: all
+all: handoff
+
+# ==============================================================================
+# FLOW
+# ==============================================================================
+# Each level runs the ORFS stages one at a time. A stage reruns when its inputs change in
+# content, which flow/stamp.sh records per stage, or when the stage before it was rebuilt.
+
+FLOW_BUILD := build/flow
+NUM_CORES  := 8
+DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+TILE_VIEWS := $(FLOW_BUILD)/processing_tile/views
+TILE_ABSTRACT_STAGE ?= 3_place
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(PROJECT_ROOT)/$(FLOW_BUILD)/$(1) \
+  PROJECT_ROOT=$(PROJECT_ROOT) \
+  TILE_VIEWS=$(PROJECT_ROOT)/$(TILE_VIEWS) \
+  DESIGN_JSON=$(PROJECT_ROOT)/$(JSON_$(1)) \
+  NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(DONT_USE)'
+results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+stamps  = $(FLOW_BUILD)/$(1)/stamps
+design_files = $(if $(wildcard $(1)),$(shell $(PYTHON) flow/design_files.py $(1) .),$(1))
+
+TILE_JSON ?= designs/processing_tile.json
+TOP_JSON  ?= design.json
+JSON_processing_tile = $(TILE_JSON)
+JSON_stowage_dfe     = $(TOP_JSON)
+
+STAGE_SYNTH     = flow/settings.mk:PLATFORM flow/settings.mk:SYNTHESIS flow/synth.tcl \
+                  flow/$(1)/config.mk:DESIGN flow/$(1)/config.mk:SYNTHESIS
+STAGE_FLOORPLAN = flow/settings.mk:TIMING\ CORNERS flow/settings.mk:FLOORPLAN flow/$(1)/config.mk:FLOORPLAN \
+                  constraints/$(1).sdc flow/die.tcl flow/floorplan.tcl flow/scan_insert.tcl \
+                  flow/macros.tcl flow/power_grid.tcl
+STAGE_PLACE     = flow/settings.mk:PLACEMENT flow/$(1)/config.mk:PLACEMENT flow/scan_stitch.tcl
+STAGE_CTS       = flow/settings.mk:CLOCK\ TREE flow/clock_pre.tcl flow/clock_post.tcl
+STAGE_FINISH    = flow/settings.mk:FINISH flow/final_rc.tcl
+
+define level_rules
+.PHONY: $(1)-synth $(1)-floorplan $(1)-gpl $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-gds
+$(1)-synth:     $(call results,$(1))/1_2_yosys.v
+$(1)-floorplan: $(call results,$(1))/2_floorplan.odb
+$(1)-gpl:       $(call results,$(1))/3_3_place_gp.odb
+$(1)-place:     $(call results,$(1))/3_place.odb
+$(1)-cts:       $(call results,$(1))/4_cts.odb
+$(1)-grt:       $(call results,$(1))/5_1_grt.odb
+$(1)-route:     $(call results,$(1))/5_route.odb
+$(1)-final:     $(call results,$(1))/6_final.odb
+$(1)-gds:       $(call results,$(1))/6_final.gds
+
+$(call stamps,$(1))/%.stamp: FORCE
+	@flow/stamp.sh $$@ $$(STAMP_INPUTS)
+
+$(call stamps,$(1))/synth.stamp:     STAMP_INPUTS = $(call STAGE_SYNTH,$(1)) $(2)
+$(call stamps,$(1))/floorplan.stamp: STAMP_INPUTS = $(call STAGE_FLOORPLAN,$(1)) $(3)
+$(call stamps,$(1))/floorplan.stamp: | $(3)
+$(call stamps,$(1))/place.stamp:     STAMP_INPUTS = $(call STAGE_PLACE,$(1))
+$(call stamps,$(1))/cts.stamp:       STAMP_INPUTS = $(call STAGE_CTS,$(1))
+$(call stamps,$(1))/finish.stamp:    STAMP_INPUTS = $(call STAGE_FINISH,$(1))
+
+$(call results,$(1))/1_2_yosys.v: $(call stamps,$(1))/synth.stamp
+	$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+
+$(call results,$(1))/2_floorplan.odb: $(call results,$(1))/1_2_yosys.v $(call stamps,$(1))/floorplan.stamp $(3)
+	cp constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc
+	$(call orfs,$(1)) do-1_synth do-floorplan
+
+$(call results,$(1))/3_3_place_gp.odb: $(call results,$(1))/2_floorplan.odb $(call stamps,$(1))/place.stamp
+	$(call orfs,$(1)) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(call results,$(1))/3_place.odb: $(call results,$(1))/3_3_place_gp.odb
+	$(call orfs,$(1)) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(call stamps,$(1))/cts.stamp
+	$(call orfs,$(1)) do-cts
+
+$(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb
+	$(call orfs,$(1)) do-5_1_grt
+
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
+	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb $(call stamps,$(1))/finish.stamp
+	$(call orfs,$(1)) do-finish
+
+$(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.odb
+	$(call orfs,$(1)) do-gds
+endef
+
+$(eval $(call level_rules,processing_tile,$(TILE_JSON) $(call design_files,$(TILE_JSON))))
+$(eval $(call level_rules,stowage_dfe,$(TOP_JSON) $(call design_files,$(TOP_JSON)),\
+  $(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib $(TILE_VIEWS)/processing_tile_fast.lib))
+
+# Tile views for the top. Each corner is written in a session of its own, because with both
+# corners loaded the fast view gets the slow clock-to-output.
+TILE_RESULTS := $(call results,processing_tile)
+$(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib $(TILE_VIEWS)/processing_tile_fast.lib &: \
+  $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb
+	mkdir -p $(TILE_VIEWS)
+	$(call orfs,processing_tile) ABSTRACT_SOURCE=$(TILE_ABSTRACT_STAGE) CORNERS=slow do-generate_abstract
+	$(call orfs,processing_tile) ABSTRACT_SOURCE=$(TILE_ABSTRACT_STAGE) CORNERS=fast do-generate_abstract
+	cp $(TILE_RESULTS)/processing_tile.lef $(TILE_RESULTS)/processing_tile_slow.lib \
+	  $(TILE_RESULTS)/processing_tile_fast.lib $(TILE_VIEWS)/
+
+.PHONY: tile top
+tile: processing_tile-place
+top: stowage_dfe-place
+
+# Placed timing, the delay-line and accumulator paths, and the layout picture of a level.
+.PHONY: report-processing_tile report-stowage_dfe
+report-processing_tile report-stowage_dfe: report-%:
+	$(call orfs,$*) ORFS_ODB=$(PROJECT_ROOT)/$(call results,$*)/3_place.odb REPORT_DIR=$(PROJECT_ROOT)/$(FLOW_BUILD)/$*/placed \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed run
+
+.PHONY: FORCE
+FORCE:
+
+# ==============================================================================
+# CHECKS
+# ==============================================================================
+
+# Flow checks on a placed level: unconstrained endpoints, constraints that match nothing,
+# illegal macros and unconnected supplies.
+.PHONY: check-flow-processing_tile check-flow-stowage_dfe
+CHECK_SDC_DIR ?= constraints
+check-flow-processing_tile check-flow-stowage_dfe: check-flow-%:
+	$(call orfs,$*) CHECK_ODB=$(PROJECT_ROOT)/$(call results,$*)/$(CHECK_STAGE).odb \
+	  CHECK_SDC_DIR=$(PROJECT_ROOT)/$(CHECK_SDC_DIR) \
+	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/check_flow.tcl RUN_LOG_NAME_STEM=check_flow run
+
+# The flow check must reject constraints that name a port the tile does not have.
+.PHONY: check-flow-bad
+check-flow-bad:
+	mkdir -p $(FLOW_BUILD)
+	! $(MAKE) --no-print-directory check-flow-processing_tile CHECK_SDC_DIR=tests/cases/flow_bad \
+	  | tee $(FLOW_BUILD)/check_flow_bad.log
+	grep -q "FLOW CHECK FAIL" $(FLOW_BUILD)/check_flow_bad.log
+
+# Floorplan and scan targets on a placed level.
+CHECK_STAGE ?= 3_3_place_gp
+.PHONY: check-floorplan-processing_tile check-floorplan-stowage_dfe
+check-floorplan-processing_tile check-floorplan-stowage_dfe: check-floorplan-%:
+	CHECK_LEVEL=$* CHECK_ODB=$(call results,$*)/$(CHECK_STAGE).odb \
+	  CHECK_CONFIG=flow/$*/config.mk CHECK_SDC=constraints/$*.sdc \
+	  openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl
+
+# The floorplan check must reject a known bad floorplan.
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	mkdir -p $(FLOW_BUILD)
+	! CHECK_LEVEL=stowage_dfe CHECK_DEF=tests/cases/floorplan_bad/stowage_dfe.def \
+	  CHECK_CONFIG=flow/stowage_dfe/config.mk CHECK_SDC=constraints/stowage_dfe.sdc \
+	  openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl \
+	  | tee $(FLOW_BUILD)/check_floorplan_bad.log
+	grep -q "FLOORPLAN FAIL" $(FLOW_BUILD)/check_floorplan_bad.log
+
+# Sign-off's early checks on every level: constraints and taps on the placed tile, and on the
+# top's synthesized netlist.
+.PHONY: early
+early: early-processing_tile early-stowage_dfe
+early-processing_tile: $(call results,processing_tile)/3_3_place_gp.odb
+	signoff run signoff/processing_tile.toml -j $(NUM_CORES) --early $< --out build/signoff/processing_tile.early
+early-stowage_dfe: $(call results,stowage_dfe)/1_2_yosys.v
+	signoff run signoff/stowage_dfe.toml -j $(NUM_CORES) --early $< --out build/signoff/stowage_dfe.early
+
+# ==============================================================================
+# HAND-OFF
+# ==============================================================================
+# GDS, LEF, Liberty, netlist and constraints of each level, gathered under build/handoff.
+
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(call results,processing_tile)/6_final.gds $(call results,stowage_dfe)/6_final.gds
+	mkdir -p $(HANDOFF)
+	for level in processing_tile stowage_dfe; do \
+	  results=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level.v; \
+	  cp $$results/6_final.sdc $(HANDOFF)/$$level.flow.sdc; \
+	  cp constraints/$$level.sdc constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/; \
+	  cp $$results/scan_chains.txt $(HANDOFF)/$$level.scan_chains.txt; \
+	done
+	$(MAKE) --no-print-directory TILE_ABSTRACT_STAGE=6_final $(TILE_VIEWS)/processing_tile.lef
+	cp $(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib \
+	  $(TILE_VIEWS)/processing_tile_fast.lib $(HANDOFF)/

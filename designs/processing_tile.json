@@ -1,0 +1,95 @@
+{
+  "top": "processing_tile",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/tile_config.sv",
+    "rtl/tile_word_buffer.sv",
+    "rtl/tile_scheduler.sv",
+    "rtl/tile_correlator.sv",
+    "rtl/tile_metric.sv",
+    "rtl/tile_peak_detector.sv",
+    "rtl/tile_report_slots.sv",
+    "rtl/processing_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    }
+  ],
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "stowage_dfe_tb",
+    "files": [
+      "rtl/reset_sync.sv",
+      "rtl/sram_256x64.sv",
+      "rtl/sram_256x128.sv",
+      "rtl/async_fifo.sv",
+      "rtl/converter_receive.sv",
+      "rtl/farrow_datapath.sv",
+      "rtl/farrow_resampler.sv",
+      "rtl/quantizer.sv",
+      "rtl/delay_line.sv",
+      "rtl/tile_switch.sv",
+      "rtl/burst_buffer.sv",
+      "rtl/output_scheduler.sv",
+      "rtl/baseband_port.sv",
+      "rtl/ring_node.sv",
+      "rtl/register_bridge.sv",
+      "rtl/stowage_dfe.sv",
+      "tb/fakeram_256x64.sv",
+      "tb/fakeram_256x128.sv",
+      "tb/converter_driver.sv",
+      "tb/ring_master.sv",
+      "tb/baseband_monitor.sv",
+      "tb/stowage_dfe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.tiles[0].processor",
+    "plusargs": [
+      "+test=workload",
+      "+test=mix +seed=1",
+      "+test=mix +seed=2",
+      "+test=reset_converter",
+      "+test=reset_core",
+      "+test=reset_baseband",
+      "+test=reset_ring",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=config",
+      "+test=remap"
+    ],
+    "seconds": 40
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/dfe_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/processing_tile/config.mk",
+    "sdc": [
+      "constraints/processing_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_updates_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A new digital front-end for flexible reception in software defined radio",
+      "Multiservice Digital Distributed Antenna Systems"
+    ]
+  }
+}

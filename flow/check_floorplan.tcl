@@ -1,0 +1,396 @@
+set level $::env(CHECK_LEVEL)
+set top [expr {$level eq "stowage_dfe"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+if {[info exists ::env(CHECK_DEF)]} {
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram_256x64.lef
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_def $::env(CHECK_DEF)
+} else {
+  read_db $::env(CHECK_ODB)
+}
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width  [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+set failures 0
+proc fail {message} {
+  incr ::failures
+  puts "FAIL $message"
+}
+proc overlaps {a b} {
+  return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# SETTINGS
+set config_file [open $::env(CHECK_CONFIG)]
+set config [read $config_file]
+close $config_file
+proc setting {name} {
+  if {![regexp "export $name\\s*=\\s*(\[^\\n\]*)" $::config -> value]} {
+    fail "settings: $name is not set"
+    return ""
+  }
+  return [string trim $value]
+}
+set sdc_file [open $::env(CHECK_SDC)]
+set sdc [read $sdc_file]
+close $sdc_file
+set chain_clocks {}
+if {![regexp {set scan_chain_clocks \{([^\}]*)\}} $sdc -> chain_clocks]} {
+  fail "settings: the constraints give no scan_chain_clocks"
+}
+set clock_of_port {}
+foreach {line clock port} [regexp -all -inline {create_clock -name (\S+) [^\n]*\[get_ports (\S+)\]} $sdc] {
+  dict set clock_of_port $port $clock
+}
+
+# TARGETS
+if {$top} {
+  set target_utilization 53.0
+  set keepout 35.0
+  set top_layer M7
+  set supply_layer M9
+  set chain_count 16
+} else {
+  set target_utilization 55.0
+  set keepout 0.0
+  set top_layer M6
+  set supply_layer M6
+  set chain_count 4
+}
+
+# ROUTING LAYERS
+if {[setting MAX_ROUTING_LAYER] ne $top_layer} {
+  fail "layers: signal routing ends at [setting MAX_ROUTING_LAYER], not $top_layer"
+}
+if {[setting SUPPLY_PIN_LAYER] ne $supply_layer} {
+  fail "layers: supply pins on [setting SUPPLY_PIN_LAYER], not $supply_layer"
+}
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      fail "layers: net [$net getName] is routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$bterm getSigType] ni {POWER GROUND} && [$layer getRoutingLevel] > $top_level} {
+        fail "layers: pin [$bterm getName] is on [$layer getName]"
+      }
+    }
+  }
+}
+
+# UTILIZATION
+# Standard cells and taps at their area, macros at their full footprint, over the core less
+# the keep-out.
+set used 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER} || [string match FILLER* [$master getName]]} {
+    continue
+  }
+  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set keepout_box [odb::Rect]
+$keepout_box init 0 0 [expr {round($keepout * $dbu)}] [expr {round($keepout * $dbu)}]
+set core_keepout [expr {$keepout > 0 ? [microns [expr {min([$core xMax], [$keepout_box xMax]) - [$core xMin]}]] *
+                                        [microns [expr {min([$core yMax], [$keepout_box yMax]) - [$core yMin]}]] : 0.0}]
+set free [expr {[microns [$core dx]] * [microns [$core dy]] - $core_keepout}]
+set utilization [expr {100 * $used / $free}]
+puts [format "utilization %.1f%% (%.0f of %.0f um2), die %.2f x %.2f um" $utilization $used $free $die_width $die_height]
+if {abs($utilization - $target_utilization) > 1.5} {
+  fail [format "utilization: %.1f%% against the planned %.0f%%" $utilization $target_utilization]
+}
+
+# KEEP-OUT
+if {$keepout > 0} {
+  set blocked 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= [$keepout_box xMax] && [$box yMax] >= [$keepout_box yMax]} {
+      set blocked 1
+    }
+  }
+  if {!$blocked} {
+    fail "keep-out: no placement blockage covers it"
+  }
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set blocked 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getTechLayer] eq $layer && [$box xMin] <= 0 && [$box yMin] <= 0 &&
+          [$box xMax] >= [$keepout_box xMax] && [$box yMax] >= [$keepout_box yMax]} {
+        set blocked 1
+      }
+    }
+    if {!$blocked} {
+      fail "keep-out: no routing obstruction on [$layer getName]"
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && [overlaps [$inst getBBox] $keepout_box]} {
+      fail "keep-out: [$inst getName] lies inside it"
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach shape [$swire getWires] {
+        if {[overlaps $shape $keepout_box]} {
+          fail "keep-out: [$net getName] grid shape on [[$shape getTechLayer] getName] inside it"
+          break
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      foreach shape [$wire getShapes] {
+        if {[overlaps [$shape getBox] $keepout_box]} {
+          fail "keep-out: net [$net getName] is routed inside it"
+          break
+        }
+      }
+    }
+  }
+}
+
+# PIN SIDES
+proc side_of {bterm} {
+  set box [$bterm getBBox]
+  set die [[ord::get_db_block] getDieArea]
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  return inside
+}
+if {$top} {
+  set sides {
+    converter_* south clk_converter south rst_converter_n south
+    baseband_* north clk_baseband north rst_baseband_n north
+    ring_* west scan_* west clk_ring west rst_ring_n west clk_core west rst_core_n west
+  }
+} else {
+  set sides {* west}
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    fail "pins: $name has no place"
+    continue
+  }
+  set side [side_of $bterm]
+  foreach {pattern wanted} $sides {
+    if {[string match $pattern $name]} {
+      if {$side ne $wanted} {
+        fail "pins: $name is on the $side edge, not the $wanted"
+      }
+      break
+    }
+  }
+  set box [$bterm getBBox]
+  if {$top && $side eq "south" && [microns [$box xMin]] < $keepout} {
+    fail "pins: $name lies beside the keep-out"
+  }
+  if {$top && $name eq "clk_core" && ([microns [$box yMin]] < 38.0 / 324 * $die_height || [microns [$box yMax]] > 166.0 / 324 * $die_height)} {
+    fail "pins: clk_core is not beside the delay-line array"
+  }
+}
+
+# MACROS
+# Each macro is unrotated, with its pin edge (west in R0, east in MY) facing at least 3 um of
+# free core before the next macro.
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  set box [$inst getBBox]
+  if {![string match fakeram_* [[$inst getMaster] getName]]} {
+    if {$orient ne "R0"} {
+      fail "macros: $name is oriented $orient"
+    }
+    continue
+  }
+  if {$orient ni {R0 MY}} {
+    fail "macros: $name is oriented $orient"
+    continue
+  }
+  set channel [odb::Rect]
+  set width [expr {3 * $dbu}]
+  if {$orient eq "R0"} {
+    $channel init [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]
+  } else {
+    $channel init [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]
+  }
+  if {[$channel xMin] < [$core xMin] || [$channel xMax] > [$core xMax]} {
+    fail "macros: the pins of $name face the core edge"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [overlaps $channel [$other getBBox]]} {
+      fail "macros: the pins of $name face [$other getName]"
+    }
+  }
+}
+
+# SCAN CHAINS
+proc clock_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      set port [$bterm getName]
+      return [expr {[dict exists $::clock_of_port $port] ? [dict get $::clock_of_port $port] : $port}]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return none
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|CKINV|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return none
+    }
+  }
+  return none
+}
+
+# The scan input on a net, looking through the inverters and buffers that join a synchronizer's
+# two stages.
+proc scan_input_on {net depth} {
+  foreach iterm [$net getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$name eq "SI" || [string match {scan_in\[*} $name]} {
+      return $iterm
+    }
+  }
+  if {$depth == 0} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set found [scan_input_on [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict set scan_flops $inst 0
+  }
+}
+set found_chains 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set wanted [lindex $chain_clocks $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    fail "chains: chain $chain has no scan ports"
+    continue
+  }
+  set net [$scan_in getNet]
+  set length 0
+  set previous ""
+  set ended 0
+  while {$net ne "NULL" && $length < 100000} {
+    if {[lsearch -exact [$net getBTerms] $scan_out] >= 0} {
+      set ended 1
+      break
+    }
+    set depth [expr {$previous ne "" && [string match *first_stage* [$previous getName]] ? 2 : 0}]
+    set next [scan_input_on $net $depth]
+    if {$next eq ""} {
+      break
+    }
+    set inst [$next getInst]
+    if {[[$inst getMaster] isBlock]} {
+      set clock [clock_of [$inst findITerm clk]]
+      set out [$inst findITerm [string map {scan_in scan_out} [[$next getMTerm] getName]]]
+    } else {
+      set clock [clock_of [$inst findITerm CLK]]
+      set out [$inst findITerm QN]
+      if {[dict exists $scan_flops $inst] && [dict get $scan_flops $inst] > 0} {
+        fail "chains: [$inst getName] is on two chains"
+        break
+      }
+      dict set scan_flops $inst [expr {$chain + 1}]
+      if {$previous ne "" && [string match *first_stage* [$previous getName]] && [$next getNet] ne [[$inst findITerm D] getNet]} {
+        fail "chains: chain $chain continues from synchronizer first stage [$previous getName] into [$inst getName]"
+      }
+    }
+    if {$clock ne $wanted} {
+      fail "chains: chain $chain on $wanted passes [$inst getName] on $clock"
+    }
+    set previous $inst
+    set net [$out getNet]
+    incr length
+  }
+  if {!$ended} {
+    fail "chains: chain $chain does not reach scan_out\[$chain\] (broken after $length elements)"
+  } else {
+    incr found_chains
+    puts "chain $chain on $wanted: $length elements"
+  }
+}
+set orphans 0
+dict for {inst chain} $scan_flops {
+  if {$chain == 0} {
+    incr orphans
+  }
+}
+if {$orphans > 0} {
+  fail "chains: $orphans scan flops are on no chain"
+}
+
+if {$failures > 0} {
+  puts "FLOORPLAN FAIL: $failures problems"
+  exit 1
+}
+puts "FLOORPLAN PASS"

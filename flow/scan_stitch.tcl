@@ -1,0 +1,200 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CHAIN PLAN
+# The constraints name the clock of each chain and the port of each clock.
+set sdc_file [open $::env(STOWAGE_SDC)]
+set sdc [read $sdc_file]
+close $sdc_file
+regexp {set scan_chain_clocks \{([^\}]*)\}} $sdc -> chain_clocks
+set clock_of_port {}
+foreach {line clock port} [regexp -all -inline {create_clock -name (\S+) [^\n]*\[get_ports (\S+)\]} $sdc] {
+  dict set clock_of_port $port $clock
+}
+
+proc clock_source {iterm clock_of_port} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      return [dict get $clock_of_port [$bterm getName]]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match {BUF*} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return unknown
+}
+
+proc net_of {iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# A tie cell left without a load goes with its net.
+proc release {iterm} {
+  set net [$iterm getNet]
+  $iterm disconnect
+  if {$net eq "NULL"} {
+    return
+  }
+  set left [$net getITerms]
+  if {[llength $left] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [[lindex $left 0] getInst]
+    if {[string match TIE* [[$inst getMaster] getName]]} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# SCAN ELEMENTS
+# An element is a scan flop, a synchronizer pair, or a chain of a hardened tile. A synchronizer's
+# first stage feeds only its second stage, so the pair is stitched as one element whose second
+# stage shifts from the first stage's own data net.
+proc flop_after {net depth} {
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal] || [$load getMTerm] eq "NULL"} {
+      continue
+    }
+    set inst [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$load getMTerm] getName] eq "D"} {
+      return $inst
+    }
+    if {$depth > 0 && [regexp {^(INV|BUF)} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set found [flop_after [$output getNet] [expr {$depth - 1}]]
+          if {$found ne ""} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set first_stages {}
+set second_of {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match *first_stage* [$inst getName]]} {
+    set second [flop_after [[$inst findITerm QN] getNet] 2]
+    if {$second ne ""} {
+      dict set second_of $inst $second
+    }
+    lappend first_stages $inst
+  }
+}
+set seconds [dict values $second_of]
+set unpaired [expr {[llength $first_stages] - [dict size $second_of]}]
+if {$unpaired > 0} {
+  utl::warn FLW 901 "scan: $unpaired synchronizer first stages drive no scan flop directly"
+}
+
+set elements {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] && [$master findMTerm {scan_in[0]}] ne "NULL"} {
+    set clock [clock_source [$inst findITerm clk] $clock_of_port]
+    set bits [regexp -all {scan_in\[} [join [lmap m [$master getMTerms] {$m getName}]]]
+    for {set chain 0} {$chain < $bits} {incr chain} {
+      lappend elements [list $clock [$inst getLocation] [$inst findITerm "scan_in\[$chain\]"] [$inst findITerm "scan_out\[$chain\]"] 0]
+    }
+    continue
+  }
+  if {![string match SDFH* $name] || $inst in $seconds} {
+    continue
+  }
+  set clock [clock_source [$inst findITerm CLK] $clock_of_port]
+  if {[dict exists $second_of $inst]} {
+    set second [dict get $second_of $inst]
+    [$second findITerm SI] connect [[$second findITerm D] getNet]
+    lappend elements [list $clock [$inst getLocation] [$inst findITerm SI] [$second findITerm QN] 2]
+  } else {
+    lappend elements [list $clock [$inst getLocation] [$inst findITerm SI] [$inst findITerm QN] 1]
+  }
+}
+
+# CHAIN ORDER
+# Each domain's elements are ordered in 10 um bands, snaking east and west, and cut into that
+# domain's chains, so that every chain covers one compact area.
+set band [expr {10 * $dbu}]
+proc snake_key {element band} {
+  lassign [lindex $element 1] x y
+  set row [expr {$y / $band}]
+  return [expr {$row * 100000000 + (($row % 2) ? -$x : $x)}]
+}
+set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
+set chain_count [llength $chain_clocks]
+foreach clock [lsort -unique $chain_clocks] {
+  set chains [lsearch -all $chain_clocks $clock]
+  set members [lsearch -all -inline -index 0 $elements $clock]
+  set keyed [lmap element $members {list [snake_key $element $band] $element}]
+  set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  set flops 0
+  foreach element $ordered {
+    incr flops [lindex $element 4]
+  }
+  set per_chain [expr {double($flops) / [llength $chains]}]
+  set position 0
+  set counted 0
+  foreach chain $chains {
+    set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous $scan_in
+    set length 0
+    set limit [expr {round($per_chain * ([lsearch $chains $chain] + 1))}]
+    puts $report "chain $chain $clock"
+    while {$position < [llength $ordered] && ($counted < $limit || $chain == [lindex $chains end])} {
+      lassign [lindex $ordered $position] - - scan_input scan_output size
+      release $scan_input
+      $scan_input connect $previous
+      set previous [net_of $scan_output "scan_net_${chain}_$position"]
+      puts $report "  [[$scan_input getInst] getName] [[$scan_input getMTerm] getName]"
+      incr counted $size
+      incr length $size
+      incr position
+    }
+    set scan_out [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$scan_out getNet]
+    $scan_out disconnect
+    $scan_out connect $previous
+    if {$tied ne "NULL"} {
+      foreach iterm [$tied getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tied
+    }
+    puts "scan: chain $chain on $clock, $length flops"
+  }
+}
+close $report
+
+set missing [lsearch -all -inline -index 0 $elements unknown]
+if {[llength $missing] > 0} {
+  utl::error FLW 902 "scan: [llength $missing] scan elements have no clock from a port"
+}
+
+# SUPPLIES
+# The port buffers that global placement added join the supply nets here.
+global_connect

@@ -38,8 +38,9 @@ JSON_stowage_dfe     = $(TOP_JSON)
 STAGE_SYNTH     = flow/settings.mk:PLATFORM flow/settings.mk:SYNTHESIS flow/synth.tcl \
                   flow/$(1)/config.mk:DESIGN flow/$(1)/config.mk:SYNTHESIS
 STAGE_FLOORPLAN = flow/settings.mk:TIMING\ CORNERS flow/settings.mk:FLOORPLAN flow/$(1)/config.mk:FLOORPLAN \
-                  constraints/$(1).sdc flow/die.tcl flow/floorplan.tcl flow/scan_insert.tcl \
-                  flow/macros.tcl flow/power_grid.tcl
+                  constraints/$(1).sdc flow/die.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/power_grid.tcl \
+                  $(MACRO_SCRIPTS_$(1))
+MACRO_SCRIPTS_stowage_dfe = flow/regions.tcl flow/macros.tcl
 STAGE_PLACE     = flow/settings.mk:PLACEMENT flow/$(1)/config.mk:PLACEMENT flow/scan_stitch.tcl
 STAGE_CTS       = flow/settings.mk:CLOCK\ TREE flow/clock_pre.tcl flow/clock_post.tcl
 STAGE_FINISH    = flow/settings.mk:FINISH flow/final_rc.tcl
@@ -192,3 +193,5 @@ handoff: $(call results,processing_tile)/6_final.gds $(call results,stowage_dfe)
 	$(MAKE) --no-print-directory TILE_ABSTRACT_STAGE=6_final $(TILE_VIEWS)/processing_tile.lef
 	cp $(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib \
 	  $(TILE_VIEWS)/processing_tile_fast.lib $(HANDOFF)/
+
+include verify.mk

@@ -1,0 +1,42 @@
+# ==============================================================================
+# MODEL
+# ==============================================================================
+
+.PHONY: model
+model: export OPENBLAS_NUM_THREADS := 1
+model: export OMP_NUM_THREADS := 1
+model:
+	mkdir -p build/model
+	$(PYTHON) -B model/test_model.py | tee build/model/test_model.log
+	$(PYTHON) -B model/throughput.py | tee build/model/throughput.log
+	! $(PYTHON) -B model/throughput.py --contexts 10 > build/model/throughput_overload.log
+
+# ==============================================================================
+# BENCH AND SIGN-OFF
+# ==============================================================================
+
+SIGNOFF_CORES ?= 8
+
+.PHONY: vectors bench mutants four-state ci signoff
+vectors:
+	$(PYTHON) -B tb/gen_vectors.py
+
+bench:
+	signoff run signoff/stowage_dfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run signoff/stowage_dfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mutants
+
+four-state:
+	bash tb/run_four_state.sh
+
+# The checks that CI runs on every landing.
+ci: model mutants processing_tile-gpl early
+	$(MAKE) --no-print-directory check-flow-processing_tile CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan-processing_tile CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan-bad
+
+# Every level from a clean build to GDS, then the sign-off command on each, tile first.
+signoff: handoff
+	signoff run signoff/processing_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/processing_tile
+	signoff run signoff/stowage_dfe.toml -j $(SIGNOFF_CORES) --out build/signoff/stowage_dfe

@@ -405,7 +405,8 @@ module processing_tile (
   // A sample taken by an idle tile with an empty queue reaches the compare
   // register of its first update exactly 6 cycles after it was on
   // sample_valid, and that of the last enabled context at most 13 cycles
-  // after, unless a run stalled on a word or the configuration changed.
+  // after, unless a run stalled on a word, the configuration changed, or a
+  // restart, remap or drop flushed the samples in flight.
   logic [5:0]      first_due;
   logic [5:0][2:0] first_context_due;
   logic [5:0][2:0] first_lane_due;
@@ -415,6 +416,17 @@ module processing_tile (
   logic            last_waived;
   logic [2:0]      highest_enabled;
   logic [3:0]      enabled_count;
+  logic            flush_event;
+  logic            config_changing;
+  logic            config_write_seen;
+
+  // A configuration write takes effect a cycle after its strobe.
+  always_ff @(posedge work_clock) begin
+    config_write_seen <= config_write;
+  end
+
+  assign flush_event     = remap || restart_seen || dropped;
+  assign config_changing = config_write || config_write_seen;
 
   always_comb begin
     highest_enabled = 3'd0;
@@ -432,7 +444,7 @@ module processing_tile (
       first_due      <= 6'd0;
       last_countdown <= 4'd0;
     end else begin
-      first_due         <= {first_due[4:0], idle_arrival};
+      first_due         <= {first_due[4:0] & {5{!flush_event}}, idle_arrival};
       first_context_due <= {first_context_due[4:0], select_context};
       first_lane_due    <= {first_lane_due[4:0], select_lane};
 
@@ -444,10 +456,10 @@ module processing_tile (
         last_countdown <= 4'd5 + enabled_count;
         last_context   <= highest_enabled;
         last_lane      <= select_lane;
-        last_waived    <= 1'b0;
+        last_waived    <= config_changing || flush_event;
       end else if (last_countdown != 4'd0) begin
         last_countdown <= last_countdown - 4'd1;
-        if (stalled || config_write) begin
+        if (stalled || config_changing || flush_event) begin
           last_waived <= 1'b1;
         end
         if (last_countdown == 4'd1 && !last_waived) begin

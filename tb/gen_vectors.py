@@ -69,6 +69,7 @@ RATE = 0x00
 SHIFT = 0x04
 LOOKBACK = 0x08
 READOUT_LENGTH = 0x0C
+RATE_INPUT = 0x0100_0000
 
 
 def stream_register(stream, offset):
@@ -589,15 +590,82 @@ def check_order(words):
         raise Ambiguous(f"events out of order: {words}")
 
 
+# FINE THRESHOLDS
+# T is chosen from the model's exact M and E so that many crossing decisions lie within one step of T, or within a
+# small error of E^2, and many excursions end, which tests the squares and the compare down to their low bits. A context of mode "first" crosses at
+# its first armed sample, and one of mode "never" misses its largest metric by one step.
+FINE_SHAPES = [(1024, 72), (16, 16), (64, 1024), (1024, 136), (128, 16), (512, 512), (1024, 64), (32, 784)]
+FINE_MODES = ["first", "dense", "dense", "never", "dense", "first", "dense", "never"]
+FINE_REPORTS = (3, 24)
+FINE_GAP = 16                  # samples between two reports of one context, so its slot is free again
+FINE_CANDIDATES = 300
+FINE_REPORT_WEIGHT = 10         # a report checks M, C and E at its peak
+
+
+def decision_terms(quantized, lag, window, limit):
+    """16384 * M and E^2 after every sample from a restart, and whether the sample is armed."""
+    c_real, c_imag, energy = model.moving_sums(quantized[:limit], lag, window)
+    scaled = 16384 * (c_real * c_real + c_imag * c_imag)
+    squared = energy * energy
+    armed = (np.arange(len(scaled)) >= lag + window) & (squared > 0)
+    return scaled, squared, armed
+
+
+def report_ends(crossing):
+    return np.flatnonzero(crossing[:-1] & ~crossing[1:]) + 1
+
+
+def reports_fit(crossing):
+    ends = report_ends(crossing)
+    return FINE_REPORTS[0] <= len(ends) <= FINE_REPORTS[1] and (len(ends) < 2 or np.diff(ends).min() >= FINE_GAP)
+
+
+def fine_threshold(quantized, lag, window, limit, mode):
+    scaled, squared, armed = decision_terms(quantized, lag, window, limit)
+    critical = np.full(len(scaled), -1, dtype=np.int64)
+    critical[armed] = (scaled[armed] - 1) // squared[armed]
+    if mode == "never":
+        return int(min(0xFFFF, critical.max() + 1))
+    first = lag + window
+    values = np.unique(critical[(critical >= 1) & (critical <= 0xFFFF)])
+    if mode == "first" and first < len(critical):
+        for threshold in values[values <= critical[first]][::-1]:
+            if reports_fit(armed & (threshold * squared < scaled)):
+                return int(threshold)
+    if len(values) > FINE_CANDIDATES:
+        values = values[np.linspace(0, len(values) - 1, FINE_CANDIDATES).astype(int)]
+    best = (-1, 0xFFFF)
+    for threshold in values:
+        for candidate in (int(threshold), int(threshold) + 1):
+            crossing = armed & (candidate * squared < scaled)
+            if not reports_fit(crossing):
+                continue
+            margin = np.abs(scaled - candidate * squared)
+            tight = int(np.count_nonzero(armed & (margin <= squared)) + np.count_nonzero(armed & (margin <= 256 * candidate)))
+            best = max(best, (tight + FINE_REPORT_WEIGHT * len(report_ends(crossing)), candidate))
+    if best[0] < 0:
+        return fine_threshold(quantized, lag, window, limit, "never")
+    return best[1]
+
+
 # CASES
 CONFIG_OVERFLOW_END_US = 5.0
+WORKLOAD_SHIFTS = [8, 7, 9, 8]
+
+
 def case_workload(traffic, microseconds):
     case = Case("workload", traffic, microseconds)
     for stream in range(4):
-        case.stream(stream, model.RATE_NR, NR_SHIFT)
+        case.stream(stream, model.RATE_NR, WORKLOAD_SHIFTS[stream])
     for tile in range(4):
-        for hypothesis, (lag, window, threshold) in enumerate(NR_CONTEXTS):
+        quantized = case.worker(tile).quantized
+        limit = case.limit(tile)
+        for hypothesis in range(8):
+            lag, window = FINE_SHAPES[(hypothesis + 3 * tile) % 8]
+            mode = FINE_MODES[(hypothesis + tile) % 8]
+            threshold = fine_threshold(quantized, lag, window, limit, mode)
             case.context(tile, hypothesis, lag, window, threshold)
+            case.notes.append(f"tile {tile} context {hypothesis}: L {lag}, W {window}, T {threshold:#06x} ({mode})")
     case.enable()
     case.status_mask = STATUS_CHECKED | 0xF00
     case.params[P_EVENT + 0] = words_at(3)
@@ -651,16 +719,26 @@ def two_segments(case, stop_window, reset_epoch_end=1):
                              Interval(0, 0, None, segment=1, epochs=(2, 255))]
 
 
+RESTART_SHAPES = [(16, 16), (128, 16), (32, 64), (64, 64)]
+
+
 def case_reset_converter(traffic):
     case = Case("reset_converter", traffic, 24)
     mixed_configuration(case, capture_streams=(2,))
+
+    # a context in every tile that crosses at its first armed sample after each restart
+    for tile, (lag, window) in enumerate(RESTART_SHAPES):
+        stream = case.tile_streams[tile]
+        threshold = fine_threshold(case.worker(stream).quantized, lag, window, case.limit(stream, 1), "first")
+        case.context(tile, 7, lag, window, threshold, stream=stream)
+        case.notes.append(f"tile {tile} context 7: L {lag}, W {window}, T {threshold:#06x}")
     case.enable()
     reset_word = words_at(23)
     case.params[P_EVENT + 0] = reset_word
-    case.params[P_EVENT + 1] = 40
+    case.params[P_EVENT + 1] = 3
     case.params[P_EVENT + 2] = words_at(0.5)
     case.params[P_EVENT + 3] = case.count_at(0, words_at(0.5) + 3 * EVENT_LATE_WORDS)
-    case.params[P_SECOND_PLAY_WORDS] = words_at(15)
+    case.params[P_SECOND_PLAY_WORDS] = words_at(10)
     window = {stream: (case.count_at(stream, reset_word - EVENT_EARLY_WORDS) - EVENT_EARLY_SAMPLES,
                        case.count_at(stream, reset_word) + 2) for stream in range(4)}
     two_segments(case, window)
@@ -683,7 +761,7 @@ def case_reset_core(traffic):
     case.params[P_EVENT + 5] = (-40000) & 0xFFFF_FFFF
     window = {stream: (case.count_at(stream, reset_word - EVENT_EARLY_WORDS) - EVENT_EARLY_SAMPLES,
                        case.count_at(stream, reset_word + wait_words + EVENT_EARLY_WORDS)) for stream in range(4)}
-    case.params[P_SECOND_PLAY_WORDS] = words_at(15)
+    case.params[P_SECOND_PLAY_WORDS] = words_at(10)
     two_segments(case, window)
     case.readout_events.append((2, 0, window[2][0], window[2][1], ABORT))
     case.limit_us = 200
@@ -715,7 +793,11 @@ def case_reset_baseband(traffic):
 
 def case_reset_ring(traffic):
     case = Case("reset_ring", traffic, 20)
-    mixed_configuration(case, capture_streams=(2,))
+    mixed_configuration(case, capture_streams=(2,), second_capture=False)
+    case.write(stream_register(2, LOOKBACK), 1023)
+    case.write(stream_register(2, READOUT_LENGTH), 480)
+    case.lookback[2] = 1023
+    case.length[2] = 480
     case.enable()
     case.params[P_EVENT + 0] = words_at(2)
     return case
@@ -742,19 +824,18 @@ def case_backpressure(traffic):
 
 
 def case_ring(traffic):
-    case = Case("ring", traffic, 14)
-    mixed_configuration(case, capture_streams=(2,), second_capture=False)
-    case.write(stream_register(2, LOOKBACK), 1023)
-    case.write(stream_register(2, READOUT_LENGTH), 480)
-    case.lookback[2] = 1023
-    case.length[2] = 480
-    case.enable()
-    case.params[P_EVENT + 0] = words_at(3)
-    case.params[P_EVENT + 1] = words_at(6)
-    case.params[P_EVENT + 2] = case.count_at(0, words_at(6))
-    case.params[P_EVENT + 3] = case.count_at(0, words_at(6) + 4 * EVENT_LATE_WORDS)
-    case.params[P_EVENT + 4] = 14
-    case.status_mask = STATUS_CHECKED & ~status_clamp(2)
+    """The contexts are written by the bench itself. Every stream runs at the input rate, so each tile drops samples."""
+    case = Case("ring", traffic, 8)
+    for stream in range(4):
+        case.stream(stream, RATE_INPUT, NR_SHIFT)
+    case.write(TILE_ENABLE, 0xF)
+    case.write(STREAM_ENABLE, 0xF)
+    case.params[P_EVENT + 1] = words_at(7.5)
+    case.params[P_EVENT + 2] = case.count_at(0, words_at(7.5))
+    case.params[P_EVENT + 3] = case.count_at(0, words_at(7.5) + 4 * EVENT_LATE_WORDS)
+    case.params[P_EVENT + 4] = 1
+    case.params[P_EVENT + 5] = 60
+    case.status_mask = STATUS_CHECKED
     case.limit_us = 150
     return case
 
@@ -907,7 +988,7 @@ def main():
     first = mixed_traffic(1, 40, [3, 13, 27], 1, nr_advance_us=3.5)
     second = mixed_traffic(2, 40, [3.5, 14, 26.5], 2)
     cases = [
-        lambda: case_workload(nr_only, 22),
+        lambda: case_workload(nr_only, 16),
         lambda: case_mix(first, 1),
         lambda: case_mix(second, 2),
         lambda: case_reset_converter(first),

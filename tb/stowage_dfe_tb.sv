@@ -845,6 +845,7 @@ module stowage_dfe_tb;
     @(posedge clk_ring);
     check_id();
     check_reset_values(0);
+    write_context_registers();
 
     // read-write fields
     write_register(ID, '1);
@@ -860,14 +861,6 @@ module stowage_dfe_tb;
     for (int t = 0; t < tiles; t++) begin
       check_masked(tile_register(t, TILE_STREAM), 32'h3);
     end
-    for (int h = 0; h < 8; h += 7) begin
-      check_masked(context_register(0, h, LAG), 32'h1FF8);
-      check_masked(context_register(0, h, WINDOW), 32'h0FF8);
-      check_masked(context_register(0, h, THRESHOLD), 32'hFFFF);
-      check_masked(context_register(0, h, CONTROL), 32'h3);
-    end
-    check_masked(context_register(tiles - 1, 3, LAG), 32'h1FF8);
-    check_masked(context_register(tiles - 1, 3, WINDOW), 32'h0FF8);
 
     // read-only and write-only registers
     write_register(CYCLE_COUNT, '1);
@@ -893,24 +886,9 @@ module stowage_dfe_tb;
     check_register(STREAM_ENABLE, 0);
     check_register(tile_register(2, TILE_STREAM), 0);
 
-    // traffic for the counters and a clamped read-out
-    configure();
-    converter_start(params[P_PLAY_WORDS]);
-    wait_word(event_word(0));
-    write_register(SNAPSHOT, 0);
-    first_time = $realtime;
-    read_register(CYCLE_COUNT, first_cycles);
-    wait_word(event_word(1));
-    write_register(SNAPSHOT, 0);
-    read_register(CYCLE_COUNT, last_cycles);
-    if (real'(last_cycles - first_cycles) < ($realtime - first_time) / core_period - 200
-        || real'(last_cycles - first_cycles) > ($realtime - first_time) / core_period + 200) begin
-      fail($sformatf("CYCLE_COUNT advanced by %0d over %0.1f ns", last_cycles - first_cycles, $realtime - first_time));
-    end
-    read_register(stream_register(0, SAMPLE_COUNT), value);
-    if (value < event_word(2) || value > event_word(3)) begin
-      fail($sformatf("stream 0 SAMPLE_COUNT is %0d, expected %0d to %0d", value, event_word(2), event_word(3)));
-    end
+    // unmapped tile space, then every context register
+    check_unmapped_tiles();
+    check_context_registers();
 
     // packets for other nodes and responses pass unchanged
     ring.outgoing[0] = {NODE_ID ^ 4'h1, 2'd0, 2'd0};
@@ -934,16 +912,16 @@ module stowage_dfe_tb;
     ring.outgoing[0] = {NODE_ID, 2'd1, 2'd0};
     ring.outgoing[1] = 8'h00;
     ring.outgoing[2] = 8'h04;
-    ring.outgoing[3] = 8'h00;
-    ring.outgoing[4] = 8'h00;
-    ring.outgoing[5] = 8'h00;
+    ring.outgoing[3] = 8'hFF;
+    ring.outgoing[4] = 8'hFF;
+    ring.outgoing[5] = 8'hFF;
     ring_send(6);
     ring_idle(RING_WAIT);
     ring_quiet("after a short write request");
     ring_send(2);
     ring_idle(RING_WAIT);
     ring_quiet("after a short read request");
-    check_register(STREAM_ENABLE, setup_value(STREAM_ENABLE));
+    check_register(STREAM_ENABLE, 0);
     ring.outgoing[0] = {NODE_ID, 2'd0, 2'd0};
     ring.outgoing[1] = 8'h00;
     ring.outgoing[2] = 8'h00;
@@ -972,13 +950,109 @@ module stowage_dfe_tb;
     ring_idle(RING_WAIT);
     ring_quiet("after a packet that met a response");
 
+    // queue drops, with traffic for the counters
+    configure();
+    converter_start(params[P_PLAY_WORDS]);
+    write_register(SNAPSHOT, 0);
+    first_time = $realtime;
+    read_register(CYCLE_COUNT, first_cycles);
+    check_drops();
+    write_register(SNAPSHOT, 0);
+    read_register(CYCLE_COUNT, last_cycles);
+    if (real'(last_cycles - first_cycles) < ($realtime - first_time) / core_period - 200
+        || real'(last_cycles - first_cycles) > ($realtime - first_time) / core_period + 200) begin
+      fail($sformatf("CYCLE_COUNT advanced by %0d over %0.1f ns", last_cycles - first_cycles, $realtime - first_time));
+    end
+    wait_word(event_word(1));
+    read_register(stream_register(0, SAMPLE_COUNT), value);
+    if (value < event_word(2) || value > event_word(3)) begin
+      fail($sformatf("stream 0 SAMPLE_COUNT is %0d, expected %0d to %0d", value, event_word(2), event_word(3)));
+    end
+
     // sticky status
     finish_ring_status();
     finish_run();
   endtask
 
+  // CONTEXT REGISTERS
+  // Each register of each context gets its own value, with every unstored bit set, before any other write of the run.
+  // CONTROL is written first and the low bits of the later writes differ from it, so a write that also lands in CONTROL
+  // shows, as does any later write, mapped or not, that reaches a context.
+  function automatic logic [31:0] context_value(input int tile, input int hypothesis, input logic [15:0] offset);
+    int k;
+    k = 8 * tile + hypothesis;
+    case (offset)
+      LAG: return 32'hFFFF_E002 | 32'(16 + 32 * k);
+      WINDOW: return 32'hFFFF_F002 | 32'(24 + 16 * k);
+      THRESHOLD: return 32'hABCD_FE02 | 32'(4 * k);
+      default: return 32'hFFFF_FFFC | 32'(1 + 2 * (k % 2));
+    endcase
+  endfunction
 
-  // The case's clamp bit is set by its capture: a write of zero keeps it and a write of one clears it.
+  task automatic write_context_registers();
+    for (int t = 0; t < tiles; t++) begin
+      for (int h = 0; h < 8; h++) begin
+        write_register(context_register(t, h, CONTROL), context_value(t, h, CONTROL));
+      end
+    end
+    for (int t = 0; t < tiles; t++) begin
+      for (int h = 0; h < 8; h++) begin
+        write_register(context_register(t, h, LAG), context_value(t, h, LAG));
+        write_register(context_register(t, h, WINDOW), context_value(t, h, WINDOW));
+        write_register(context_register(t, h, THRESHOLD), context_value(t, h, THRESHOLD));
+      end
+    end
+  endtask
+
+  task automatic check_context_registers();
+    for (int t = 0; t < tiles; t++) begin
+      check_register(tile_register(t, TILE_STREAM), 0);
+      for (int h = 0; h < 8; h++) begin
+        check_register(context_register(t, h, LAG), context_value(t, h, LAG) & 32'h1FF8);
+        check_register(context_register(t, h, WINDOW), context_value(t, h, WINDOW) & 32'h0FF8);
+        check_register(context_register(t, h, THRESHOLD), context_value(t, h, THRESHOLD) & 32'hFFFF);
+        check_register(context_register(t, h, CONTROL), context_value(t, h, CONTROL) & 32'h3);
+      end
+    end
+  endtask
+
+  // Unmapped offsets in the space of every tile number, unaligned addresses, and addresses above the tile space whose
+  // low bits name a mapped register.
+  task automatic check_unmapped_tiles();
+    int status;
+    logic [31:0] ignored;
+    for (int t = 0; t < 8; t++) begin
+      ring_access(1, tile_register(t, t % 2 ? 16'h180 + 16'(t * 12) : 16'h004 + 16'(t * 36)), '1, 2, status, ignored);
+      ring_access(1, context_register(t, 7 - t, LAG) + 16'(1 + t % 3), '1, 2, status, ignored);
+      ring_access(1, 16'h2000 * 16'(1 + t % 7) + context_register(t % 4, t, 16'(4 * (t % 3))) - 16'h1000, '1, 2, status, ignored);
+      if (t >= tiles) begin
+        ring_access(1, tile_register(t, TILE_STREAM), '1, 2, status, ignored);
+        ring_access(1, context_register(t, 2 * t % 8, t % 2 ? LAG : CONTROL), '1, 2, status, ignored);
+      end
+    end
+  endtask
+
+  // QUEUE DROPS
+  // At the input rate every tile is overloaded by its eight contexts, so each stream drops samples. The tiles are
+  // rotated over the streams so that every tile drops on every stream once, and STATUS.DROP is read per stream.
+  task automatic check_drops();
+    logic [31:0] value;
+    for (int rotation = 0; rotation < 4; rotation++) begin
+      for (int t = 0; t < tiles; t++) begin
+        write_register(tile_register(t, TILE_STREAM), 32'((t + rotation) % 4));
+      end
+      write_register(STATUS, 32'hF);
+      ring_idle(event_word(5));
+      read_register(STATUS, value);
+      if (value[3:0] != 4'hF) begin
+        fail($sformatf("STATUS reads %08h with the tiles on streams rotated by %0d, DROP of every stream expected", value,
+                       rotation));
+      end
+    end
+  endtask
+
+
+  // The case's STATUS bit stays set once the traffic has stopped: a write of zero keeps it and a write of one clears it.
   task automatic finish_ring_status();
     logic [31:0] value;
     logic [31:0] bit_mask;

@@ -1,0 +1,20 @@
+// Model of the kit's integrated clock gate, whose Liberty statetable Yosys does not read.
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // Latch open while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA || SE;
+    end
+  end
+
+  assign GCLK = CLK && enable_latched;
+
+endmodule

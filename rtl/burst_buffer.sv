@@ -139,6 +139,18 @@ module burst_buffer #(
   logic        request_cancel;
   logic        read_now;
 
+  // Each upper-half difference is formed on both sides of the borrow out of its low byte, which
+  // keeps the carry chain to eight bits.
+  function automatic logic [14:0] upper_difference(input logic [14:0] minuend, input logic [14:0] subtrahend);
+    logic [8:0] low;
+    logic [6:0] high;
+    logic [6:0] high_borrowed;
+    low           = {1'b0, minuend[7:0]} - {1'b0, subtrahend[7:0]};
+    high          = minuend[14:8] - subtrahend[14:8];
+    high_borrowed = minuend[14:8] - subtrahend[14:8] - 7'd1;
+    return {low[8] ? high_borrowed : high, low[7:0]};
+  endfunction
+
   // The sign of the full difference is the upper half's sign after the borrow.
   assign request_written = next_distance[14] ^ (next_borrow && next_distance[13:0] == '0);
   assign request_held    = !(oldest_distance[14] ^ (oldest_borrow && oldest_distance[13:0] == '0));
@@ -165,9 +177,9 @@ module burst_buffer #(
     if (read_request) begin
       request_word <= read_word;
     end
-    next_distance   <= request_word[29:15] - next_high[15:1];
+    next_distance   <= upper_difference(request_word[29:15], next_high[15:1]);
     next_borrow     <= request_word[14:0] < {next_high[0], next_low};
-    oldest_distance <= request_word[29:15] - oldest_high[15:1];
+    oldest_distance <= upper_difference(request_word[29:15], oldest_high[15:1]);
     oldest_borrow   <= request_word[14:0] < {oldest_high[0], oldest_low};
     if (read_now || request_cancel) begin
       read_return_held <= request_held && !request_cancel;

@@ -11,6 +11,7 @@ module converter_receive (
   input  logic         reset,
   output logic         split_valid,
   output logic [1:0]   split_stream,
+  output logic [3:0]   split_select,     // one-hot copy of split_stream
   output logic [31:0]  split_data,       // {I, Q}
   output logic         converter_restart
 );
@@ -77,12 +78,16 @@ module converter_receive (
     end
   end
 
+  // The resampler takes the one-hot copy for its per-stream enables and selects, so that the
+  // stream number does not fan out to every stream's state.
   always_ff @(posedge clk) begin
     if (next_lane != 2'd0) begin
       split_stream <= next_lane;
+      split_select <= 4'd1 << next_lane;
       split_data   <= remaining[next_lane - 2'd1];
     end else if (fifo_valid) begin
       split_stream <= 2'd0;
+      split_select <= 4'd1;
       split_data   <= fifo_data[31:0];
       remaining    <= fifo_data[127:32];
     end

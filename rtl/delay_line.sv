@@ -15,13 +15,18 @@ module delay_line #(
   input  logic [12:0]                    quantized_position,
 
   // TILE READS
-  input  logic [NUM_TILES-1:0]           request_valid,
-  input  logic [NUM_TILES-1:0][9:0]      request_word,
-  input  logic [NUM_TILES-1:0][7:0]      request_tag,
-  output logic [NUM_TILES-1:0]           request_grant,
+  // Each tile offers its two oldest queued reads from switch registers. The grant is a register,
+  // so the first read stays offered in the cycle after its grant and the second is taken then.
+  input  logic [NUM_TILES-1:0]           first_valid,
+  input  logic [NUM_TILES-1:0][9:0]      first_word,
+  input  logic [NUM_TILES-1:0][6:0]      first_tag,
+  input  logic [NUM_TILES-1:0]           second_valid,
+  input  logic [NUM_TILES-1:0][9:0]      second_word,
+  input  logic [NUM_TILES-1:0][6:0]      second_tag,
+  output logic [NUM_TILES-1:0]           grant,
   output logic                           return_valid,
   output logic [$clog2(NUM_TILES)-1:0]   return_tile,
-  output logic [7:0]                     return_tag,
+  output logic [6:0]                     return_tag,
   output logic [63:0]                    return_data
 );
 
@@ -29,14 +34,20 @@ module delay_line #(
   localparam int TILE_WIDTH = $clog2(NUM_TILES);
 
   // CLOCK GATE
-  // The gate also opens for a staged write and for any read asked for or in flight, so a tile
-  // whose stream is disabled still gets its words back and is never left waiting after a remap.
+  // The enable is a register, set for the cycle after anything that needs the next edge. A read
+  // offered to a shut gate waits a cycle while it opens, so a tile whose stream is disabled still
+  // gets its words back and is never left waiting after a remap.
   logic gated_clk;
   logic clock_enable;
   logic write_pending;
+  logic write_next;
   logic read_issue_valid;
+  logic read_go;
+  logic read_asked;
 
-  assign clock_enable = stream_enable || reset || write_pending || (|request_valid) || read_issue_valid || return_valid;
+  always_ff @(posedge clk) begin
+    clock_enable <= stream_enable || reset || write_next || write_pending || read_asked || read_issue_valid;
+  end
 
   clock_gate gate (
     .clk         (clk),
@@ -57,6 +68,7 @@ module delay_line #(
 
   assign own_sample  = quantized_valid && quantized_stream == 2'(STREAM);
   assign sample_lane = quantized_position[2:0];
+  assign write_next  = own_sample && sample_lane == 3'd7;
 
   always_ff @(posedge gated_clk) begin
     if (own_sample && sample_lane != 3'd7) begin
@@ -68,14 +80,14 @@ module delay_line #(
     if (reset) begin
       write_pending <= 1'b0;
     end else begin
-      write_pending <= own_sample && sample_lane == 3'd7;
+      write_pending <= write_next;
     end
   end
 
   // The staged word drives the macro data pins directly. It is replaced at most once in 32
   // cycles, long after its bank has taken it.
   always_ff @(posedge gated_clk) begin
-    if (own_sample && sample_lane == 3'd7) begin
+    if (write_next) begin
       write_bank    <= quantized_position[12:11];
       write_address <= quantized_position[10:3];
       write_data    <= {quantized_data, packed_lanes};
@@ -85,18 +97,23 @@ module delay_line #(
   // READ ARBITER
   // A write takes its bank first. Reads to that bank wait and a read to another bank may go in
   // the same cycle. Round robin from the tile after the last one granted.
-  logic [NUM_TILES-1:0][1:0] request_bank;
+  logic [NUM_TILES-1:0]      offered;
+  logic [NUM_TILES-1:0][9:0] offered_word;
+  logic [NUM_TILES-1:0][6:0] offered_tag;
   logic [NUM_TILES-1:0]      eligible;
   logic [NUM_TILES-1:0]      rotated;
   logic [NUM_TILES-1:0]      rotated_pick;
   logic [TILE_WIDTH-1:0]     last_grant;
   logic [TILE_WIDTH-1:0]     grant_tile;
-  logic                      read_go;
+
+  assign read_asked = |first_valid || |second_valid;
 
   always_comb begin
     for (int tile = 0; tile < NUM_TILES; tile++) begin
-      request_bank[tile] = 2'(request_word[tile] >> 8);
-      eligible[tile]     = request_valid[tile] && !(write_pending && request_bank[tile] == write_bank);
+      offered[tile]      = grant[tile] ? second_valid[tile] : first_valid[tile];
+      offered_word[tile] = grant[tile] ? second_word[tile] : first_word[tile];
+      offered_tag[tile]  = grant[tile] ? second_tag[tile] : first_tag[tile];
+      eligible[tile]     = clock_enable && offered[tile] && !(write_pending && offered_word[tile][9:8] == write_bank);
     end
   end
 
@@ -114,9 +131,15 @@ module delay_line #(
     read_go = |eligible;
   end
 
-  always_comb begin
+  // GRANT REGISTER
+  // On the ungated clock, so that a grant lasts exactly one cycle.
+  always_ff @(posedge clk) begin
     for (int tile = 0; tile < NUM_TILES; tile++) begin
-      request_grant[tile] = read_go && grant_tile == TILE_WIDTH'(tile);
+      if (reset) begin
+        grant[tile] <= 1'b0;
+      end else begin
+        grant[tile] <= read_go && grant_tile == TILE_WIDTH'(tile);
+      end
     end
   end
 
@@ -136,10 +159,10 @@ module delay_line #(
   logic [7:0]            read_address;
   logic [1:0]            read_issue_bank;
   logic [TILE_WIDTH-1:0] read_issue_tile;
-  logic [7:0]            read_issue_tag;
+  logic [6:0]            read_issue_tag;
 
-  assign read_bank    = request_bank[grant_tile];
-  assign read_address = 8'(request_word[grant_tile]);
+  assign read_bank    = offered_word[grant_tile][9:8];
+  assign read_address = offered_word[grant_tile][7:0];
 
   always_ff @(posedge gated_clk) begin
     for (int bank = 0; bank < BANKS; bank++) begin
@@ -175,7 +198,7 @@ module delay_line #(
     if (read_go) begin
       read_issue_bank <= read_bank;
       read_issue_tile <= grant_tile;
-      read_issue_tag  <= request_tag[grant_tile];
+      read_issue_tag  <= offered_tag[grant_tile];
     end
   end
 

@@ -1,4 +1,4 @@
-// Cubic Farrow interpolator for I and Q, one multiply per stage.
+// Cubic Farrow interpolator for I and Q, each multiply over two stages.
 module farrow_datapath #(
   parameter int TAG_WIDTH = 10
 ) (
@@ -16,7 +16,7 @@ module farrow_datapath #(
   output logic [15:0]          out_q
 );
 
-  localparam int STAGES = 8;
+  localparam int STAGES = 10;
 
   // Stage k holds valid[k - 1] and tag[k - 1]. The tag shifts on every cycle because it also
   // carries control without a sample, while the data registers load only with their valid.
@@ -44,125 +44,175 @@ module farrow_datapath #(
   assign x_1  = in_samples[2];
   assign x_2  = in_samples[3];
 
-  // STAGE 1 COEFFICIENTS
-  logic signed [18:0]      a3_1 [2];
-  logic signed [19:0]      a2_1 [2];
-  logic signed [19:0]      a1_1 [2];
-  logic        [1:0][15:0] x0_1;
+  // STAGE 1 COEFFICIENT TERMS
+  // Each coefficient is the sum of two terms formed here:
+  // a3 = (x_2 - x_m1) + (3 x_0 - 3 x_1), a2 = (3 x_m1 + 3 x_1) - 6 x_0, a1 = (6 x_1 - 2 x_m1) - (3 x_0 + x_2).
+  logic signed [16:0]      a3_outer_1 [2];
+  logic signed [18:0]      a3_inner_1 [2];
+  logic signed [18:0]      a2_outer_1 [2];
+  logic signed [18:0]      six_x0_1   [2];
+  logic signed [19:0]      a1_upper_1 [2];
+  logic signed [18:0]      a1_lower_1 [2];
   logic        [11:0]      mu_1;
 
   always_ff @(posedge clk) begin
     if (in_valid) begin
       for (int part = 0; part < 2; part++) begin
-        a3_1[part] <= -19'(signed'(x_m1[part])) + 3 * 19'(signed'(x_0[part])) - 3 * 19'(signed'(x_1[part])) + 19'(signed'(x_2[part]));
-        a2_1[part] <= 3 * 20'(signed'(x_m1[part])) - 6 * 20'(signed'(x_0[part])) + 3 * 20'(signed'(x_1[part]));
-        a1_1[part] <= -2 * 20'(signed'(x_m1[part])) - 3 * 20'(signed'(x_0[part])) + 6 * 20'(signed'(x_1[part])) - 20'(signed'(x_2[part]));
+        a3_outer_1[part] <= 17'(signed'(x_2[part])) - 17'(signed'(x_m1[part]));
+        a3_inner_1[part] <= 3 * 19'(signed'(x_0[part])) - 3 * 19'(signed'(x_1[part]));
+        a2_outer_1[part] <= 3 * 19'(signed'(x_m1[part])) + 3 * 19'(signed'(x_1[part]));
+        six_x0_1[part]   <= 6 * 19'(signed'(x_0[part]));
+        a1_upper_1[part] <= 6 * 20'(signed'(x_1[part])) - 2 * 20'(signed'(x_m1[part]));
+        a1_lower_1[part] <= 3 * 19'(signed'(x_0[part])) + 19'(signed'(x_2[part]));
       end
-      x0_1 <= x_0;
       mu_1 <= in_mu;
     end
   end
 
-  // STAGE 2 FIRST MULTIPLY
-  logic signed [18:0]      h3_2 [2];
-  logic signed [19:0]      a2_2 [2];
-  logic signed [19:0]      a1_2 [2];
-  logic        [1:0][15:0] x0_2;
+  // STAGE 2 COEFFICIENTS
+  logic signed [18:0]      a3_2     [2];
+  logic signed [19:0]      a2_2     [2];
+  logic signed [19:0]      a1_2     [2];
+  logic signed [18:0]      six_x0_2 [2];
   logic        [11:0]      mu_2;
 
   always_ff @(posedge clk) begin
     if (valid[0]) begin
       for (int part = 0; part < 2; part++) begin
-        h3_2[part] <= 19'((31'(a3_1[part]) * 31'(signed'({1'b0, mu_1}))) >>> 12);
-        a2_2[part] <= a2_1[part];
-        a1_2[part] <= a1_1[part];
+        a3_2[part]     <= 19'(a3_outer_1[part]) + a3_inner_1[part];
+        a2_2[part]     <= 20'(a2_outer_1[part]) - 20'(six_x0_1[part]);
+        a1_2[part]     <= a1_upper_1[part] - 20'(a1_lower_1[part]);
+        six_x0_2[part] <= six_x0_1[part];
       end
-      x0_2 <= x0_1;
       mu_2 <= mu_1;
     end
   end
 
-  // STAGE 3 FIRST SUM
-  logic signed [19:0]      s2_3 [2];
-  logic signed [19:0]      a1_3 [2];
-  logic        [1:0][15:0] x0_3;
+  // MULTIPLY STAGES
+  // Each product by mu is split at bit 6 of mu, and both halves are registered. The next stage
+  // adds them with the following coefficient shifted up by 12, so that one floor divides the
+  // whole sum: floor((c * mu + a * 4096) / 4096) = floor(c * mu / 4096) + a. The partial products
+  // stay within their widths for every 16-bit input.
+
+  // STAGE 3 FIRST PRODUCT
+  logic signed [24:0]      h3_low_3  [2];
+  logic signed [24:0]      h3_high_3 [2];
+  logic signed [19:0]      a2_3      [2];
+  logic signed [19:0]      a1_3      [2];
+  logic signed [18:0]      six_x0_3  [2];
   logic        [11:0]      mu_3;
 
   always_ff @(posedge clk) begin
     if (valid[1]) begin
       for (int part = 0; part < 2; part++) begin
-        s2_3[part] <= 20'(h3_2[part]) + a2_2[part];
-        a1_3[part] <= a1_2[part];
+        h3_low_3[part]  <= 25'(a3_2[part]) * 25'(signed'({1'b0, mu_2[5:0]}));
+        h3_high_3[part] <= 25'(a3_2[part]) * 25'(signed'({1'b0, mu_2[11:6]}));
+        a2_3[part]      <= a2_2[part];
+        a1_3[part]      <= a1_2[part];
+        six_x0_3[part]  <= six_x0_2[part];
       end
-      x0_3 <= x0_2;
       mu_3 <= mu_2;
     end
   end
 
-  // STAGE 4 SECOND MULTIPLY
-  logic signed [18:0]      h2_4 [2];
-  logic signed [19:0]      a1_4 [2];
-  logic        [1:0][15:0] x0_4;
+  // STAGE 4 FIRST SUM
+  logic signed [19:0]      s2_4     [2];
+  logic signed [19:0]      a1_4     [2];
+  logic signed [18:0]      six_x0_4 [2];
   logic        [11:0]      mu_4;
 
   always_ff @(posedge clk) begin
     if (valid[2]) begin
       for (int part = 0; part < 2; part++) begin
-        h2_4[part] <= 19'((32'(s2_3[part]) * 32'(signed'({1'b0, mu_3}))) >>> 12);
-        a1_4[part] <= a1_3[part];
+        s2_4[part]     <= 20'((33'(h3_high_3[part]) * 33'sd64 + 33'(h3_low_3[part]) + 33'(a2_3[part]) * 33'sd4096) >>> 12);
+        a1_4[part]     <= a1_3[part];
+        six_x0_4[part] <= six_x0_3[part];
       end
-      x0_4 <= x0_3;
       mu_4 <= mu_3;
     end
   end
 
-  // STAGE 5 SECOND SUM
-  logic signed [19:0]      s1_5 [2];
-  logic        [1:0][15:0] x0_5;
+  // STAGE 5 SECOND PRODUCT
+  logic signed [25:0]      h2_low_5  [2];
+  logic signed [25:0]      h2_high_5 [2];
+  logic signed [19:0]      a1_5      [2];
+  logic signed [18:0]      six_x0_5  [2];
   logic        [11:0]      mu_5;
 
   always_ff @(posedge clk) begin
     if (valid[3]) begin
       for (int part = 0; part < 2; part++) begin
-        s1_5[part] <= 20'(h2_4[part]) + a1_4[part];
+        h2_low_5[part]  <= 26'(s2_4[part]) * 26'(signed'({1'b0, mu_4[5:0]}));
+        h2_high_5[part] <= 26'(s2_4[part]) * 26'(signed'({1'b0, mu_4[11:6]}));
+        a1_5[part]      <= a1_4[part];
+        six_x0_5[part]  <= six_x0_4[part];
       end
-      x0_5 <= x0_4;
       mu_5 <= mu_4;
     end
   end
 
-  // STAGE 6 THIRD MULTIPLY
-  logic signed [19:0]      h1_6 [2];
-  logic        [1:0][15:0] x0_6;
+  // STAGE 6 SECOND SUM
+  logic signed [19:0]      s1_6     [2];
+  logic signed [18:0]      six_x0_6 [2];
+  logic        [11:0]      mu_6;
 
   always_ff @(posedge clk) begin
     if (valid[4]) begin
       for (int part = 0; part < 2; part++) begin
-        h1_6[part] <= 20'((32'(s1_5[part]) * 32'(signed'({1'b0, mu_5}))) >>> 12);
+        s1_6[part]     <= 20'((34'(h2_high_5[part]) * 34'sd64 + 34'(h2_low_5[part]) + 34'(a1_5[part]) * 34'sd4096) >>> 12);
+        six_x0_6[part] <= six_x0_5[part];
       end
-      x0_6 <= x0_5;
+      mu_6 <= mu_5;
     end
   end
 
-  // STAGE 7 THIRD SUM
-  logic signed [18:0]      s0_7 [2];
+  // STAGE 7 THIRD PRODUCT
+  logic signed [25:0]      h1_low_7  [2];
+  logic signed [25:0]      h1_high_7 [2];
+  logic signed [18:0]      six_x0_7  [2];
 
   always_ff @(posedge clk) begin
     if (valid[5]) begin
       for (int part = 0; part < 2; part++) begin
-        s0_7[part] <= 19'(h1_6[part]) + 6 * 19'(signed'(x0_6[part]));
+        h1_low_7[part]  <= 26'(s1_6[part]) * 26'(signed'({1'b0, mu_6[5:0]}));
+        h1_high_7[part] <= 26'(s1_6[part]) * 26'(signed'({1'b0, mu_6[11:6]}));
+        six_x0_7[part]  <= six_x0_6[part];
       end
     end
   end
 
-  // STAGE 8 SCALE BY ONE SIXTH
-  // 10923 / 65536 stands for 1/6, with 32768 added to round.
-  logic signed [16:0]      scaled_8 [2];
+  // STAGE 8 THIRD SUM
+  logic signed [18:0]      s0_8 [2];
 
   always_ff @(posedge clk) begin
     if (valid[6]) begin
       for (int part = 0; part < 2; part++) begin
-        scaled_8[part] <= 17'((33'(s0_7[part]) * 33'sd10923 + 33'sd32768) >>> 16);
+        s0_8[part] <= 19'((34'(h1_high_7[part]) * 34'sd64 + 34'(h1_low_7[part]) + 34'(six_x0_7[part]) * 34'sd4096) >>> 12);
+      end
+    end
+  end
+
+  // STAGE 9 SCALE PRODUCT
+  // 10923 / 65536 stands for 1/6, with 32768 added to round. 10923 is split as 42 * 256 + 171.
+  logic signed [26:0]      scaled_low_9  [2];
+  logic signed [24:0]      scaled_high_9 [2];
+
+  always_ff @(posedge clk) begin
+    if (valid[7]) begin
+      for (int part = 0; part < 2; part++) begin
+        scaled_low_9[part]  <= 27'(s0_8[part]) * 27'sd171;
+        scaled_high_9[part] <= 25'(s0_8[part]) * 25'sd42;
+      end
+    end
+  end
+
+  // STAGE 10 SCALE SUM
+  logic signed [16:0]      scaled_10 [2];
+
+  always_ff @(posedge clk) begin
+    if (valid[8]) begin
+      for (int part = 0; part < 2; part++) begin
+        scaled_10[part] <= 17'((34'(scaled_high_9[part]) * 34'sd256 + 34'(scaled_low_9[part]) + 34'sd32768) >>> 16);
       end
     end
   end
@@ -172,10 +222,10 @@ module farrow_datapath #(
 
   always_comb begin
     for (int part = 0; part < 2; part++) begin
-      if (scaled_8[part][16] != scaled_8[part][15]) begin
-        saturated[part] = {scaled_8[part][16], {15{!scaled_8[part][16]}}};
+      if (scaled_10[part][16] != scaled_10[part][15]) begin
+        saturated[part] = {scaled_10[part][16], {15{!scaled_10[part][16]}}};
       end else begin
-        saturated[part] = scaled_8[part][15:0];
+        saturated[part] = scaled_10[part][15:0];
       end
     end
   end

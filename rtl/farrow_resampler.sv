@@ -6,6 +6,7 @@ module farrow_resampler (
   // INPUT SAMPLES
   input  logic               split_valid,
   input  logic [1:0]         split_stream,
+  input  logic [3:0]         split_select,
   input  logic [31:0]        split_data,
   input  logic               converter_restart,
 
@@ -58,28 +59,42 @@ module farrow_resampler (
   end
 
   // PHASE ACCUMULATORS AND HISTORIES
+  // The stream's state is chosen by the one-hot select, an AND-OR over the four streams.
   logic [3:0][31:0]      position;
   logic [3:0][2:0][31:0] history;   // three newest samples, oldest in entry 0
+  logic [3:0]            take_stream;
   logic                  take;
-  logic                  stream_restarting;
   logic [31:0]           current_position;
   logic [2:0][31:0]      current_history;
+  logic [31:0]           current_step;
   logic                  produce;
   logic [31:0]           next_position;
 
-  assign take              = split_valid && stream_enable[split_stream];
-  assign stream_restarting = restart_event[split_stream];
-  assign current_position  = stream_restarting ? POSITION_RESTART : position[split_stream];
-  assign current_history   = stream_restarting ? '0 : history[split_stream];
-  assign produce           = current_position[31:24] == 8'd0;
-  assign next_position     = produce ? current_position + step[split_stream] : current_position - POSITION_ONE;
+  assign take_stream = {4{split_valid}} & split_select & stream_enable;
+  assign take        = |take_stream;
+
+  always_comb begin
+    current_position = '0;
+    current_history  = '0;
+    current_step     = '0;
+    for (int stream = 0; stream < 4; stream++) begin
+      if (split_select[stream]) begin
+        current_position = current_position | (restart_event[stream] ? POSITION_RESTART : position[stream]);
+        current_history  = current_history | (restart_event[stream] ? '0 : history[stream]);
+        current_step     = current_step | step[stream];
+      end
+    end
+  end
+
+  assign produce       = current_position[31:24] == 8'd0;
+  assign next_position = produce ? current_position + current_step : current_position - POSITION_ONE;
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < 4; stream++) begin
-      if (reset || (restart_event[stream] && !(take && split_stream == 2'(stream)))) begin
+      if (reset || (restart_event[stream] && !take_stream[stream])) begin
         position[stream] <= POSITION_RESTART;
         history[stream]  <= '0;
-      end else if (take && split_stream == 2'(stream)) begin
+      end else if (take_stream[stream]) begin
         position[stream] <= next_position;
         history[stream]  <= {split_data, current_history[2:1]};
       end

@@ -8,8 +8,9 @@ module output_scheduler #(
   // TILE REPORTS
   input  logic [NUM_TILES-1:0]        report_valid,
   input  logic [NUM_TILES-1:0][164:0] report_data,
-  output logic [NUM_TILES-1:0]        report_ready,
+  output logic [NUM_TILES-1:0]        report_ready,     // to the tiles, masked by the enable
   input  logic [NUM_TILES-1:0][1:0]   tile_stream,
+  input  logic [NUM_TILES-1:0]        tile_enable_next,
 
   // CONFIGURATION
   input  logic [3:0]                  stream_enable,
@@ -67,17 +68,20 @@ module output_scheduler #(
   logic [3:0]         engine_pending;       // burst buffer read in flight
 
   // TILE ARBITRATION
-  // report_ready comes from a register, so an offer is taken in the cycle
-  // after it was seen, if it is still there.
+  // The grant comes from a register, so an offer is taken in the cycle
+  // after it was seen, if it is still there. The tile's ready is a second
+  // register, the grant masked by the tile's enable in the same cycle, as
+  // the offers are, so that it goes straight to the tile.
   logic [NUM_TILES-1:0] grant;
+  logic [NUM_TILES-1:0] grant_next;
   logic [NUM_TILES-1:0] after_last;
   logic [NUM_TILES-1:0] candidates;
   logic [NUM_TILES-1:0] pick;
   logic [2:0]           last_tile;
   logic                 report_take;
 
-  assign report_ready = grant;
-  assign report_take  = |(report_valid & grant);
+  assign report_take = |(report_valid & grant);
+  assign grant_next  = (report_state == REPORT_EMPTY && !report_take && !baseband_reset) ? pick : '0;
 
   always_comb begin
     for (int tile = 0; tile < NUM_TILES; tile++) begin
@@ -89,14 +93,12 @@ module output_scheduler #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      grant     <= '0;
-      last_tile <= '0;
+      grant        <= '0;
+      report_ready <= '0;
+      last_tile    <= '0;
     end else begin
-      if (report_state == REPORT_EMPTY && !report_take && !baseband_reset) begin
-        grant <= pick;
-      end else begin
-        grant <= '0;
-      end
+      grant        <= grant_next;
+      report_ready <= grant_next & tile_enable_next;
       for (int tile = 0; tile < NUM_TILES; tile++) begin
         if (report_valid[tile] && grant[tile]) begin
           last_tile <= 3'(tile);

@@ -17,6 +17,7 @@ module register_bridge #(
   // CONFIGURATION
   output logic [3:0]                 stream_enable,
   output logic [NUM_TILES-1:0]       tile_enable,
+  output logic [NUM_TILES-1:0]       tile_enable_next,  // value from the next cycle
   output logic [3:0][31:0]           rate,
   output logic [3:0][3:0]            shift,
   output logic [3:0][9:0]            lookback,
@@ -25,7 +26,7 @@ module register_bridge #(
   // TILE CONFIGURATION BUS
   output logic [NUM_TILES-1:0]       config_write,
   output logic [NUM_TILES-1:0]       config_read,
-  output logic [8:0]                 config_address,
+  output logic [NUM_TILES-1:0][8:0]  config_address,
   output logic [31:0]                config_write_data,
   input  logic [NUM_TILES-1:0][31:0] config_read_data,
 
@@ -112,6 +113,9 @@ module register_bridge #(
   assign stream_write = state == BRIDGE_ACCESS && access_write && decode_stream;
   assign snapshot     = global_write && decode_global_index == 4'd4;
 
+  // The report handshake masks its ready register with the enable that the next cycle brings.
+  assign tile_enable_next = (global_write && decode_global_index == 4'd2) ? access_data[NUM_TILES-1:0] : tile_enable;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       stream_enable  <= '0;
@@ -124,9 +128,7 @@ module register_bridge #(
       if (global_write && decode_global_index == 4'd1) begin
         stream_enable <= access_data[3:0];
       end
-      if (global_write && decode_global_index == 4'd2) begin
-        tile_enable <= access_data[NUM_TILES-1:0];
-      end
+      tile_enable <= tile_enable_next;
       for (int stream = 0; stream < 4; stream++) begin
         if (stream_write && decode_stream_index == 2'(stream)) begin
           case (decode_stream_offset)
@@ -245,9 +247,23 @@ module register_bridge #(
 
   always_ff @(posedge clk) begin
     if (state == BRIDGE_DECODE) begin
-      config_address    <= tile_offset;
       config_write_data <= access_data;
     end
+  end
+
+  // Each tile has its own copy of the address beside it. It is taken with the access registers,
+  // so it is valid from the cycle before a strobe, in which the tile registers it for its
+  // read-back. Synthesis would merge copies that share their input, so they are kept.
+  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : tile_addresses
+    logic [8:0] copy;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (state == BRIDGE_IDLE && request_seen && armed) begin
+        copy <= request_address[8:0];
+      end
+    end
+
+    assign config_address[tile] = copy;
   end
 
   // SEQUENCE

@@ -70,6 +70,55 @@ module stowage_dfe (
     .reset      (ring_reset)
   );
 
+  // CORE RESET DISTRIBUTION
+  // One register per unit, each placed with its unit, so that no single flop drives the reset
+  // across the die. All copies are one cycle behind the synchronizer, so the whole core domain,
+  // the crossings to the other domains included, leaves reset in the same cycle. Synthesis would
+  // merge copies that share their input, so they are kept.
+  logic                 bridge_reset;
+  logic                 receive_reset;
+  logic                 resampler_reset;
+  logic                 quantizer_reset;
+  logic [3:0]           burst_reset;
+  logic [3:0]           line_reset;
+  logic                 switch_reset;
+  logic [NUM_TILES-1:0] tile_reset;
+  logic                 scheduler_reset;
+  logic                 baseband_port_reset;
+
+  (* keep *) always_ff @(posedge clk_core) begin
+    bridge_reset        <= core_reset;
+    receive_reset       <= core_reset;
+    resampler_reset     <= core_reset;
+    quantizer_reset     <= core_reset;
+    switch_reset        <= core_reset;
+    scheduler_reset     <= core_reset;
+    baseband_port_reset <= core_reset;
+  end
+
+  for (genvar stream = 0; stream < 4; stream++) begin : stream_resets
+    logic burst_copy;
+    logic line_copy;
+
+    (* keep *) always_ff @(posedge clk_core) begin
+      burst_copy <= core_reset;
+      line_copy  <= core_reset;
+    end
+
+    assign burst_reset[stream] = burst_copy;
+    assign line_reset[stream]  = line_copy;
+  end
+
+  for (genvar tile = 0; tile < NUM_TILES; tile++) begin : tile_resets
+    logic copy;
+
+    (* keep *) always_ff @(posedge clk_core) begin
+      copy <= core_reset;
+    end
+
+    assign tile_reset[tile] = copy;
+  end
+
   // REGISTER RING AND CONFIGURATION
   logic                             ring_request;
   logic                             ring_request_write;
@@ -81,13 +130,14 @@ module stowage_dfe (
 
   logic [3:0]                       stream_enable;
   logic [NUM_TILES-1:0]             tile_enable;
+  logic [NUM_TILES-1:0]             tile_enable_next;
   logic [3:0][31:0]                 rate;
   logic [3:0][3:0]                  shift;
   logic [3:0][9:0]                  lookback;
   logic [3:0][15:0]                 readout_length;
   logic [NUM_TILES-1:0]             config_write;
   logic [NUM_TILES-1:0]             config_read;
-  logic [8:0]                       config_address;
+  logic [NUM_TILES-1:0][8:0]       config_address;
   logic [31:0]                      config_write_data;
   logic [NUM_TILES-1:0][31:0]       config_read_data;
 
@@ -106,7 +156,7 @@ module stowage_dfe (
     .ring_in_data       (ring_in_data),
     .ring_out_valid     (ring_out_valid),
     .ring_out_data      (ring_out_data),
-    .core_reset         (core_reset),
+    .core_reset         (bridge_reset),
     .request            (ring_request),
     .request_write      (ring_request_write),
     .request_address    (ring_request_address),
@@ -120,7 +170,7 @@ module stowage_dfe (
     .NUM_TILES (NUM_TILES)
   ) registers (
     .clk                (clk_core),
-    .reset              (core_reset),
+    .reset              (bridge_reset),
     .request            (ring_request),
     .request_write      (ring_request_write),
     .request_address    (ring_request_address),
@@ -130,6 +180,7 @@ module stowage_dfe (
     .response_read_data (ring_response_read_data),
     .stream_enable      (stream_enable),
     .tile_enable        (tile_enable),
+    .tile_enable_next   (tile_enable_next),
     .rate               (rate),
     .shift              (shift),
     .lookback           (lookback),
@@ -150,6 +201,7 @@ module stowage_dfe (
   // CONVERTER RECEIVE
   logic        split_valid;
   logic [1:0]  split_stream;
+  logic [3:0]  split_select;
   logic [31:0] split_data;
   logic        converter_restart;
 
@@ -159,9 +211,10 @@ module stowage_dfe (
     .converter_valid   (converter_valid),
     .converter_data    (converter_data),
     .clk               (clk_core),
-    .reset             (core_reset),
+    .reset             (receive_reset),
     .split_valid       (split_valid),
     .split_stream      (split_stream),
+    .split_select      (split_select),
     .split_data        (split_data),
     .converter_restart (converter_restart)
   );
@@ -177,9 +230,10 @@ module stowage_dfe (
 
   farrow_resampler resampler (
     .clk                (clk_core),
-    .reset              (core_reset),
+    .reset              (resampler_reset),
     .split_valid        (split_valid),
     .split_stream       (split_stream),
+    .split_select       (split_select),
     .split_data         (split_data),
     .converter_restart  (converter_restart),
     .stream_enable      (stream_enable),
@@ -205,7 +259,7 @@ module stowage_dfe (
 
   quantizer quantize (
     .clk                (clk_core),
-    .reset              (core_reset),
+    .reset              (quantizer_reset),
     .resampled_valid    (resampled_valid),
     .resampled_stream   (resampled_stream),
     .resampled_data     (resampled_data),
@@ -235,7 +289,7 @@ module stowage_dfe (
       .STREAM (stream)
     ) buffer (
       .clk               (clk_core),
-      .reset             (core_reset),
+      .reset             (burst_reset[stream]),
       .scan_enable       (scan_enable),
       .stream_enable     (stream_enable[stream]),
       .readout_active    (readout_active[stream]),
@@ -254,13 +308,16 @@ module stowage_dfe (
   end
 
   // DELAY LINES
-  logic [3:0][NUM_TILES-1:0]         line_request_valid;
-  logic [NUM_TILES-1:0][9:0]         line_request_word;
-  logic [NUM_TILES-1:0][7:0]         line_request_tag;
-  logic [3:0][NUM_TILES-1:0]         line_request_grant;
+  logic [3:0][NUM_TILES-1:0]         line_first_valid;
+  logic [NUM_TILES-1:0][9:0]         line_first_word;
+  logic [NUM_TILES-1:0][6:0]         line_first_tag;
+  logic [3:0][NUM_TILES-1:0]         line_second_valid;
+  logic [NUM_TILES-1:0][9:0]         line_second_word;
+  logic [NUM_TILES-1:0][6:0]         line_second_tag;
+  logic [3:0][NUM_TILES-1:0]         line_grant;
   logic [3:0]                        line_return_valid;
   logic [3:0][TILE_WIDTH-1:0]        line_return_tile;
-  logic [3:0][7:0]                   line_return_tag;
+  logic [3:0][6:0]                   line_return_tag;
   logic [3:0][63:0]                  line_return_data;
 
   for (genvar stream = 0; stream < 4; stream++) begin : lines
@@ -269,17 +326,20 @@ module stowage_dfe (
       .NUM_TILES (NUM_TILES)
     ) line (
       .clk                (clk_core),
-      .reset              (core_reset),
+      .reset              (line_reset[stream]),
       .scan_enable        (scan_enable),
       .stream_enable      (stream_enable[stream]),
       .quantized_valid    (quantized_valid),
       .quantized_stream   (quantized_stream),
       .quantized_data     (quantized_data),
       .quantized_position (quantized_position),
-      .request_valid      (line_request_valid[stream]),
-      .request_word       (line_request_word),
-      .request_tag        (line_request_tag),
-      .request_grant      (line_request_grant[stream]),
+      .first_valid        (line_first_valid[stream]),
+      .first_word         (line_first_word),
+      .first_tag          (line_first_tag),
+      .second_valid       (line_second_valid[stream]),
+      .second_word        (line_second_word),
+      .second_tag         (line_second_tag),
+      .grant              (line_grant[stream]),
       .return_valid       (line_return_valid[stream]),
       .return_tile        (line_return_tile[stream]),
       .return_tag         (line_return_tag[stream]),
@@ -306,7 +366,7 @@ module stowage_dfe (
     .NUM_TILES (NUM_TILES)
   ) switch (
     .clk                (clk_core),
-    .reset              (core_reset),
+    .reset              (switch_reset),
     .quantized_valid    (quantized_valid),
     .quantized_stream   (quantized_stream),
     .quantized_data     (quantized_data),
@@ -326,10 +386,13 @@ module stowage_dfe (
     .read_return_valid  (tile_return_valid),
     .read_return_data   (tile_return_data),
     .read_return_tag    (tile_return_tag),
-    .line_request_valid (line_request_valid),
-    .line_request_word  (line_request_word),
-    .line_request_tag   (line_request_tag),
-    .line_request_grant (line_request_grant),
+    .line_first_valid   (line_first_valid),
+    .line_first_word    (line_first_word),
+    .line_first_tag     (line_first_tag),
+    .line_second_valid  (line_second_valid),
+    .line_second_word   (line_second_word),
+    .line_second_tag    (line_second_tag),
+    .line_grant         (line_grant),
     .line_return_valid  (line_return_valid),
     .line_return_tile   (line_return_tile),
     .line_return_tag    (line_return_tag),
@@ -342,19 +405,18 @@ module stowage_dfe (
   logic [NUM_TILES-1:0][164:0]  tile_report_data;
   logic [NUM_TILES-1:0]         tile_report_ready;
   logic [NUM_TILES-1:0]         offer_valid;
-  logic [NUM_TILES-1:0]         offer_ready;
 
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : tiles
     processing_tile processor (  /* verilator lint_off PINCONNECTEMPTY */
       .clk               (clk_core),
-      .reset             (core_reset),
+      .reset             (tile_reset[tile]),
       .tile_enable       (tile_enable[tile]),
       .scan_enable       (scan_enable),
       .scan_in           (scan_in[4*tile +: 4]),
       .scan_out          (),
       .config_write      (config_write[tile]),
       .config_read       (config_read[tile]),
-      .config_address    (config_address),
+      .config_address    (config_address[tile]),
       .config_write_data (config_write_data),
       .config_read_data  (config_read_data[tile]),
       .tile_stream       (tile_stream[tile]),
@@ -381,8 +443,7 @@ module stowage_dfe (
 
   // REPORT OFFERS AND STATUS
   // A disabled tile offers nothing and its slots keep their reports until the enable rises.
-  assign offer_valid       = tile_report_valid & tile_enable;
-  assign tile_report_ready = offer_ready & tile_enable;
+  assign offer_valid = tile_report_valid & tile_enable;
 
   always_comb begin
     stream_drop = '0;
@@ -405,11 +466,12 @@ module stowage_dfe (
     .NUM_TILES (NUM_TILES)
   ) scheduler (
     .clk               (clk_core),
-    .reset             (core_reset),
+    .reset             (scheduler_reset),
     .report_valid      (offer_valid),
     .report_data       (tile_report_data),
-    .report_ready      (offer_ready),
+    .report_ready      (tile_report_ready),
     .tile_stream       (tile_stream),
+    .tile_enable_next  (tile_enable_next),
     .stream_enable     (stream_enable),
     .stream_restart    (stream_restart),
     .lookback          (lookback),
@@ -433,7 +495,7 @@ module stowage_dfe (
 
   baseband_port baseband (
     .clk_core            (clk_core),
-    .core_reset          (core_reset),
+    .core_reset          (baseband_port_reset),
     .beat_valid          (beat_valid),
     .beat_ready          (beat_ready),
     .beat_data           (beat_data),
@@ -458,7 +520,7 @@ module stowage_dfe (
   logic [NUM_TILES-1:0][1:0]   check_tile_stream;
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (switch_reset) begin
       check_valid <= '0;
     end else begin
       check_valid <= {check_valid[0], resampled_valid};
@@ -470,7 +532,7 @@ module stowage_dfe (
 
   for (genvar tile = 0; tile < NUM_TILES; tile++) begin : latency_checks
     always_ff @(posedge clk_core) begin
-      if (!core_reset) begin
+      if (!switch_reset) begin
         assert (tile_sample_valid[tile] == (check_valid[1] && check_stream[1] == check_tile_stream[tile]));
         if (tile_sample_valid[tile]) begin
           assert (tile_sample_index[tile][7:0] == check_index[1]);

@@ -19,12 +19,14 @@ module tile_config (
   output logic             remap
 );
 
-  // WRITE PORT REGISTER
+  // PORT REGISTERS
   // Writes are taken one cycle late so that the port goes straight into a
   // register. A ring access has no order against the samples, so the delay
-  // cannot be seen. Bits above 15 of every register are unused.
+  // cannot be seen. Bits above 15 of every register are unused. The address
+  // is held from the cycle before each strobe, so a read decodes it from
+  // this register and its data is still due in the cycle after the strobe.
   logic        write_valid;
-  logic [8:0]  write_address;
+  logic [8:0]  port_address;
   logic [15:0] write_data;
 
   always_ff @(posedge clk) begin
@@ -33,8 +35,8 @@ module tile_config (
     end else begin
       write_valid <= config_write;
     end
-    write_address <= config_address;
-    write_data    <= config_write_data[15:0];
+    port_address <= config_address;
+    write_data   <= config_write_data[15:0];
   end
 
   // WRITE DECODE
@@ -43,10 +45,10 @@ module tile_config (
   logic [2:0] write_number;
   logic [1:0] write_register;
 
-  assign write_stream   = write_valid && write_address == 9'h000;
-  assign write_context  = write_valid && write_address[8:7] == 2'b10 && write_address[1:0] == 2'b00;
-  assign write_number   = write_address[6:4];
-  assign write_register = write_address[3:2];
+  assign write_stream   = write_valid && port_address == 9'h000;
+  assign write_context  = write_valid && port_address[8:7] == 2'b10 && port_address[1:0] == 2'b00;
+  assign write_number   = port_address[6:4];
+  assign write_register = port_address[3:2];
 
   // REMAP
   // The flush lasts three cycles from the registered write, which covers the
@@ -179,24 +181,22 @@ module tile_config (
   end
 
   // READ-BACK
-  // Reads decode the port directly, because the data is due in the next
-  // cycle.
   logic        read_stream;
   logic        read_context;
   logic [2:0]  read_number;
   logic [31:0] read_value;
   logic        read_clock;
 
-  assign read_stream  = config_address == 9'h000;
-  assign read_context = config_address[8:7] == 2'b10 && config_address[1:0] == 2'b00;
-  assign read_number  = config_address[6:4];
+  assign read_stream  = port_address == 9'h000;
+  assign read_context = port_address[8:7] == 2'b10 && port_address[1:0] == 2'b00;
+  assign read_number  = port_address[6:4];
 
   always_comb begin
     read_value = 32'd0;
     if (read_stream) begin
       read_value[1:0] = tile_stream;
     end else if (read_context) begin
-      case (config_address[3:2])
+      case (port_address[3:2])
         2'd0:    read_value[12:3] = lag[read_number];
         2'd1:    read_value[11:3] = window[read_number];
         2'd2:    read_value[15:0] = threshold[read_number];

@@ -22,22 +22,28 @@ module tile_switch #(
   output logic [NUM_TILES-1:0]                   stream_restart,
 
   // TILE READ PORTS
+  // Tag bit 7 is always zero from the tile, so it is neither stored nor returned.
   input  logic [NUM_TILES-1:0]                   read_request,
   input  logic [NUM_TILES-1:0][9:0]              read_word,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [NUM_TILES-1:0][7:0]              read_tag,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [NUM_TILES-1:0]                   read_grant,
   output logic [NUM_TILES-1:0]                   read_return_valid,
   output logic [NUM_TILES-1:0][63:0]             read_return_data,
   output logic [NUM_TILES-1:0][7:0]              read_return_tag,
 
   // DELAY LINES
-  output logic [3:0][NUM_TILES-1:0]              line_request_valid,
-  output logic [NUM_TILES-1:0][9:0]              line_request_word,
-  output logic [NUM_TILES-1:0][7:0]              line_request_tag,
-  input  logic [3:0][NUM_TILES-1:0]              line_request_grant,
+  output logic [3:0][NUM_TILES-1:0]              line_first_valid,
+  output logic [NUM_TILES-1:0][9:0]              line_first_word,
+  output logic [NUM_TILES-1:0][6:0]              line_first_tag,
+  output logic [3:0][NUM_TILES-1:0]              line_second_valid,
+  output logic [NUM_TILES-1:0][9:0]              line_second_word,
+  output logic [NUM_TILES-1:0][6:0]              line_second_tag,
+  input  logic [3:0][NUM_TILES-1:0]              line_grant,
   input  logic [3:0]                             line_return_valid,
   input  logic [3:0][$clog2(NUM_TILES)-1:0]      line_return_tile,
-  input  logic [3:0][7:0]                        line_return_tag,
+  input  logic [3:0][6:0]                        line_return_tag,
   input  logic [3:0][63:0]                       line_return_data
 );
 
@@ -69,98 +75,135 @@ module tile_switch #(
       end
     end
 
-    // READ REQUEST BUFFER
-    // Two entries, so the grant to the tile comes from a register and the tile can still issue
-    // a read on every cycle. An entry keeps the stream that the tile served when it was taken,
-    // so its word always returns to the tile.
-    logic [1:0] entry_count;
-    logic [9:0] head_word;
-    logic [7:0] head_tag;
-    logic [1:0] head_stream;
-    logic [9:0] next_word;
-    logic [7:0] next_tag;
-    logic [1:0] next_stream;
-    logic [3:0] line_grant;
-    logic       head_taken;
+    // READ REQUEST QUEUE
+    // Entry 0 is the oldest. The delay line registers its grant, so the switch removes a granted
+    // entry one cycle after the grant, and the delay line asks for entry 1 in that cycle. Three
+    // entries keep one read a cycle going with that lag, and the grant to the tile stays a
+    // register compare. An entry keeps the stream that the tile served when it was taken, so its
+    // word always returns to the tile.
+    logic [1:0]      entry_count;
+    logic [2:0][9:0] entry_word;
+    logic [2:0][6:0] entry_tag;
+    logic [2:0][1:0] entry_stream;
+    logic [3:0]      line_granted;
+    logic            pop;
+    logic [1:0]      kept_count;
+    logic [1:0]      next_count;
+    logic [1:0]      next_first_stream;
+    logic [1:0]      next_second_stream;
 
-    for (genvar stream = 0; stream < 4; stream++) begin : grants
-      assign line_grant[stream] = line_request_grant[stream][tile];
-    end
-
-    assign read_grant[tile] = read_request[tile] && entry_count != 2'd2;
-    assign head_taken       = |(line_grant & (4'd1 << head_stream));
+    assign read_grant[tile] = read_request[tile] && entry_count != 2'd3;
+    assign pop              = |line_granted;
+    assign kept_count       = entry_count - 2'(pop);
+    assign next_count       = kept_count + 2'(read_grant[tile]);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         entry_count <= '0;
       end else begin
-        entry_count <= entry_count + 2'(read_grant[tile]) - 2'(head_taken);
+        entry_count <= next_count;
       end
     end
 
-    // A new request goes to the head when the buffer is empty once the head has left.
-    always_ff @(posedge clk) begin
-      if (read_grant[tile] && entry_count == 2'(head_taken)) begin
-        head_word   <= read_word[tile];
-        head_tag    <= read_tag[tile];
-        head_stream <= tile_stream[tile];
-      end else if (head_taken) begin
-        head_word   <= next_word;
-        head_tag    <= next_tag;
-        head_stream <= next_stream;
+    for (genvar stream = 0; stream < 4; stream++) begin : grants
+      assign line_granted[stream] = line_grant[stream][tile];
+    end
+
+    for (genvar entry = 0; entry < 2; entry++) begin : entries
+      always_ff @(posedge clk) begin
+        if (read_grant[tile] && kept_count == 2'(entry)) begin
+          entry_word[entry]   <= read_word[tile];
+          entry_tag[entry]    <= read_tag[tile][6:0];
+          entry_stream[entry] <= tile_stream[tile];
+        end else if (pop) begin
+          entry_word[entry]   <= entry_word[entry + 1];
+          entry_tag[entry]    <= entry_tag[entry + 1];
+          entry_stream[entry] <= entry_stream[entry + 1];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (read_grant[tile] && entry_count != 2'(head_taken)) begin
-        next_word   <= read_word[tile];
-        next_tag    <= read_tag[tile];
-        next_stream <= tile_stream[tile];
+      if (read_grant[tile] && kept_count == 2'd2) begin
+        entry_word[2]   <= read_word[tile];
+        entry_tag[2]    <= read_tag[tile][6:0];
+        entry_stream[2] <= tile_stream[tile];
+      end
+    end
+
+    always_comb begin
+      if (read_grant[tile] && kept_count == 2'd0) begin
+        next_first_stream = tile_stream[tile];
+      end else if (pop) begin
+        next_first_stream = entry_stream[1];
+      end else begin
+        next_first_stream = entry_stream[0];
+      end
+      if (read_grant[tile] && kept_count == 2'd1) begin
+        next_second_stream = tile_stream[tile];
+      end else if (pop) begin
+        next_second_stream = entry_stream[2];
+      end else begin
+        next_second_stream = entry_stream[1];
       end
     end
 
     // OUTSTANDING READS
-    // A head entry for another stream waits until the reads in flight have returned, so two
-    // delay lines never return to one tile in the same cycle and grant order holds.
+    // An entry for another stream waits until the reads in flight have returned, so two delay
+    // lines never return to one tile in the same cycle and grant order holds. Reads are counted
+    // as their entries leave, one cycle after the grant.
     logic [1:0] outstanding;
     logic [1:0] outstanding_stream;
+    logic [1:0] next_outstanding;
+    logic [1:0] next_outstanding_stream;
     logic [3:0] returning;
     logic       returned;
-    logic       head_ready;
+    logic       next_first_ready;
 
     for (genvar stream = 0; stream < 4; stream++) begin : returns
       assign returning[stream] = line_return_valid[stream] && line_return_tile[stream] == TILE_WIDTH'(tile);
     end
 
-    assign returned   = |returning;
-    assign head_ready = entry_count != 2'd0 && (outstanding == 2'd0 || outstanding_stream == head_stream);
+    assign returned                = |returning;
+    assign next_outstanding        = outstanding + 2'(pop) - 2'(returned);
+    assign next_outstanding_stream = pop ? entry_stream[0] : outstanding_stream;
+    assign next_first_ready        = next_count != 2'd0 &&
+                                     (next_outstanding == 2'd0 || next_outstanding_stream == next_first_stream);
 
     always_ff @(posedge clk) begin
       if (reset) begin
         outstanding <= '0;
       end else begin
-        outstanding <= outstanding + 2'(head_taken) - 2'(returned);
+        outstanding <= next_outstanding;
       end
+      outstanding_stream <= next_outstanding_stream;
     end
 
+    // DELAY-LINE REQUEST REGISTERS
+    // Entry 0 is offered to its stream when the order allows. Entry 1 is offered too; the delay
+    // line takes it only in the cycle after it granted entry 0, when entry 0 is its own stream's.
     always_ff @(posedge clk) begin
-      if (head_taken) begin
-        outstanding_stream <= head_stream;
+      for (int stream = 0; stream < 4; stream++) begin
+        if (reset) begin
+          line_first_valid[stream][tile]  <= 1'b0;
+          line_second_valid[stream][tile] <= 1'b0;
+        end else begin
+          line_first_valid[stream][tile]  <= next_first_ready && next_first_stream == 2'(stream);
+          line_second_valid[stream][tile] <= next_count[1] && next_second_stream == 2'(stream);
+        end
       end
     end
 
-    // DELAY-LINE REQUEST
-    for (genvar stream = 0; stream < 4; stream++) begin : requests
-      assign line_request_valid[stream][tile] = head_ready && head_stream == 2'(stream);
-    end
-
-    assign line_request_word[tile] = head_word;
-    assign line_request_tag[tile]  = head_tag;
+    assign line_first_word[tile]  = entry_word[0];
+    assign line_first_tag[tile]   = entry_tag[0];
+    assign line_second_word[tile] = entry_word[1];
+    assign line_second_tag[tile]  = entry_tag[1];
 
     // READ RETURN REGISTER
     // This register closes the delay-line read: macro access, bank select and the wire to here.
     logic [63:0] return_data;
-    logic [7:0]  return_tag;
+    logic [6:0]  return_tag;
+    logic [6:0]  returned_tag;
 
     always_comb begin
       return_data = '0;
@@ -184,9 +227,11 @@ module tile_switch #(
     always_ff @(posedge clk) begin
       if (returned) begin
         read_return_data[tile] <= return_data;
-        read_return_tag[tile]  <= return_tag;
+        returned_tag           <= return_tag;
       end
     end
+
+    assign read_return_tag[tile] = {1'b0, returned_tag};
 
   end
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Every fix below is in the plan or the interface, and a test marked planned does not exist yet.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Every fix below is in the plan or the interface. A test marked planned does not exist yet, and every other test named here has been run and passes.
 
 .. list-table::
    :header-rows: 1
@@ -16,32 +16,32 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With a six-word run buffer, a one-sample run at 122.88 MS/s still needs three reads, so a sample costs 24 tile cycles against 9.16 between samples. No NR sample finds the tile idle, the first update reaches the detector after 14 cycles on average (25 at worst), and an idle LTE tile puts the eighth context at cycle 29.
      - high
      - Three words per context (24 words), refilled by half-words four samples ahead, so a run of k samples takes k cycles and a stream makes at most 48 reads per batch. The bound applies to the first update in an idle tile (cycle 8), and the eighth context follows at cycle 15.
-     - latency assertion in every bench run, bench run workload, model/throughput.py (planned)
+     - latency assertions in every bench run, bench run workload (3.4952 updates per cycle), model/throughput.py
    * - R2
      - The tile enable gated the whole tile. A core reset disables it, the gate closes, and the queue pointers, peak detector and report valid keep stale values (unknown in four-state simulation). A context written while the tile is off is lost, and a tile enabled again finishes an old excursion with an index from its previous stream.
      - high
      - Configuration, enables and ring-facing logic on the ungated clock, every functional gate held open during its domain's reset, and working state cleared in the first cycle after an enable rises.
-     - four-state simulation, bench runs config and reset_core (planned)
+     - four-state simulation (tb/run_four_state.sh), bench runs remap and reset_core
    * - R3
      - A context enabled in mid-stream with C = E = 0 subtracts terms it never added, so E sits near zero on noise and reports flood the port. Changing W from 64 to 32 leaves 32 old samples in E for good, and after reset the first NR run reads a word never written, which stays in C for L + W samples.
      - high
      - Each of these events restarts the window. A fill count keeps every delayed term at zero until its sample is newer than the restart, and reports stay off for L + W samples. Project simulations use a corrected SRAM model, because the kit's model ORs each write into the old word.
-     - bench run config, four-state simulation, signoff gatesim from different memory fills (planned)
+     - bench run config, four-state simulation; signoff gatesim from different memory fills (planned)
    * - R4
      - With L = 64 and W = 128 the Wi-Fi STF metric is flat from sample 191 to 639, and the peak can fall anywhere in those 449 samples. A look-back counted from the peak that reaches sample 0 after a late peak reaches into overwritten words after an early one, and a shorter one loses up to the first 105 samples of the burst.
      - high
      - The report carries the first-crossing index and the look-back counts from it. A start older than the oldest sample held is clamped to it and flagged.
-     - bench run mix, first 640 read-out samples against the model (planned)
+     - bench runs mix (two seeds), read-out samples from the burst's first against the model
    * - R5
      - On the earlier 290 x 145 um die, the 110 um of west edge above the keep-out cannot hold three stacked pairs of 42 um macros (126 um), and no stack of keep-out, delay-line row and 84 um burst buffer (161 um) fits in 145 um. Read buses would cross 80 um of macro with no room for repeaters.
      - high
      - A tall die of about 162 x 324 um, with the delay-line array in four columns above the keep-out, the burst buffers above it and the tiles in one column on the east side.
-     - floorplan and scan targets script on the placed top at its computed size (planned)
+     - flow/check_floorplan.tcl on the placed top (run placement-top-1)
    * - R6
      - With a 230 ps mean, late accumulators sit at 350 ps before the 15 ps routing tolerance. With clk_core at the north edge the delay-line macros were the farthest sinks, at 150 to 180 ps at best, and making them 120 ps early would push the mean to 270 to 300 ps and the late group to 390 to 420 ps. The top's latency figure did not see the tile's tree.
      - high
      - Offsets set from placed timing with early preferred, every sink planned within 335 ps, clk_core on the west edge beside the delay-line array, and arrivals reported flat through the tile.
-     - CTS trial, flat clock arrivals script (planned)
+     - placed delay-line read path (run placement-top-1); CTS trial and flat clock arrivals script (planned)
    * - R7
      - At about 2.5 W/mm2, one source point per bump on a 40 um grid gives 2.5 to 2.7% at the top, over its earlier 2.0% share. The keep-out removes the bump nearest the densest macros (3.6 W/mm2), and the tile's drop between feeds was counted at neither level.
      - medium
@@ -51,12 +51,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Sign-off counts each hardened tile at its full footprint, and the earlier die read 56 to 60%, which fails the utilization check.
      - medium
      - The top is sized with every tile at its footprint, and the tile's own utilization is set separately.
-     - utilization from the floorplan and scan targets script (planned)
+     - utilization from flow/check_floorplan.tcl (run placement-top-1)
    * - R9
      - A ring reset at this node drops bytes 3 to 5 of a passing seven-byte packet. The next node joins bytes 6 and 7 to the following packet and writes the wrong register without an error, and this node, out of reset, may take byte 6 as a header.
      - medium
      - At least one idle cycle between packets. A node discards bytes until it has seen ring_in_valid low, after its reset and after a packet that ends short.
-     - bench run reset_ring (planned)
+     - bench run reset_ring
    * - R10
      - OpenSTA passes no clock edge through a gate whose test enable is held at 1, so a flow SDC with scan_enable at 1 never repairs hold on the scan paths behind the gates. Sign-off does time them, and the paths into a late skew group fail hold at FF.
      - medium
@@ -66,39 +66,39 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With a 256-sample look-back at 80 MS/s, 336 samples are in use when a read-out starts. baseband_ready held low for 8.6 us lets the writer overwrite unread words, which are then sent as if they followed. Two antennas that report one burst lose the second look-back if their read-outs are served in turn.
      - medium
      - The read-out compares its index with the writer's and ends with an overrun status beat, and active read-outs are interleaved beat by beat.
-     - bench run backpressure (planned)
+     - bench run backpressure
    * - R12
      - A chain kept inside a late skew group has skewed first and last flops, while port registers must be unskewed.
      - low
      - A chain may cross from one skew group to another once, with a lockup latch or hold delay at the crossing, and its first and last flops are unskewed.
-     - signoff timing in shift at SS and FF, scan shift simulation (planned)
+     - scan shift simulation (tests/scan, placed databases); signoff timing in shift at SS and FF (planned)
    * - C1
      - A tile disabled with a report offered stops its clock with the valid high, and the scheduler takes the same report again and again. A stream disabled during a read-out leaves the burst buffer's read data frozen in the same way.
      - high
      - The offer is masked by the tile enable. A stream disable ends the read-out with a status beat before the buffer's clock stops.
-     - bench run config (planned)
+     - bench run remap
    * - C2
      - A ring node that is sending its response can receive a packet that it must forward, and one of the two is lost or corrupted.
      - medium
      - One access outstanding on the whole ring. The master waits for the response, or for a 32-cycle timeout, before it sends the next packet.
-     - bench run ring (planned)
+     - bench run ring
    * - C3
      - A rate word of f_out/f_in added at each input leaves a remainder in output periods, while the Farrow needs the fraction in input periods. NR and LTE hide it because their remainder is always zero, but every Wi-Fi sample is interpolated at the wrong point.
      - high
      - The rate word is f_in/f_out. The position counts down by one per input and the word is added at each output, so the remainder is the Farrow fraction.
-     - bench run mix, Wi-Fi output against the model (planned)
+     - bench run mix, Wi-Fi output against the model
    * - C4
      - A read-out has no defined end, and a second capture on the same stream has no defined outcome.
      - medium
      - READOUT_LENGTH per stream. The reader waits for the writer and ends with baseband_last at that length. A capture during an active read-out is sent with a capture-busy flag and starts nothing.
-     - bench runs backpressure and mix (planned)
+     - bench runs backpressure and mix
    * - C5
      - A core reset alone breaks the baseband stream in mid-packet. A baseband reset during a three-beat report sends the remaining beats without their start.
      - medium
      - After a core reset the offered beat is held until taken, then every open packet is closed by an abort beat with baseband_last. After a baseband reset a partly sent report is dropped and the stream resumes at a packet boundary.
-     - bench runs reset_core and reset_baseband (planned)
+     - bench runs reset_core and reset_baseband
    * - C6
      - Detection reports that meet in one tile can be lost without a trace or stall the tile.
      - medium
      - A pending-report slot per context and no stall. A report that finds its slot full is dropped and sets a sticky lost-report bit (STATUS.REPORT_LOST).
-     - bench run backpressure (planned)
+     - bench run backpressure

@@ -235,7 +235,7 @@ The tile is hardened once and placed NUM_TILES times, with no parameter. It gate
    * - config_address
      - in
      - 9
-     - Byte offset within the tile's 0x200 block
+     - Byte offset within the tile's 0x200 block, valid from the cycle before the strobe and held through it
    * - config_write_data
      - in
      - 32

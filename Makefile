@@ -101,25 +101,34 @@ $(eval $(call level_rules,stowage_dfe,$(TOP_JSON) $(call design_files,$(TOP_JSON
   $(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib $(TILE_VIEWS)/processing_tile_fast.lib))
 
 # Tile views for the top. Each corner is written in a session of its own, because with both
-# corners loaded the fast view gets the slow clock-to-output.
+# corners loaded the fast view gets the slow clock-to-output. Sign-off also reads a typical view,
+# which the flow itself never loads, so its Liberty list is handed over here.
 TILE_RESULTS := $(call results,processing_tile)
-$(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib $(TILE_VIEWS)/processing_tile_fast.lib &: \
-  $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb
+$(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib $(TILE_VIEWS)/processing_tile_fast.lib \
+$(TILE_VIEWS)/processing_tile_typical.lib &: $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb
 	mkdir -p $(TILE_VIEWS)
 	$(call orfs,processing_tile) ABSTRACT_SOURCE=$(TILE_ABSTRACT_STAGE) CORNERS=slow do-generate_abstract
 	$(call orfs,processing_tile) ABSTRACT_SOURCE=$(TILE_ABSTRACT_STAGE) CORNERS=fast do-generate_abstract
+	$(call orfs,processing_tile) ABSTRACT_SOURCE=$(TILE_ABSTRACT_STAGE) CORNERS=typical \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(RAM_LIBS)' do-generate_abstract
 	cp $(TILE_RESULTS)/processing_tile.lef $(TILE_RESULTS)/processing_tile_slow.lib \
-	  $(TILE_RESULTS)/processing_tile_fast.lib $(TILE_VIEWS)/
+	  $(TILE_RESULTS)/processing_tile_fast.lib $(TILE_RESULTS)/processing_tile_typical.lib $(TILE_VIEWS)/
 
 .PHONY: tile top
 tile: processing_tile-place
 top: stowage_dfe-place
 
-# Placed timing, the delay-line and accumulator paths, and the layout picture of a level.
+# Placed timing, the delay-line and accumulator paths, congestion, and the layout picture of a level.
+LEF_DIR      := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef
+PICTURE_LEFS_stowage_dfe := $(TILE_VIEWS)/processing_tile.lef
 .PHONY: report-processing_tile report-stowage_dfe
 report-processing_tile report-stowage_dfe: report-%:
 	$(call orfs,$*) ORFS_ODB=$(PROJECT_ROOT)/$(call results,$*)/3_place.odb REPORT_DIR=$(PROJECT_ROOT)/$(FLOW_BUILD)/$*/placed \
 	  RUN_SCRIPT=$(PROJECT_ROOT)/flow/report_placed.tcl RUN_LOG_NAME_STEM=report_placed run
+	$(PYTHON_EXE) flow/picture.py $(FLOW_BUILD)/$*/placed/placed.def $(FLOW_BUILD)/$*/placed/placed.png \
+	  --lef $(PICTURE_LEFS) $(PICTURE_LEFS_$*) 2>&1 | sed '/^Warning/d'
 
 .PHONY: FORCE
 FORCE:
@@ -165,12 +174,27 @@ check-floorplan-bad:
 
 # Sign-off's early checks on every level: constraints and taps on the placed tile, and on the
 # top's synthesized netlist.
-.PHONY: early
+.PHONY: early early-processing_tile early-stowage_dfe
 early: early-processing_tile early-stowage_dfe
 early-processing_tile: $(call results,processing_tile)/3_3_place_gp.odb
-	signoff run signoff/processing_tile.toml -j $(NUM_CORES) --early $< --out build/signoff/processing_tile.early
+	signoff run signoff/processing_tile.toml -j $(NUM_CORES) --early $< --out $(FLOW_BUILD)/processing_tile/early
 early-stowage_dfe: $(call results,stowage_dfe)/1_2_yosys.v
-	signoff run signoff/stowage_dfe.toml -j $(NUM_CORES) --early $< --out build/signoff/stowage_dfe.early
+	signoff run signoff/stowage_dfe.toml -j $(NUM_CORES) --early $< --out $(FLOW_BUILD)/stowage_dfe/early
+
+# The flow's part of CI. The top is synthesized and held to its early checks beside the tile's
+# run through global placement, then the tile gets the flow, floorplan and scan checks, both bad
+# cases and its own early checks.
+.PHONY: ci-flow
+ci-flow:
+	mkdir -p $(FLOW_BUILD)
+	$(MAKE) --no-print-directory early-stowage_dfe > $(FLOW_BUILD)/ci_top.log 2>&1 & top=$$!; \
+	  tile=0; $(MAKE) --no-print-directory processing_tile-gpl || tile=$$?; \
+	  wait $$top || { cat $(FLOW_BUILD)/ci_top.log; exit 1; }; cat $(FLOW_BUILD)/ci_top.log; exit $$tile
+	$(MAKE) --no-print-directory check-flow-processing_tile CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan-processing_tile CHECK_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-flow-bad
+	$(MAKE) --no-print-directory check-floorplan-bad
+	$(MAKE) --no-print-directory early-processing_tile
 
 # ==============================================================================
 # HAND-OFF
@@ -192,6 +216,7 @@ handoff: $(call results,processing_tile)/6_final.gds $(call results,stowage_dfe)
 	done
 	$(MAKE) --no-print-directory TILE_ABSTRACT_STAGE=6_final $(TILE_VIEWS)/processing_tile.lef
 	cp $(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib \
-	  $(TILE_VIEWS)/processing_tile_fast.lib $(HANDOFF)/
+	  $(TILE_VIEWS)/processing_tile_fast.lib $(TILE_VIEWS)/processing_tile_typical.lib $(HANDOFF)/
 
 include verify.mk
+include scan.mk

@@ -25,16 +25,17 @@ bench:
 	signoff run signoff/stowage_dfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	signoff run signoff/stowage_dfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff/mutants
+	signoff run signoff/stowage_dfe.toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 four-state:
 	bash tb/run_four_state.sh
 
 # The checks that CI runs on every landing.
-ci: model mutants processing_tile-gpl early
-	$(MAKE) --no-print-directory check-flow-processing_tile CHECK_STAGE=3_3_place_gp
-	$(MAKE) --no-print-directory check-floorplan-processing_tile CHECK_STAGE=3_3_place_gp
-	$(MAKE) --no-print-directory check-floorplan-bad
+ci: model mutants ci-flow
+	$(MAKE) --no-print-directory scan-shift-processing_tile SCAN_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory scan-shift-bad SCAN_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-cells-processing_tile CELLS_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory check-cells-bad
 
 # Every level from a clean build to GDS, then the sign-off command on each, tile first.
 signoff: handoff

@@ -63,15 +63,12 @@ set_output_delay {*}$outside -min 0 $tile_outputs
 
 # SCAN PORTS
 # All four chains run on clk_core, and the stitching reads this list.
+# The scan ports take the same budget as every other tile port, since the top's chains join them
+# from flops in the switch channel.
 set scan_chain_clocks {clk_core clk_core clk_core clk_core}
-if {$::sdc_mode eq "shift"} {
-  set scan_budget 4000
-} else {
-  set scan_budget 0
-}
-set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $port_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 if {$::sdc_mode eq "shift"} {
   set_input_delay {*}$outside -max 4000 [get_ports scan_enable]

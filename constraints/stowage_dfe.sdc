@@ -88,16 +88,23 @@ set scan_chain_clocks {
   clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core
   clk_core clk_core clk_core clk_core clk_converter clk_converter clk_baseband clk_ring
 }
+# In functional mode the scan inputs sit still behind scan_enable, and they take half a core
+# period there, as the tile's ports do.
 if {$::sdc_mode eq "shift"} {
-  set scan_budget 4000
+  set scan_input  4000
+  set scan_output 4000
+} elseif {$::sdc_mode eq "func"} {
+  set scan_input  444
+  set scan_output 0
 } else {
-  set scan_budget 0
+  set scan_input  0
+  set scan_output 0
 }
 for {set chain 0} {$chain < 16} {incr chain} {
   set outside [at_mean_arrival [lindex $scan_chain_clocks $chain]]
-  set_input_delay {*}$outside -max $scan_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -max $scan_input [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
-  set_output_delay {*}$outside -max $scan_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -max $scan_output [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 if {$::sdc_mode eq "shift"} {

@@ -182,6 +182,20 @@ if {$keepout > 0} {
 }
 
 # PIN SIDES
+set array_bottom {}
+set array_top {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend array_bottom [[$inst getBBox] yMin]
+    lappend array_top [[$inst getBBox] yMax]
+  }
+}
+set array_span {0 0}
+if {$array_bottom ne ""} {
+  set array_span [list [tcl::mathfunc::min {*}$array_bottom] [tcl::mathfunc::max {*}$array_top]]
+} elseif {$top} {
+  fail "pins: no delay-line macro to place clk_core beside"
+}
 proc side_of {bterm} {
   set box [$bterm getBBox]
   set die [[ord::get_db_block] getDieArea]
@@ -222,7 +236,7 @@ foreach bterm [$block getBTerms] {
   if {$top && $side eq "south" && [microns [$box xMin]] < $keepout} {
     fail "pins: $name lies beside the keep-out"
   }
-  if {$top && $name eq "clk_core" && ([microns [$box yMin]] < 38.0 / 324 * $die_height || [microns [$box yMax]] > 166.0 / 324 * $die_height)} {
+  if {$top && $name eq "clk_core" && ([$box yMin] < [lindex $array_span 0] || [$box yMax] > [lindex $array_span 1])} {
     fail "pins: clk_core is not beside the delay-line array"
   }
 }

@@ -111,8 +111,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Before detailed placement the cells sit off their rows, so there only the grid and the fixed
+# instances are held to it. The supply nets of every cell are checked above at every stage.
+set grid_options {}
+if {[regexp {^(2_|3_[1-3]_)} [file tail $::env(CHECK_ODB)]]} {
+  set grid_options -floorplanning
+}
 foreach net {VDD VSS} {
-  if {[catch {check_power_grid -net $net} message]} {
+  if {[catch {check_power_grid -net $net {*}$grid_options} message]} {
     fail "supply: $net grid: $message"
   }
 }

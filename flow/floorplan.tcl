@@ -21,20 +21,56 @@ proc microns {value} {
 
 # CONVERTER PLL KEEP-OUT
 # A placement blockage keeps cells out, and an obstruction on every metal and via layer keeps
-# out signal routing and the power grid.
+# out signal routing and the power grid. The rows under it are cut back to its east edge, so
+# that no tap, end cap or rail lands inside.
 set keepout $::env(KEEPOUT_SIZE)
 if {$keepout > 0} {
-  odb::dbBlockage_create $block 0 0 [microns $keepout] [microns $keepout]
+  set edge [microns $keepout]
+  odb::dbBlockage_create $block 0 0 $edge $edge
   foreach layer [$tech getLayers] {
     if {[$layer getType] in {ROUTING CUT}} {
-      odb::dbObstruction_create $block $layer 0 0 [microns $keepout] [microns $keepout]
+      odb::dbObstruction_create $block $layer 0 0 $edge $edge
     }
+  }
+  set cut_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $edge && [$box xMin] < $edge} {
+      lappend cut_rows $row
+    }
+  }
+  foreach row $cut_rows {
+    set site [$row getSite]
+    set step [$site getWidth]
+    lassign [$row getOrigin] x y
+    set skipped [expr {($edge - $x + $step - 1) / $step}]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set count [expr {[$row getSiteCount] - $skipped}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [expr {$x + $skipped * $step}] $y $orient HORIZONTAL $count $step
   }
 }
 
 # PINS
 # Pins are placed one by one in a fixed order, which is the pin order handed to integration.
-# A row runs from one point to another along an edge, with the pins evenly spaced.
+# A row runs from one point to another along an edge, with the pins evenly spaced. place_pin
+# takes the pin's centre, so each pin is set half its depth inside the die edge and on the
+# nearest routing track of its layer, where the top can reach it from its own tracks.
+proc on_track {layer along edge} {
+  set grid [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+  set target [expr {round($along * $dbu)}]
+  set best [lindex $tracks 0]
+  foreach track $tracks {
+    if {abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [expr {$best / double($dbu)}]
+}
+
 proc place_row {names edge from to layers} {
   set die [[ord::get_db_block] getDieArea]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -43,14 +79,14 @@ proc place_row {names edge from to layers} {
   set count [llength $names]
   set step [expr {($to - $from) / max($count, 1)}]
   foreach name $names index [lsearch -all $names *] {
-    set along [expr {$from + ($index + 0.5) * $step}]
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
+    set along [on_track $layer [expr {$from + ($index + 0.5) * $step}] $edge]
     set wire [expr {[[[[ord::get_db] getTech] findLayer $layer] getWidth] / double($dbu)}]
     switch $edge {
-      south { set location [list $along 0];       set size [list $wire 0.4] }
-      north { set location [list $along $height]; set size [list $wire 0.4] }
-      west  { set location [list 0 $along];       set size [list 0.4 $wire] }
-      east  { set location [list $width $along];  set size [list 0.4 $wire] }
+      south { set location [list $along 0.2];                    set size [list $wire 0.4] }
+      north { set location [list $along [expr {$height - 0.2}]]; set size [list $wire 0.4] }
+      west  { set location [list 0.2 $along];                    set size [list 0.4 $wire] }
+      east  { set location [list [expr {$width - 0.2}] $along];  set size [list 0.4 $wire] }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
   }
@@ -59,6 +95,7 @@ proc place_row {names edge from to layers} {
 set across $::env(PIN_LAYERS_ACROSS)
 set along  $::env(PIN_LAYERS_ALONG)
 if {$::env(DESIGN_NAME) eq "stowage_dfe"} {
+  source $::env(PROJECT_ROOT)/flow/regions.tcl
   set start [expr {$keepout + 5}]
   set end [expr {$die_width - 2}]
   set middle [expr {($start + $end) / 2}]
@@ -78,14 +115,14 @@ if {$::env(DESIGN_NAME) eq "stowage_dfe"} {
   place_row {clk_baseband rst_baseband_n} north [expr {$middle - 1}] [expr {$middle + 1}] $along
   place_row [lrange $baseband $half end] north [expr {$middle + 1}] $end $along
 
-  # The core clock enters on the west edge beside the delay-line array.
-  set core_y [expr {0.31 * $die_height}]
-  place_row {clk_core rst_core_n} west [expr {$core_y - 1}] [expr {$core_y + 1}] $across
+  # The core clock comes in on the west edge through the gap between the first two banks of the
+  # delay-line array, so the macros are its nearest sinks.
+  place_row {clk_core rst_core_n} west [expr {$clock_entry - 1}] [expr {$clock_entry + 1}] M4
 
-  # Ring, scan and the ring clock on the west edge above the burst buffers.
+  # Ring, scan and the ring clock on the west edge beside the output band.
   set ring [concat ring_in_valid [ports ring_in_data*] ring_out_valid [ports ring_out_data*] [ports ring_node_id*]]
   set scan [concat scan_enable [ports scan_in*] [ports scan_out*]]
-  place_row [concat $ring clk_ring rst_ring_n $scan] west [expr {0.815 * $die_height}] [expr {$die_height - 2}] $across
+  place_row [concat $ring clk_ring rst_ring_n $scan] west $tile_top [expr {$die_height - 2}] $across
 } else {
   # Every tile pin faces the switch registers on the west edge, with reports at the north end
   # toward the output scheduler and the clock in the middle.

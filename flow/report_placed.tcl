@@ -47,17 +47,46 @@ report_checks -path_delay min -group_path_count 10 > $out/hold_fast.rpt
 
 # DELAY-LINE READ
 # From each delay-line macro's clock to the switch's read return registers.
-set macros [get_pins -quiet */clk -filter "ref_name =~ fakeram_256x64"]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend macros [get_pins [$inst getName]/clk]
+  }
+}
 set returns [register_pins *read_return_data* D]
 if {[llength $macros] > 0 && [llength $returns] > 0} {
   report_checks -path_delay max -from $macros -to $returns -format full_clock_expanded \
     -fields {slew cap fanout} > $out/delay_line_read.rpt
+  report_checks -path_delay max -from $macros -to $returns -group_path_count 12 -unique_paths_to_endpoint \
+    -format end > $out/delay_line_read_ends.rpt
+  set path [lindex [find_timing_paths -from $macros -to $returns -path_delay max] 0]
+  set slack [get_property $path slack]
+  set summary [open $out/summary.txt a]
+  puts $summary [format "delay-line read slack %.1f ps, early macro clock offset needed %.1f ps" $slack [expr {max(0.0, -$slack)}]]
+  close $summary
 }
 
 # ACCUMULATOR
-# Into the hypothesis accumulators, whose add and bypass close in one cycle.
-set accumulators [register_pins *accumulators* D]
+# The add into the accumulator register and the bypass back into the issue register, which
+# close in one cycle each.
+set accumulators {}
+foreach pattern {*accumulator_real* *accumulator_imag* *accumulator_energy* *issue_previous_*} {
+  lappend accumulators {*}[register_pins $pattern D]
+}
 if {[llength $accumulators] > 0} {
   report_checks -path_delay max -to $accumulators -format full_clock_expanded \
     -fields {slew cap fanout} > $out/accumulator.rpt
+  set path [lindex [find_timing_paths -to $accumulators -path_delay max] 0]
+  set slack [get_property $path slack]
+  set summary [open $out/summary.txt a]
+  puts $summary [format "accumulator slack %.1f ps, late accumulator offset needed %.1f ps" $slack [expr {max(0.0, -$slack)}]]
+  close $summary
 }
+
+# PICTURE
+write_def $out/placed.def
+
+# CONGESTION
+# A global route with the flow's layer settings, allowed to overflow, gives the placed congestion.
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose -congestion_report_file $out/congestion.rpt

@@ -26,29 +26,43 @@ module tile_report_slots (
   // Otherwise the select moves to the next full slot above the last one
   // taken, wrapping round, so no context waits behind the others. A report
   // written in this cycle is a candidate at once and is offered in the next.
+  // The next select is worked out both for a take and for none, and
+  // report_ready only chooses between them, because it arrives late.
   logic [7:0] offer_select;     // one-hot
   logic [7:0] last_taken;       // one-hot
   logic [7:0] taken;
-  logic [7:0] written;
-  logic [7:0] candidates;
-  logic [7:0] above_last;
-  logic [7:0] upper;
-  logic [7:0] pick;
+  logic [7:0] written_kept;
+  logic [7:0] written_taken;
+  logic [7:0] candidates_kept;
+  logic [7:0] candidates_taken;
+  logic [7:0] upper_kept;
+  logic [7:0] upper_taken;
+  logic [7:0] pick_kept;
+  logic [7:0] pick_taken;
   logic [2:0] offered_context;
   logic       take;
 
-  assign take       = report_valid && report_ready;
-  assign taken      = offer_select & {8{take}};
-  assign candidates = (slot_valid & ~taken) | written;
-  assign above_last = ~(((take ? offer_select : last_taken) << 1) - 8'd1);
-  assign upper      = candidates & above_last;
-  assign pick       = (upper != 8'd0) ? (upper & (~upper + 8'd1)) : (candidates & (~candidates + 8'd1));
+  assign take  = report_valid && report_ready;
+  assign taken = offer_select & {8{take}};
+
+  assign written_kept     = finish & ~slot_valid;
+  assign written_taken    = finish & (~slot_valid | offer_select);
+  assign candidates_kept  = slot_valid | written_kept;
+  assign candidates_taken = (slot_valid & ~offer_select) | written_taken;
+  assign upper_kept       = candidates_kept & ~((last_taken << 1) - 8'd1);
+  assign upper_taken      = candidates_taken & ~((offer_select << 1) - 8'd1);
+  assign pick_kept        = (upper_kept != 8'd0) ? (upper_kept & (~upper_kept + 8'd1))
+                                                 : (candidates_kept & (~candidates_kept + 8'd1));
+  assign pick_taken       = (upper_taken != 8'd0) ? (upper_taken & (~upper_taken + 8'd1))
+                                                  : (candidates_taken & (~candidates_taken + 8'd1));
 
   always_ff @(posedge clk) begin
     if (clear) begin
       offer_select <= 8'd0;
-    end else if (!(report_valid && !report_ready)) begin
-      offer_select <= pick;
+    end else if (!report_valid) begin
+      offer_select <= pick_kept;
+    end else if (report_ready) begin
+      offer_select <= pick_taken;
     end
   end
 
@@ -86,7 +100,6 @@ module tile_report_slots (
 
     assign free       = !full || taken[h];
     assign write      = finish[h] && free;
-    assign written[h] = write;
     assign lost[h]    = finish[h] && !free;
 
     always_ff @(posedge clk) begin

@@ -24,7 +24,7 @@ name = "fakeram_256x128"
 name = "processing_tile"
 lef = "build/flow/processing_tile/views/processing_tile.lef"
 gds = "build/flow/processing_tile/results/asap7/processing_tile/base/6_final.gds"
-lib = { slow = "build/flow/processing_tile/views/processing_tile_slow.lib", fast = "build/flow/processing_tile/views/processing_tile_fast.lib" }
+lib = { slow = "build/flow/processing_tile/views/processing_tile_slow.lib", fast = "build/flow/processing_tile/views/processing_tile_fast.lib", typical = "build/flow/processing_tile/views/processing_tile_typical.lib" }
 
 [[crossing]]
 scheme = "reset"
@@ -37,3 +37,10 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# The scan inputs sit still in functional mode, where scan_enable is held at 0. The constraints
+# give them half a core period there, as the tile's ports have.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.444]

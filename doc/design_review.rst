@@ -35,7 +35,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R5
      - On the earlier 290 x 145 um die, the 110 um of west edge above the keep-out cannot hold three stacked pairs of 42 um macros (126 um), and no stack of keep-out, delay-line row and 84 um burst buffer (161 um) fits in 145 um. Read buses would cross 80 um of macro with no room for repeaters.
      - high
-     - A tall die of about 162 x 324 um, with the delay-line array in four columns above the keep-out, the burst buffers above it and the tiles in one column on the east side.
+     - A tall die (planned at about 162 x 324 um, now 237.6 x 470.9 um at the measured size), with the delay-line array in four columns above the keep-out, the burst buffers above it and the tiles in one column on the east side.
      - flow/check_floorplan.tcl on the placed top (run placement-top-1)
    * - R6
      - With a 230 ps mean, late accumulators sit at 350 ps before the 15 ps routing tolerance. With clk_core at the north edge the delay-line macros were the farthest sinks, at 150 to 180 ps at best, and making them 120 ps early would push the mean to 270 to 300 ps and the late group to 390 to 420 ps. The top's latency figure did not see the tile's tree.

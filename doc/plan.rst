@@ -554,20 +554,18 @@ The tile routes on M1 to M6 and has its supply pins on M6. Its 438 signal pins a
 Floorplan
 ---------
 
-The die is a tall rectangle of about 162 x 324 um. Its size is set so that the top's starting utilization is 53%, counted as sign-off counts it, with the top's standard cells and taps, the SRAM macros and each tile at its full footprint over the core area less the keep-out. The estimate is:
-
-- top standard cells, 24,000 at about 0.146 um2 each, 3,500 um2,
-- SRAM macros, 14,045 um2,
-- four tiles at 2,400 um2 each (9,000 cells at about 0.146 um2 is 1,310 um2, at about 55% utilization inside the tile),
-- the keep-out, 35 x 35 = 1,225 um2.
+The die is a tall 1:2 rectangle whose size is set so that the top's starting utilization is 53%, counted as sign-off counts it: the top's standard cells at their scan size and taps, the SRAM macros and each tile at its full footprint, over the core less the keep-out. The plan's first estimate, with 9,000-cell tiles of 2,400 um2, gave about 162 x 324 um. Trial synthesis (see Partitions) made each tile a 119.88 x 73.98 um block, and the die script now computes the size from the synthesized netlist (run floorplan-top-1):
 
 ::
 
-   (3,500 + 14,045 + 4 x 2,400) / 0.53 + 1,225 = 52,442 um2
+   top cells 6,894.5 + 12 delay-line macros 8,426.9 + 4 burst buffers 5,617.9
+     + 4 tiles 35,474.9 + taps 564.7 = 56,978.9 um2
+   56,978.9 / 0.53 + keep-out inside the core 1,078.5 = 108,586 um2
+   core 233.28 x 466.56 um, with a 2.16 um margin: die 237.60 x 470.88 um
 
-A 1:2 rectangle of that area is 161.9 um wide, and we take 162 x 324 um (52,488 um2, 53.0% after the keep-out). The cell areas are estimates. The size is settled at RTL freeze from the scan netlist, and the floorplan script computes it from this formula.
+The figure is settled at RTL freeze from the scan netlist.
 
-The converter PLL keep-out, 35 x 35 um at the south-west corner, carries a placement blockage and a routing blockage on every layer, power grid included. The regions below are starting points. The floorplan script finds macros and ports by query and places them from these regions.
+The converter PLL keep-out, 35 x 35 um at the south-west corner, carries a placement blockage and an obstruction on every routing and cut layer, power grid included, and the rows under it are cut back to its east edge. The floorplan script finds macros, tiles and ports by query and places them in these regions:
 
 .. list-table::
    :header-rows: 1
@@ -578,32 +576,29 @@ The converter PLL keep-out, 35 x 35 um at the south-west corner, carries a place
    * - Keep-out
      - 0 to 35
      - 0 to 35
-   * - Converter pins (south edge), converter receive, input FIFO
-     - 40 to 162
-     - 0 to 25
-   * - Resampler and quantizer
-     - 92 to 162
-     - 25 to 62
-   * - Delay-line array, four columns of three macros, one column per memory tile with its logic channel on the pin side
-     - 0 to 92
-     - 38 to 166
+   * - South band: converter receive, input FIFO, resampler, quantizer
+     - 35 to 235.4
+     - 2.2 to 84.5
+   * - Delay-line columns 0 (MY), 1 (R0), 2 (MY), 3 (R0), one a stream, bank 0 lowest
+     - 2.2, 35.0, 53.8, 86.7, each 16.72 wide
+     - 38.1 to 172.4
+   * - Channels of the two column pairs (bank select and unpack of two streams each)
+     - 18.9 to 35.0 and 70.6 to 86.7
+     - 38.1 to 262.5
+   * - Burst buffers, one above each delay-line column, facing the same channel
+     - as the columns
+     - 178.5 to 262.5
    * - Switch registers, beside the tiles
-     - 92 to 112
-     - 62 to 262
-   * - Processing tiles, one column of four, about 50 x 50 um each
-     - 112 to 162
-     - 64 to 264
-   * - Burst buffers, four macros side by side
-     - 0 to 92
-     - 172 to 256
-   * - Output scheduler, baseband FIFO, baseband pins (north edge)
-     - 40 to 162
-     - 264 to 324
-   * - Ring node, ring and scan pins (west edge)
-     - 0 to 40
-     - 264 to 324
+     - 103.4 to 115.4
+     - 84.5 to 386.6
+   * - Processing tiles, one column of four (R0, pins west, 76.03 um pitch)
+     - 115.4 to 235.3
+     - 84.5 to 386.6
+   * - North band: output scheduler, baseband FIFO, ring node
+     - 2.2 to 235.4
+     - 386.6 to 468.7
 
-A delay-line column is 23 um wide, a 16.72 um macro and a 6.3 um channel, and 126 um tall for three 42 um macros. Each memory tile's write packer, read arbiter, bank select and unpack sit in the channel beside its column. The delay-line macros are the densest load on the grid (2.5 mW over 702 um2, about 3.6 W/mm2), and the keep-out below them takes away their nearest bump. The power mesh is widened there (see Power). The four burst-buffer macros take 66.9 um of the 92 um width and 84 um of height. More than four tiles need a second column or a taller die, and the floorplan is then redrawn.
+The tiles take more than half the width, so the 114 um beside them cannot hold four delay-line columns each with its own channel and the switch channel too. The columns therefore stand in two mirrored pairs that face one shared 16.1 um channel each. The delay-line macros are the densest load on the grid (2.5 mW over 702 um2, about 3.6 W/mm2), and the keep-out below them takes away their nearest bump. The power mesh is to be widened there (see Power). More than four tiles need a second column or a taller die, and the floorplan is then redrawn.
 
 .. list-table::
    :header-rows: 1
@@ -612,17 +607,17 @@ A delay-line column is 23 um wide, a 16.72 um macro and a 6.3 um channel, and 12
      - Pins
      - Span (um)
    * - South
-     - clk_converter, rst_converter_n, converter_valid, converter_data (131)
-     - x 40 to 162
+     - clk_converter, rst_converter_n, converter_valid, converter_data (131), on M5
+     - x 40 to 235.6
    * - North
-     - clk_baseband, rst_baseband_n, baseband_valid, baseband_ready, baseband_data, baseband_last, baseband_user (73)
-     - x 40 to 162
+     - clk_baseband, rst_baseband_n, baseband_valid, baseband_ready, baseband_data, baseband_last, baseband_user (73), on M5
+     - x 40 to 235.6
    * - West
-     - clk_core, rst_core_n
-     - y 38 to 166, beside the delay-line array
+     - clk_core, rst_core_n, on M4, in the gap between banks 0 and 1 of column 0
+     - y 81.2 to 83.2
    * - West
-     - clk_ring, rst_ring_n, ring ports, ring_node_id, scan_enable, scan_in, scan_out (57)
-     - y 264 to 324
+     - clk_ring, rst_ring_n, ring ports, ring_node_id, scan_enable, scan_in, scan_out (57), on M4 and M6
+     - y 386.6 to 468.9
 
 Bus pins are in bit order, from west to east on the south and north edges. The pin order is handed over with the views.
 

@@ -1,9 +1,9 @@
 run,date,level,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,area_um2,cells,commit,note
-floorplan-tile-0,,processing_tile,floorplan,,,,,,4270,24711,,square 89.1 um tile at 54.5%; four do not fit one column of the 1:2 top; stopped in global placement
-placement-tile-1,,processing_tile,detailed placement,-208.4,-25369.4,-8.0,,,4499,26385,,1.6:1 tile 117.2 x 70.7 um core; internal paths meet (+7.1 ps); misses are unregistered config inputs and report_data outputs
-placement-tile-2,,processing_tile,detailed placement,-21.4,-104.0,-3.2,0,,4366,25069,,registered ports; pins inside the die on tracks; flow check passes at global and detailed placement; misses are config_address and sample_valid into logic before their registers
-floorplan-top-1,,stowage_dfe,floorplan,,,,,,,,,237.60 x 470.88 um die at 52.9% with four tiles at full footprint; stopped in macro placement (MPL-0005) on tile pins off the tracks
-placement-top-1,,stowage_dfe,detailed placement,-168.0,-44811.7,-182.7,0,,7315,51519,,237.60 x 470.88 um die at 53.0%; delay-line read +148.2 ps needs no offset; misses in switch-to-arbiter grant loop; Farrow multiply; stream select fan-out; core reset fan-out; hold at tile ports rests on a placement-stage abstract
-ci-flow-1,,processing_tile,global placement,,,,,,,,,make ci-flow from an empty build in a fresh clone; 12 min 49 s and passing after the scan-port budgets were set for the early checks (13 min 37 s and failing before)
-placement-top-2,,stowage_dfe,detailed placement,-248.9,-66722.9,-182.3,0,,7302,51397,,same floorplan with GPL_ROUTABILITY_DRIVEN = 0; global placement 349 s instead of 824 s but every miss 30 to 80 ps worse; routability kept on
-placement-tile-3,,processing_tile,detailed placement,-77.8,-550.6,-2.1,0,,4368,25095,,committed tile RTL; config_address and sample_valid misses gone; report_ready and stream_restart pass logic before their registers; one internal miss of -8.2 ps; early checks pass (partial) with lock
+floorplan-tile-0,2026-12-20,processing_tile,floorplan,,,,,,4270,24711,uncommitted,square 89.1 um tile at 54.5%; four do not fit one column of the 1:2 top; stopped in global placement
+placement-tile-1,2026-12-20,processing_tile,detailed placement,-208.4,-25369.4,-8.0,,,4499,26385,uncommitted,1.6:1 tile 117.2 x 70.7 um core; internal paths meet (+7.1 ps); misses are unregistered config inputs and report_data outputs
+placement-tile-2,2026-12-20,processing_tile,detailed placement,-21.4,-104.0,-3.2,0,,4366,25069,uncommitted,registered ports; pins inside the die on tracks; flow check passes at global and detailed placement; misses are config_address and sample_valid into logic before their registers
+floorplan-top-1,2026-12-20,stowage_dfe,floorplan,,,,,,,,uncommitted,237.60 x 470.88 um die at 52.9% with four tiles at full footprint; stopped in macro placement (MPL-0005) on tile pins off the tracks
+placement-top-1,2026-12-20,stowage_dfe,detailed placement,-168.0,-44811.7,-182.7,0,,7315,51519,uncommitted,237.60 x 470.88 um die at 53.0%; delay-line read +148.2 ps needs no offset; misses in switch-to-arbiter grant loop; Farrow multiply; stream select fan-out; core reset fan-out; hold at tile ports rests on a placement-stage abstract
+ci-flow-1,2026-12-20,processing_tile,global placement,,,,,,,,uncommitted,make ci-flow from an empty build in a fresh clone; 12 min 49 s and passing after the scan-port budgets were set for the early checks (13 min 37 s and failing before)
+placement-top-2,2026-12-20,stowage_dfe,detailed placement,-248.9,-66722.9,-182.3,0,,7302,51397,uncommitted,same floorplan with GPL_ROUTABILITY_DRIVEN = 0; global placement 349 s instead of 824 s but every miss 30 to 80 ps worse; routability kept on
+placement-tile-3,2026-12-20,processing_tile,detailed placement,-77.8,-550.6,-2.1,0,,4368,25095,uncommitted,committed tile RTL; config_address and sample_valid misses gone; report_ready and stream_restart pass logic before their registers; one internal miss of -8.2 ps; early checks pass (partial) with lock

@@ -14,7 +14,7 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - Covers
    * - workload
      - bench run
-     - Four NR streams at 122.88 MS/s, eight contexts each, one tile per stream, sustained. The updates per core cycle, read from the SNAPSHOT counters, are at least 3.45, no sample is dropped, and the run gives the activity for the power check.
+     - Four NR streams at 122.88 MS/s, eight contexts each, one tile per stream, sustained. The updates per core cycle, read from the SNAPSHOT counters, are at least 3.45, no sample is dropped, and the run gives the activity for the power check. The 32 contexts use eight lag and window shapes from 16/16 to 64/1024, and each threshold is set from the model's exact M and E so that decisions fall within one step of it, cross at the first armed sample, or miss by one step.
      - Throughput, R1
    * - mix (seeds 1 and 2)
      - bench run
@@ -22,7 +22,7 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - Resampling, Burst read-out, R4, C3, C4
    * - reset_converter
      - bench run
-     - rst_converter_n alone in mid-traffic. Converter words are ignored, every enabled stream restarts, an active read-out ends with status 2, and the word taken at the first edge after the reset carries x[0] of every enabled stream.
+     - rst_converter_n alone in mid-traffic. Converter words are ignored, every enabled stream restarts, an active read-out ends with status 2, and the word taken at the first edge after the reset carries x[0] of every enabled stream. Context 7 of every tile crosses at its first armed sample after each restart.
      - Clocks and resets, Stream restart
    * - reset_core
      - bench run
@@ -34,7 +34,7 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - Clocks and resets, C5
    * - reset_ring
      - bench run
-     - rst_ring_n at each byte of a passing packet and of a request to this node. No register changes in part, the packet that leaves the slice is whole or followed by an idle cycle, and the node takes the first packet after the reset.
+     - rst_ring_n at each byte of a passing packet and of a request to this node. No register changes in part, the packet that leaves the slice is whole or followed by an idle cycle, and the node takes the first packet after the reset. A read-out clamped to the oldest sample held (LOOKBACK 1023).
      - Register ring, R9
    * - backpressure
      - bench run
@@ -42,12 +42,16 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - Burst read-out, Baseband stream, R11, C4, C6
    * - ring
      - bench run
-     - Every register written and read back over the ring, unmapped addresses, packets for other nodes forwarded one cycle later, responses within 16 ring cycles, short and long packets, and a packet that arrives during a response.
+     - Every register of every context written with its own value and read back, writes to unmapped tile offsets, tiles at or above NUM_TILES and unaligned addresses, packets for other nodes forwarded, responses within 16 ring cycles, short and long packets, and a packet that arrives during a response. Every stream is overloaded once, and STATUS.DROP is checked per stream.
      - Register ring, Registers, C2
    * - config
      - bench run
-     - A context enabled in mid-traffic on noise and then given a new W, checked against the model. A tile disabled and enabled again during an excursion and with a report offered, a stream disabled during its read-out, a remap with samples queued, and ring writes to a context in the cycle that a run uses it.
-     - Window restart, Where requests meet, R2, R3, C1
+     - A context enabled in mid-traffic on noise and then given a new W, checked against the model, a threshold rewrite that restarts nothing, and a tile overloaded until it drops.
+     - Window restart, Where requests meet, R3
+   * - remap
+     - bench run
+     - A tile disabled and enabled again during an excursion, and with a report offered while baseband_ready is low, a remap with samples queued, and a stream disabled during its read-out. No report leaves twice or carries an index from before the event.
+     - Window restart, Where requests meet, R2, C1
    * - model/dfe_model.py
      - model
      - The reference model of the interface, which gives the samples, reports and beats that the bench expects.

@@ -7,4 +7,5 @@ Stowage-DFE
    plan
    interface
    test_plan
+   integration
    design_review

@@ -30,7 +30,7 @@ The slices sit on the chip's register ring in series. The ring master keeps one 
 Scan
 ----
 
-The block has 16 scan chains, each inside one clock domain, with the tiles' four chains each linked into a core chain. scan_in and scan_out are ordinary ports with 4 ns of budget in shift. ASAP7's scan flops have only an inverting output, so a chain's polarity depends on its length. The chain list handed over gives the length and polarity of each chain. The reset synchronizers' flops keep their asynchronous clear and are on no chain.
+The block has 16 scan chains, each inside one clock domain, with the tiles' four chains each linked into a core chain. scan_in and scan_out are ordinary ports with 4 ns of budget in shift. ASAP7's scan flops have only an inverting output, so a chain's polarity depends on its length. The chain list handed over gives the flops of each chain in order, from which its length and polarity follow. The reset synchronizers' flops keep their asynchronous clear and are on no chain.
 
 Power
 -----

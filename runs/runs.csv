@@ -8,3 +8,4 @@ ci-flow-1,2026-12-20,processing_tile,global placement,,,,,,,,uncommitted,make ci
 placement-top-2,2026-12-20,stowage_dfe,detailed placement,-248.9,-66722.9,-182.3,0,,7302,51397,uncommitted,same floorplan with GPL_ROUTABILITY_DRIVEN = 0; global placement 349 s instead of 824 s but every miss 30 to 80 ps worse; routability kept on
 placement-tile-3,2026-12-20,processing_tile,detailed placement,-77.8,-550.6,-2.1,0,,4368,25095,uncommitted,committed tile RTL; config_address and sample_valid misses gone; report_ready and stream_restart pass logic before their registers; one internal miss of -8.2 ps; early checks pass (partial) with lock
 placement-tile-4,2026-12-20,processing_tile,detailed placement,-33.9,-137.7,-1.4,,,4355,24921,652c359,report offer precomputed; misses only on stream_restart into the speculative run start (-33.9 ps) and one internal -2.5 ps; accumulator +58.5 ps
+ci-2,2026-12-20,processing_tile,global placement,,,,,,,,652c359,.ci/run from a fresh clone: model, bench, coverage, mutants, tile flow checks, early sign-off, scan shift and cell shares all pass in about 32 min

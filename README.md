@@ -2,9 +2,9 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-The design is **not signed off**. Both levels are placed at full size with the real clocks. Clock trees, routing, GDS and the full sign-off run are still to come. The figures below come from commit 652c359 and the runs that the table names, unless a row says otherwise.
+The design is **not signed off**. Both levels are placed at full size with the real clocks. Clock trees, routing, GDS and the full sign-off run are still to come. The figures below come from commit 652c359 and the runs that the table names (runs/), unless a row says otherwise.
 
-![Placed top, run placement-top-1: delay-line macros (blue) in two mirrored column pairs above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/placement-top-1/placed.png)
+![Placed top, run placement-top-3: delay-line macros (blue) in two mirrored column pairs above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/placement-top-3/placed.png)
 
 ## Targets and measured results
 
@@ -12,14 +12,14 @@ The design is **not signed off**. Both levels are placed at full size with the r
 | --- | --- | --- | --- |
 | Correlator throughput, at least 3.45 updates per core cycle at full NR load | 3.4951 | bench run workload | met |
 | First update within 9 core cycles of the resampler output, eighth context by cycle 15 | held by the latency assertions in every run | bench, all eleven runs | met in RTL simulation |
-| Setup at SS 0.63 V 100 C with 5% OCV and 3% uncertainty | tile -77.8 ps, top -168.0 ps at placement | placement-tile-3, placement-top-1 | open |
-| Hold at SS and FF, 8 ps uncertainty | not repaired yet (tile -2.1 ps at placement) | placement-tile-3 | open |
-| Delay-line read in one cycle (218 ps access) | +148.2 ps at placement, no clock offset needed | placement-top-1 | met at placement |
-| Accumulator add and bypass in one cycle | +102.9 ps at placement, no clock offset needed | placement-tile-3 | met at placement |
-| Converter input 1.8 ns, baseband 0.69 ns in and out, ring 4 ns | in the SDC, held by sign-off's early check | ci-flow-1 | constrained, not yet timed on a routed top |
+| Setup at SS 0.63 V 100 C with 5% OCV and 3% uncertainty | tile -33.9 ps, top -51.4 ps at placement, before any timing repair | placement-tile-4, placement-top-3 | open |
+| Hold at SS and FF, 8 ps uncertainty | not repaired yet (tile -1.4 ps at placement) | placement-tile-4 | open |
+| Delay-line read in one cycle (218 ps access) | +125.3 ps at placement, no clock offset needed | placement-top-3 | met at placement |
+| Accumulator add and bypass in one cycle | +58.5 ps at placement, no clock offset needed | placement-tile-4 | met at placement |
+| Converter input 1.8 ns, baseband 0.69 ns in and out, ring 4 ns | in the SDC, held by sign-off's early check | ci-2 | constrained, not yet timed on a routed top |
 | Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | no clock tree yet | | open |
-| Hold buffers under 10% of cell area, SLVT at most 25% of cells | SLVT 7.6% (tile), 9.7% (top); no hold buffers yet | placement-tile-3, placement-top-1 | open |
-| 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 237.60 x 470.88 um at 53.0%, keep-out empty | placement-top-1 | met at placement |
+| Hold buffers under 10% of cell area, SLVT at most 25% of cells | SLVT 7.1% (tile), 11.1% (top); no hold buffers yet | placement-tile-4, placement-top-3 | open |
+| 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 237.60 x 470.88 um at 53.0%, keep-out empty | floorplan-top-1, placement-top-1 | met at placement |
 | Signal routing on M1 to M7 | global route without overflow at placement | placement-top-1 | open |
 | Static IR drop within 3% (tile 0.5%, top 2.5%) | not run | | open |
 | About 50,000 cells | 145,594 with four tiles (tile 24,711, top 46,750) | trial-synthesis | planned size corrected in doc/plan.rst |
@@ -33,7 +33,7 @@ Closed:
 - The four-state simulation (tb/run_four_state.sh) and the scan shift simulation through every chain of both placed levels (tests/scan).
 
 Open:
-- Setup at placement: the top misses by 168 ps on the RTL before commit b76800e, whose fixes have not yet been placed, and the tile by 77.8 ps on report_ready and stream_restart.
+- Setup at placement: the top misses by 51.4 ps in the resampler's partial-product add, and the tile by 33.9 ps from the stream_restart port. Both causes and their fixes are in the run records.
 - The top's scan chains are unbalanced (four chains carry a whole tile each).
 - The M8 and M9 mesh is not yet widened beside the keep-out and over the delay-line array.
 - Clock trees, the skew schedule, routing, GDS, the hand-off views, IR drop, flat timing and every sign-off check that needs a routed database.

@@ -89,14 +89,13 @@ module farrow_datapath #(
   end
 
   // MULTIPLY STAGES
-  // Each product by mu is split at bit 6 of mu, and both halves are registered. The low half
-  // drops its six low bits, because the floor of the sum discards them anyway, so the next stage
-  // adds high + floor(low / 64) + a * 64 and divides by 64. That equals
-  // floor(c * mu / 4096) + a, and keeps the add 6 bits shorter. The partial products stay
-  // within their widths for every 16-bit input.
+  // Each product by mu is split at bit 6 of mu, and both halves are registered. The next stage
+  // adds them with the following coefficient shifted up by 12, so that one floor divides the
+  // whole sum: floor((c * mu + a * 4096) / 4096) = floor(c * mu / 4096) + a. The partial products
+  // stay within their widths for every 16-bit input.
 
   // STAGE 3 FIRST PRODUCT
-  logic signed [18:0]      h3_low_3  [2];
+  logic signed [24:0]      h3_low_3  [2];
   logic signed [24:0]      h3_high_3 [2];
   logic signed [19:0]      a2_3      [2];
   logic signed [19:0]      a1_3      [2];
@@ -106,7 +105,7 @@ module farrow_datapath #(
   always_ff @(posedge clk) begin
     if (valid[1]) begin
       for (int part = 0; part < 2; part++) begin
-        h3_low_3[part]  <= 19'((25'(a3_2[part]) * 25'(signed'({1'b0, mu_2[5:0]}))) >>> 6);
+        h3_low_3[part]  <= 25'(a3_2[part]) * 25'(signed'({1'b0, mu_2[5:0]}));
         h3_high_3[part] <= 25'(a3_2[part]) * 25'(signed'({1'b0, mu_2[11:6]}));
         a2_3[part]      <= a2_2[part];
         a1_3[part]      <= a1_2[part];
@@ -125,7 +124,7 @@ module farrow_datapath #(
   always_ff @(posedge clk) begin
     if (valid[2]) begin
       for (int part = 0; part < 2; part++) begin
-        s2_4[part]     <= 20'((28'(h3_high_3[part]) + 28'(h3_low_3[part]) + 28'(a2_3[part]) * 28'sd64) >>> 6);
+        s2_4[part]     <= 20'((33'(h3_high_3[part]) * 33'sd64 + 33'(h3_low_3[part]) + 33'(a2_3[part]) * 33'sd4096) >>> 12);
         a1_4[part]     <= a1_3[part];
         six_x0_4[part] <= six_x0_3[part];
       end
@@ -134,7 +133,7 @@ module farrow_datapath #(
   end
 
   // STAGE 5 SECOND PRODUCT
-  logic signed [19:0]      h2_low_5  [2];
+  logic signed [25:0]      h2_low_5  [2];
   logic signed [25:0]      h2_high_5 [2];
   logic signed [19:0]      a1_5      [2];
   logic signed [18:0]      six_x0_5  [2];
@@ -143,7 +142,7 @@ module farrow_datapath #(
   always_ff @(posedge clk) begin
     if (valid[3]) begin
       for (int part = 0; part < 2; part++) begin
-        h2_low_5[part]  <= 20'((26'(s2_4[part]) * 26'(signed'({1'b0, mu_4[5:0]}))) >>> 6);
+        h2_low_5[part]  <= 26'(s2_4[part]) * 26'(signed'({1'b0, mu_4[5:0]}));
         h2_high_5[part] <= 26'(s2_4[part]) * 26'(signed'({1'b0, mu_4[11:6]}));
         a1_5[part]      <= a1_4[part];
         six_x0_5[part]  <= six_x0_4[part];
@@ -160,7 +159,7 @@ module farrow_datapath #(
   always_ff @(posedge clk) begin
     if (valid[4]) begin
       for (int part = 0; part < 2; part++) begin
-        s1_6[part]     <= 20'((28'(h2_high_5[part]) + 28'(h2_low_5[part]) + 28'(a1_5[part]) * 28'sd64) >>> 6);
+        s1_6[part]     <= 20'((34'(h2_high_5[part]) * 34'sd64 + 34'(h2_low_5[part]) + 34'(a1_5[part]) * 34'sd4096) >>> 12);
         six_x0_6[part] <= six_x0_5[part];
       end
       mu_6 <= mu_5;
@@ -168,14 +167,14 @@ module farrow_datapath #(
   end
 
   // STAGE 7 THIRD PRODUCT
-  logic signed [19:0]      h1_low_7  [2];
+  logic signed [25:0]      h1_low_7  [2];
   logic signed [25:0]      h1_high_7 [2];
   logic signed [18:0]      six_x0_7  [2];
 
   always_ff @(posedge clk) begin
     if (valid[5]) begin
       for (int part = 0; part < 2; part++) begin
-        h1_low_7[part]  <= 20'((26'(s1_6[part]) * 26'(signed'({1'b0, mu_6[5:0]}))) >>> 6);
+        h1_low_7[part]  <= 26'(s1_6[part]) * 26'(signed'({1'b0, mu_6[5:0]}));
         h1_high_7[part] <= 26'(s1_6[part]) * 26'(signed'({1'b0, mu_6[11:6]}));
         six_x0_7[part]  <= six_x0_6[part];
       end
@@ -188,7 +187,7 @@ module farrow_datapath #(
   always_ff @(posedge clk) begin
     if (valid[6]) begin
       for (int part = 0; part < 2; part++) begin
-        s0_8[part] <= 19'((28'(h1_high_7[part]) + 28'(h1_low_7[part]) + 28'(six_x0_7[part]) * 28'sd64) >>> 6);
+        s0_8[part] <= 19'((34'(h1_high_7[part]) * 34'sd64 + 34'(h1_low_7[part]) + 34'(six_x0_7[part]) * 34'sd4096) >>> 12);
       end
     end
   end

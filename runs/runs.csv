@@ -10,3 +10,4 @@ placement-tile-3,2026-12-20,processing_tile,detailed placement,-77.8,-550.6,-2.1
 placement-tile-4,2026-12-20,processing_tile,detailed placement,-33.9,-137.7,-1.4,,,4355,24921,652c359,report offer precomputed; misses only on stream_restart into the speculative run start (-33.9 ps) and one internal -2.5 ps; accumulator +58.5 ps
 ci-2,2026-12-20,processing_tile,global placement,,,,,,,,652c359,.ci/run from a fresh clone: model, bench, coverage, mutants, tile flow checks, early sign-off, scan shift and cell shares all pass in about 32 min
 placement-top-3,2026-12-20,stowage_dfe,detailed placement,-51.4,-847.2,-175.7,,,7442,51118,652c359,RTL fixes of b76800e placed; misses only in the resampler's partial-product add (-51.4 ps) and multiply (-41 ps); delay-line read +125.3 ps
+placement-top-4,2026-12-20,stowage_dfe,detailed placement,-133.0,-9937.8,-178.1,,,7537,52582,643b6c5,shortened resampler partial-product add; final multiply add mapped as a majority ripple (-106 ps) and stream select -99 ps; reverted in e5fecb6

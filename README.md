@@ -2,7 +2,7 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-The design is **not signed off**. Both levels are placed at full size with the real clocks. Clock trees, routing, GDS and the full sign-off run are still to come. The figures below come from commit 652c359 and the runs that the table names (runs/), unless a row says otherwise.
+The design is **not signed off**. Both levels are placed at full size with the real clocks. Clock trees, routing, GDS and the full sign-off run are still to come. The figures below come from commit 652c359 and the runs that the table names (runs/), unless a row says otherwise. The RTL at the head of main is the same as at that commit.
 
 ![Placed top, run placement-top-3: delay-line macros (blue) in two mirrored column pairs above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/placement-top-3/placed.png)
 

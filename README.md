@@ -29,7 +29,7 @@ The design is **not signed off**. Both levels are placed at full size with the r
 Closed:
 - The specification (doc/plan.rst, doc/interface.rst), the design review table (doc/design_review.rst) and the test plan (doc/test_plan.rst).
 - The reference model (model/), which shows 3.495 updates per cycle and a tile queue bound of one sample at full NR load.
-- The RTL of both levels. The self-checking testbench passes all eleven runs, and sign-off's coverage (97.8% of lines, 97.9% of branches) and mutant bars (28 of 30, 14 of 20) pass.
+- The RTL of both levels. The self-checking testbench passes all eleven runs, and sign-off's coverage (97.9% of lines, 97.9% of branches) and mutant bars (28 of 30, 14 of 20) pass (run ci-2).
 - The four-state simulation (tb/run_four_state.sh) and the scan shift simulation through every chain of both placed levels (tests/scan).
 
 Open:

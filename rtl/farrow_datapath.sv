@@ -93,15 +93,51 @@ module farrow_datapath #(
   end
 
   // MULTIPLY STAGES
-  // Each product by mu is split at bit 6 of mu, and both halves are registered. The next stage
-  // adds the halves into the whole product, and the stage after it adds the following coefficient
+  // A product by mu leaves its stage in carry-save form, as a sum vector and a carry vector from
+  // a tree of 3:2 compressors, and the next stage adds the two. No stage then holds both a
+  // partial-product tree and a carry chain. The stage after that adds the following coefficient
   // to the product's integer part: floor((c * mu + a * 4096) / 4096) = floor(c * mu / 4096) + a.
   // Each multiply stage has its own copy of each half of mu for I and for Q, so that a mu bit
-  // drives one partial product. The partial products stay within their widths for every 16-bit input.
+  // drives one partial product.
+
+  // Rows and vectors are kept modulo 2^32, which holds every signed 20-bit by 12-bit product.
+  function automatic logic [1:0][31:0] compress(input logic [31:0] first, input logic [31:0] second, input logic [31:0] third);
+    logic [1:0][31:0] result;
+    result[1] = first ^ second ^ third;
+    result[0] = ((first & second) | (first & third) | (second & third)) << 1;
+    return result;
+  endfunction
+
+  // Index 1 of the result is the sum vector and index 0 the carry vector.
+  function automatic logic [1:0][31:0] multiply_mu(input logic signed [19:0] coefficient, input logic [11:0] mu);
+    logic [11:0][31:0] rows;
+    logic [7:0][31:0]  level_1;
+    logic [5:0][31:0]  level_2;
+    logic [3:0][31:0]  level_3;
+    logic [2:0][31:0]  level_4;
+    for (int row = 0; row < 12; row++) begin
+      rows[row] = mu[row] ? 32'(coefficient) << row : 32'd0;
+    end
+
+    for (int group = 0; group < 4; group++) begin
+      level_1[2*group +: 2] = compress(rows[3*group], rows[3*group+1], rows[3*group+2]);
+    end
+
+    level_2[1:0] = compress(level_1[0], level_1[1], level_1[2]);
+    level_2[3:2] = compress(level_1[3], level_1[4], level_1[5]);
+    level_2[5:4] = level_1[7:6];
+
+    level_3[1:0] = compress(level_2[0], level_2[1], level_2[2]);
+    level_3[3:2] = compress(level_2[3], level_2[4], level_2[5]);
+
+    level_4[1:0] = compress(level_3[0], level_3[1], level_3[2]);
+    level_4[2]   = level_3[3];
+
+    return compress(level_4[0], level_4[1], level_4[2]);
+  endfunction
 
   // STAGE 3 FIRST PRODUCT
-  logic signed [24:0]      h3_low_3  [2];
-  logic signed [24:0]      h3_high_3 [2];
+  logic        [1:0][31:0] h3_3      [2];
   logic signed [19:0]      a2_3      [2];
   logic signed [19:0]      a1_3      [2];
   logic signed [18:0]      six_x0_3  [2];
@@ -110,8 +146,7 @@ module farrow_datapath #(
   always_ff @(posedge clk) begin
     if (valid[1]) begin
       for (int part = 0; part < 2; part++) begin
-        h3_low_3[part]  <= 25'(a3_2[part]) * 25'(signed'({1'b0, mu_low_2[part]}));
-        h3_high_3[part] <= 25'(a3_2[part]) * 25'(signed'({1'b0, mu_high_2[part]}));
+        h3_3[part]      <= multiply_mu(20'(a3_2[part]), {mu_high_2[part], mu_low_2[part]});
         a2_3[part]      <= a2_2[part];
         a1_3[part]      <= a1_2[part];
         six_x0_3[part]  <= six_x0_2[part];
@@ -130,7 +165,7 @@ module farrow_datapath #(
   always_ff @(posedge clk) begin
     if (valid[2]) begin
       for (int part = 0; part < 2; part++) begin
-        p3_4[part]     <= 31'(h3_high_3[part]) * 31'sd64 + 31'(h3_low_3[part]);
+        p3_4[part]     <= 31'(h3_3[part][1] + h3_3[part][0]);
         a2_4[part]     <= a2_3[part];
         a1_4[part]     <= a1_3[part];
         six_x0_4[part] <= six_x0_3[part];
@@ -161,8 +196,7 @@ module farrow_datapath #(
   end
 
   // STAGE 6 SECOND PRODUCT
-  logic signed [25:0]      h2_low_6  [2];
-  logic signed [25:0]      h2_high_6 [2];
+  logic        [1:0][31:0] h2_6      [2];
   logic signed [19:0]      a1_6      [2];
   logic signed [18:0]      six_x0_6  [2];
   logic        [11:0]      mu_6;
@@ -170,8 +204,7 @@ module farrow_datapath #(
   always_ff @(posedge clk) begin
     if (valid[4]) begin
       for (int part = 0; part < 2; part++) begin
-        h2_low_6[part]  <= 26'(s2_5[part]) * 26'(signed'({1'b0, mu_low_5[part]}));
-        h2_high_6[part] <= 26'(s2_5[part]) * 26'(signed'({1'b0, mu_high_5[part]}));
+        h2_6[part]      <= multiply_mu(s2_5[part], {mu_high_5[part], mu_low_5[part]});
         a1_6[part]      <= a1_5[part];
         six_x0_6[part]  <= six_x0_5[part];
       end
@@ -188,7 +221,7 @@ module farrow_datapath #(
   always_ff @(posedge clk) begin
     if (valid[5]) begin
       for (int part = 0; part < 2; part++) begin
-        p2_7[part]     <= 32'(h2_high_6[part]) * 32'sd64 + 32'(h2_low_6[part]);
+        p2_7[part]     <= h2_6[part][1] + h2_6[part][0];
         a1_7[part]     <= a1_6[part];
         six_x0_7[part] <= six_x0_6[part];
       end
@@ -216,15 +249,13 @@ module farrow_datapath #(
   end
 
   // STAGE 9 THIRD PRODUCT
-  logic signed [25:0]      h1_low_9  [2];
-  logic signed [25:0]      h1_high_9 [2];
+  logic        [1:0][31:0] h1_9      [2];
   logic signed [18:0]      six_x0_9  [2];
 
   always_ff @(posedge clk) begin
     if (valid[7]) begin
       for (int part = 0; part < 2; part++) begin
-        h1_low_9[part]  <= 26'(s1_8[part]) * 26'(signed'({1'b0, mu_low_8[part]}));
-        h1_high_9[part] <= 26'(s1_8[part]) * 26'(signed'({1'b0, mu_high_8[part]}));
+        h1_9[part]      <= multiply_mu(s1_8[part], {mu_high_8[part], mu_low_8[part]});
         six_x0_9[part]  <= six_x0_8[part];
       end
     end
@@ -237,7 +268,7 @@ module farrow_datapath #(
   always_ff @(posedge clk) begin
     if (valid[8]) begin
       for (int part = 0; part < 2; part++) begin
-        p1_10[part]     <= 32'(h1_high_9[part]) * 32'sd64 + 32'(h1_low_9[part]);
+        p1_10[part]     <= h1_9[part][1] + h1_9[part][0];
         six_x0_10[part] <= six_x0_9[part];
       end
     end

@@ -45,9 +45,8 @@ STAGE_FLOORPLAN = flow/settings.mk:TIMING\ CORNERS flow/settings.mk:FLOORPLAN fl
                   $(MACRO_SCRIPTS_$(1))
 MACRO_SCRIPTS_stowage_dfe = flow/regions.tcl flow/macros.tcl flow/power_mesh.tcl
 STAGE_PLACE     = flow/settings.mk:PLACEMENT flow/$(1)/config.mk:PLACEMENT flow/scan_stitch.tcl
-STAGE_CTS       = flow/settings.mk:CLOCK\ TREE flow/$(1)/config.mk:CLOCK\ TREE flow/clock_pre.tcl flow/clock_post.tcl \
-                  $(CLOCK_SCRIPTS_$(1))
-CLOCK_SCRIPTS_stowage_dfe = flow/clock_gates.tcl
+STAGE_CTS       = flow/settings.mk:CLOCK\ TREE flow/$(1)/config.mk:CLOCK\ TREE flow/clock_gates.tcl flow/clock_pre.tcl \
+                  flow/clock_post.tcl
 STAGE_ROUTE     = flow/settings.mk:ROUTING flow/global_route.tcl
 STAGE_FINISH    = flow/settings.mk:FINISH flow/final_rc.tcl
 

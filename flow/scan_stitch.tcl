@@ -40,6 +40,34 @@ proc clock_source {iterm clock_of_port} {
   return unknown
 }
 
+# The nearest clock gate above a clock pin, or the port's clock name for an ungated one.
+proc clock_group {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    if {![string match {BUF*} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ungated
+}
+
 proc net_of {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -139,7 +167,7 @@ foreach inst [$block getInsts] {
     set lengths [block_chain_lengths $name]
     set bits [regexp -all {scan_in\[} [join [lmap m [$master getMTerms] {$m getName}]]]
     for {set chain 0} {$chain < $bits} {incr chain} {
-      lappend elements [list $clock [$inst getLocation] [$inst findITerm "scan_in\[$chain\]"] [$inst findITerm "scan_out\[$chain\]"] [dict get $lengths $chain]]
+      lappend elements [list $clock [$inst getLocation] [$inst findITerm "scan_in\[$chain\]"] [$inst findITerm "scan_out\[$chain\]"] [dict get $lengths $chain] [$inst getName]]
     }
     continue
   }
@@ -147,31 +175,76 @@ foreach inst [$block getInsts] {
     continue
   }
   set clock [clock_source [$inst findITerm CLK] $clock_of_port]
+  set group [clock_group [$inst findITerm CLK]]
   if {[dict exists $second_of $inst]} {
     set second [dict get $second_of $inst]
     [$second findITerm SI] connect [[$second findITerm D] getNet]
-    lappend elements [list $clock [$inst getLocation] [$inst findITerm SI] [$second findITerm QN] 2]
+    lappend elements [list $clock [$inst getLocation] [$inst findITerm SI] [$second findITerm QN] 2 $group]
   } else {
-    lappend elements [list $clock [$inst getLocation] [$inst findITerm SI] [$inst findITerm QN] 1]
+    lappend elements [list $clock [$inst getLocation] [$inst findITerm SI] [$inst findITerm QN] 1 $group]
   }
 }
 
 # CHAIN ORDER
-# Each domain's elements are ordered in 10 um bands, snaking east and west, and cut into that
-# domain's chains, so that every chain covers one compact area.
+# Elements are grouped by the clock gate above them, since a link between two gated subtrees
+# carries their skew into a hold check and the first trees needed about 5,000 hold buffers for
+# such links. Groups follow each other in 10 um bands by their centre, snaking east and west, and
+# so do the elements inside a group. Each domain's sequence is then cut into its chains.
 set band [expr {10 * $dbu}]
-proc snake_key {element band} {
-  lassign [lindex $element 1] x y
+proc snake_key {x y band} {
   set row [expr {$y / $band}]
   return [expr {$row * 100000000 + (($row % 2) ? -$x : $x)}]
 }
+
+proc wire_length {ordered} {
+  set length 0
+  set last ""
+  foreach element $ordered {
+    set location [lindex $element 1]
+    if {$last ne ""} {
+      set length [expr {$length + abs([lindex $location 0] - [lindex $last 0]) + abs([lindex $location 1] - [lindex $last 1])}]
+    }
+    set last $location
+  }
+  return $length
+}
+
+proc order_elements {members band} {
+  set groups {}
+  foreach element $members {
+    dict lappend groups [lindex $element 5] $element
+  }
+  set keyed_groups {}
+  dict for {group grouped} $groups {
+    set x 0
+    set y 0
+    foreach element $grouped {
+      incr x [lindex $element 1 0]
+      incr y [lindex $element 1 1]
+    }
+    set count [llength $grouped]
+    set keyed [lmap element $grouped {list [snake_key {*}[lindex $element 1] $band] $element}]
+    set inside [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    lappend keyed_groups [list [snake_key [expr {$x / $count}] [expr {$y / $count}] $band] $inside]
+  }
+  set ordered {}
+  foreach pair [lsort -integer -index 0 $keyed_groups] {
+    lappend ordered {*}[lindex $pair 1]
+  }
+  return [list $ordered [dict size $groups]]
+}
+
+set output_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
+set core [$block getCoreArea]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set chain_count [llength $chain_clocks]
 foreach clock [lsort -unique $chain_clocks] {
   set chains [lsearch -all $chain_clocks $clock]
   set members [lsearch -all -inline -index 0 $elements $clock]
-  set keyed [lmap element $members {list [snake_key $element $band] $element}]
-  set ordered [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+  lassign [order_elements $members $band] ordered group_count
+  set plain [lmap pair [lsort -integer -index 0 [lmap element $members {list [snake_key {*}[lindex $element 1] $band] $element}]] {lindex $pair 1}]
+  puts [format "scan: %s has %d clock groups, %.0f um of links in gate order against %.0f um in plain bands" \
+    $clock $group_count [expr {double([wire_length $ordered]) / $dbu}] [expr {double([wire_length $plain]) / $dbu}]]
   set flops 0
   foreach element $ordered {
     incr flops [lindex $element 4]
@@ -198,13 +271,25 @@ foreach clock [lsort -unique $chain_clocks] {
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     $scan_out disconnect
-    $scan_out connect $previous
     if {$tied ne "NULL"} {
       foreach iterm [$tied getITerms] {
         odb::dbInst_destroy [$iterm getInst]
       }
       odb::dbNet_destroy $tied
     }
+
+    # The port buffers of global placement are already in, and this port was tied then, so the
+    # chain's last flop gets an output buffer of its own at the port.
+    set buffer [odb::dbInst_create $block $output_buffer "scan_out_buffer_$chain"]
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    set pin_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$output_buffer getWidth])}]
+    set pin_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$output_buffer getHeight])}]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $previous
+    set port_net [odb::dbNet_create $block "scan_out_net_$chain"]
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
     puts "scan: chain $chain on $clock, $length flops"
   }
 }

@@ -36,7 +36,7 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_pre.tcl
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_gates.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Strong SLVT buffers keep insertion within 350 ps and clock-pin slew under 60 ps at typical.

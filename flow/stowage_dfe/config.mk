@@ -39,6 +39,3 @@ export MACRO_ROWS_HALO_Y   = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-
-# CLOCK TREE
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/clock_gates.tcl

@@ -74,9 +74,7 @@ module farrow_datapath #(
   logic signed [19:0]      a2_2     [2];
   logic signed [19:0]      a1_2     [2];
   logic signed [18:0]      six_x0_2 [2];
-  (* keep *)
   logic        [1:0][5:0]  mu_low_2;
-  (* keep *)
   logic        [1:0][5:0]  mu_high_2;
 
   always_ff @(posedge clk) begin
@@ -86,6 +84,15 @@ module farrow_datapath #(
         a2_2[part]     <= 20'(a2_outer_1[part]) - 20'(six_x0_1[part]);
         a1_2[part]     <= a1_upper_1[part] - 20'(a1_lower_1[part]);
         six_x0_2[part] <= six_x0_1[part];
+      end
+    end
+  end
+
+  // The copies of mu are kept in a process of their own, because synthesis merges equal
+  // registers unless the process that makes them is kept.
+  (* keep *) always_ff @(posedge clk) begin
+    if (valid[0]) begin
+      for (int part = 0; part < 2; part++) begin
         mu_low_2[part]  <= mu_1[5:0];
         mu_high_2[part] <= mu_1[11:6];
       end
@@ -178,9 +185,7 @@ module farrow_datapath #(
   logic signed [19:0]      s2_5     [2];
   logic signed [19:0]      a1_5     [2];
   logic signed [18:0]      six_x0_5 [2];
-  (* keep *)
   logic        [1:0][5:0]  mu_low_5;
-  (* keep *)
   logic        [1:0][5:0]  mu_high_5;
 
   always_ff @(posedge clk) begin
@@ -189,6 +194,13 @@ module farrow_datapath #(
         s2_5[part]     <= 20'(p3_4[part] >>> 12) + a2_4[part];
         a1_5[part]     <= a1_4[part];
         six_x0_5[part] <= six_x0_4[part];
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (valid[3]) begin
+      for (int part = 0; part < 2; part++) begin
         mu_low_5[part]  <= mu_4[5:0];
         mu_high_5[part] <= mu_4[11:6];
       end
@@ -232,9 +244,7 @@ module farrow_datapath #(
   // STAGE 8 SECOND SUM
   logic signed [19:0]      s1_8     [2];
   logic signed [18:0]      six_x0_8 [2];
-  (* keep *)
   logic        [1:0][5:0]  mu_low_8;
-  (* keep *)
   logic        [1:0][5:0]  mu_high_8;
 
   always_ff @(posedge clk) begin
@@ -242,6 +252,13 @@ module farrow_datapath #(
       for (int part = 0; part < 2; part++) begin
         s1_8[part]     <= 20'(p2_7[part] >>> 12) + a1_7[part];
         six_x0_8[part] <= six_x0_7[part];
+      end
+    end
+  end
+
+  (* keep *) always_ff @(posedge clk) begin
+    if (valid[6]) begin
+      for (int part = 0; part < 2; part++) begin
         mu_low_8[part]  <= mu_7[5:0];
         mu_high_8[part] <= mu_7[11:6];
       end

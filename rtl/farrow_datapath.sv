@@ -19,7 +19,8 @@ module farrow_datapath #(
   localparam int STAGES = 13;
 
   // Stage k holds valid[k - 1] and tag[k - 1]. The tag shifts on every cycle because it also
-  // carries control without a sample, while the data registers load only with their valid.
+  // carries control without a sample. The data registers load on every cycle too, so that the
+  // datapath has no clock gates: gated stages were built 185 ps apart by the tree builder.
   logic [STAGES-1:0]                valid;
   logic [STAGES-1:0][TAG_WIDTH-1:0] tag;
 
@@ -56,17 +57,15 @@ module farrow_datapath #(
   logic        [11:0]      mu_1;
 
   always_ff @(posedge clk) begin
-    if (in_valid) begin
-      for (int part = 0; part < 2; part++) begin
-        a3_outer_1[part] <= 17'(signed'(x_2[part])) - 17'(signed'(x_m1[part]));
-        a3_inner_1[part] <= 3 * 19'(signed'(x_0[part])) - 3 * 19'(signed'(x_1[part]));
-        a2_outer_1[part] <= 3 * 19'(signed'(x_m1[part])) + 3 * 19'(signed'(x_1[part]));
-        six_x0_1[part]   <= 6 * 19'(signed'(x_0[part]));
-        a1_upper_1[part] <= 6 * 20'(signed'(x_1[part])) - 2 * 20'(signed'(x_m1[part]));
-        a1_lower_1[part] <= 3 * 19'(signed'(x_0[part])) + 19'(signed'(x_2[part]));
-      end
-      mu_1 <= in_mu;
+    for (int part = 0; part < 2; part++) begin
+      a3_outer_1[part] <= 17'(signed'(x_2[part])) - 17'(signed'(x_m1[part]));
+      a3_inner_1[part] <= 3 * 19'(signed'(x_0[part])) - 3 * 19'(signed'(x_1[part]));
+      a2_outer_1[part] <= 3 * 19'(signed'(x_m1[part])) + 3 * 19'(signed'(x_1[part]));
+      six_x0_1[part]   <= 6 * 19'(signed'(x_0[part]));
+      a1_upper_1[part] <= 6 * 20'(signed'(x_1[part])) - 2 * 20'(signed'(x_m1[part]));
+      a1_lower_1[part] <= 3 * 19'(signed'(x_0[part])) + 19'(signed'(x_2[part]));
     end
+    mu_1 <= in_mu;
   end
 
   // STAGE 2 COEFFICIENTS
@@ -78,24 +77,20 @@ module farrow_datapath #(
   logic        [1:0][5:0]  mu_high_2;
 
   always_ff @(posedge clk) begin
-    if (valid[0]) begin
-      for (int part = 0; part < 2; part++) begin
-        a3_2[part]     <= 19'(a3_outer_1[part]) + a3_inner_1[part];
-        a2_2[part]     <= 20'(a2_outer_1[part]) - 20'(six_x0_1[part]);
-        a1_2[part]     <= a1_upper_1[part] - 20'(a1_lower_1[part]);
-        six_x0_2[part] <= six_x0_1[part];
-      end
+    for (int part = 0; part < 2; part++) begin
+      a3_2[part]     <= 19'(a3_outer_1[part]) + a3_inner_1[part];
+      a2_2[part]     <= 20'(a2_outer_1[part]) - 20'(six_x0_1[part]);
+      a1_2[part]     <= a1_upper_1[part] - 20'(a1_lower_1[part]);
+      six_x0_2[part] <= six_x0_1[part];
     end
   end
 
   // The copies of mu are kept in a process of their own, because synthesis merges equal
   // registers unless the process that makes them is kept.
   (* keep *) always_ff @(posedge clk) begin
-    if (valid[0]) begin
-      for (int part = 0; part < 2; part++) begin
-        mu_low_2[part]  <= mu_1[5:0];
-        mu_high_2[part] <= mu_1[11:6];
-      end
+    for (int part = 0; part < 2; part++) begin
+      mu_low_2[part]  <= mu_1[5:0];
+      mu_high_2[part] <= mu_1[11:6];
     end
   end
 
@@ -151,15 +146,13 @@ module farrow_datapath #(
   logic        [11:0]      mu_3;
 
   always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      for (int part = 0; part < 2; part++) begin
-        h3_3[part]      <= multiply_mu(20'(a3_2[part]), {mu_high_2[part], mu_low_2[part]});
-        a2_3[part]      <= a2_2[part];
-        a1_3[part]      <= a1_2[part];
-        six_x0_3[part]  <= six_x0_2[part];
-      end
-      mu_3 <= {mu_high_2[0], mu_low_2[0]};
+    for (int part = 0; part < 2; part++) begin
+      h3_3[part]      <= multiply_mu(20'(a3_2[part]), {mu_high_2[part], mu_low_2[part]});
+      a2_3[part]      <= a2_2[part];
+      a1_3[part]      <= a1_2[part];
+      six_x0_3[part]  <= six_x0_2[part];
     end
+    mu_3 <= {mu_high_2[0], mu_low_2[0]};
   end
 
   // STAGE 4 FIRST PRODUCT SUM
@@ -170,15 +163,13 @@ module farrow_datapath #(
   logic        [11:0]      mu_4;
 
   always_ff @(posedge clk) begin
-    if (valid[2]) begin
-      for (int part = 0; part < 2; part++) begin
-        p3_4[part]     <= 31'(h3_3[part][1] + h3_3[part][0]);
-        a2_4[part]     <= a2_3[part];
-        a1_4[part]     <= a1_3[part];
-        six_x0_4[part] <= six_x0_3[part];
-      end
-      mu_4 <= mu_3;
+    for (int part = 0; part < 2; part++) begin
+      p3_4[part]     <= 31'(h3_3[part][1] + h3_3[part][0]);
+      a2_4[part]     <= a2_3[part];
+      a1_4[part]     <= a1_3[part];
+      six_x0_4[part] <= six_x0_3[part];
     end
+    mu_4 <= mu_3;
   end
 
   // STAGE 5 FIRST SUM
@@ -189,21 +180,17 @@ module farrow_datapath #(
   logic        [1:0][5:0]  mu_high_5;
 
   always_ff @(posedge clk) begin
-    if (valid[3]) begin
-      for (int part = 0; part < 2; part++) begin
-        s2_5[part]     <= 20'(p3_4[part] >>> 12) + a2_4[part];
-        a1_5[part]     <= a1_4[part];
-        six_x0_5[part] <= six_x0_4[part];
-      end
+    for (int part = 0; part < 2; part++) begin
+      s2_5[part]     <= 20'(p3_4[part] >>> 12) + a2_4[part];
+      a1_5[part]     <= a1_4[part];
+      six_x0_5[part] <= six_x0_4[part];
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    if (valid[3]) begin
-      for (int part = 0; part < 2; part++) begin
-        mu_low_5[part]  <= mu_4[5:0];
-        mu_high_5[part] <= mu_4[11:6];
-      end
+    for (int part = 0; part < 2; part++) begin
+      mu_low_5[part]  <= mu_4[5:0];
+      mu_high_5[part] <= mu_4[11:6];
     end
   end
 
@@ -214,14 +201,12 @@ module farrow_datapath #(
   logic        [11:0]      mu_6;
 
   always_ff @(posedge clk) begin
-    if (valid[4]) begin
-      for (int part = 0; part < 2; part++) begin
-        h2_6[part]      <= multiply_mu(s2_5[part], {mu_high_5[part], mu_low_5[part]});
-        a1_6[part]      <= a1_5[part];
-        six_x0_6[part]  <= six_x0_5[part];
-      end
-      mu_6 <= {mu_high_5[0], mu_low_5[0]};
+    for (int part = 0; part < 2; part++) begin
+      h2_6[part]      <= multiply_mu(s2_5[part], {mu_high_5[part], mu_low_5[part]});
+      a1_6[part]      <= a1_5[part];
+      six_x0_6[part]  <= six_x0_5[part];
     end
+    mu_6 <= {mu_high_5[0], mu_low_5[0]};
   end
 
   // STAGE 7 SECOND PRODUCT SUM
@@ -231,14 +216,12 @@ module farrow_datapath #(
   logic        [11:0]      mu_7;
 
   always_ff @(posedge clk) begin
-    if (valid[5]) begin
-      for (int part = 0; part < 2; part++) begin
-        p2_7[part]     <= h2_6[part][1] + h2_6[part][0];
-        a1_7[part]     <= a1_6[part];
-        six_x0_7[part] <= six_x0_6[part];
-      end
-      mu_7 <= mu_6;
+    for (int part = 0; part < 2; part++) begin
+      p2_7[part]     <= h2_6[part][1] + h2_6[part][0];
+      a1_7[part]     <= a1_6[part];
+      six_x0_7[part] <= six_x0_6[part];
     end
+    mu_7 <= mu_6;
   end
 
   // STAGE 8 SECOND SUM
@@ -248,20 +231,16 @@ module farrow_datapath #(
   logic        [1:0][5:0]  mu_high_8;
 
   always_ff @(posedge clk) begin
-    if (valid[6]) begin
-      for (int part = 0; part < 2; part++) begin
-        s1_8[part]     <= 20'(p2_7[part] >>> 12) + a1_7[part];
-        six_x0_8[part] <= six_x0_7[part];
-      end
+    for (int part = 0; part < 2; part++) begin
+      s1_8[part]     <= 20'(p2_7[part] >>> 12) + a1_7[part];
+      six_x0_8[part] <= six_x0_7[part];
     end
   end
 
   (* keep *) always_ff @(posedge clk) begin
-    if (valid[6]) begin
-      for (int part = 0; part < 2; part++) begin
-        mu_low_8[part]  <= mu_7[5:0];
-        mu_high_8[part] <= mu_7[11:6];
-      end
+    for (int part = 0; part < 2; part++) begin
+      mu_low_8[part]  <= mu_7[5:0];
+      mu_high_8[part] <= mu_7[11:6];
     end
   end
 
@@ -270,11 +249,9 @@ module farrow_datapath #(
   logic signed [18:0]      six_x0_9  [2];
 
   always_ff @(posedge clk) begin
-    if (valid[7]) begin
-      for (int part = 0; part < 2; part++) begin
-        h1_9[part]      <= multiply_mu(s1_8[part], {mu_high_8[part], mu_low_8[part]});
-        six_x0_9[part]  <= six_x0_8[part];
-      end
+    for (int part = 0; part < 2; part++) begin
+      h1_9[part]      <= multiply_mu(s1_8[part], {mu_high_8[part], mu_low_8[part]});
+      six_x0_9[part]  <= six_x0_8[part];
     end
   end
 
@@ -283,11 +260,9 @@ module farrow_datapath #(
   logic signed [18:0]      six_x0_10 [2];
 
   always_ff @(posedge clk) begin
-    if (valid[8]) begin
-      for (int part = 0; part < 2; part++) begin
-        p1_10[part]     <= h1_9[part][1] + h1_9[part][0];
-        six_x0_10[part] <= six_x0_9[part];
-      end
+    for (int part = 0; part < 2; part++) begin
+      p1_10[part]     <= h1_9[part][1] + h1_9[part][0];
+      six_x0_10[part] <= six_x0_9[part];
     end
   end
 
@@ -295,10 +270,8 @@ module farrow_datapath #(
   logic signed [18:0]      s0_11 [2];
 
   always_ff @(posedge clk) begin
-    if (valid[9]) begin
-      for (int part = 0; part < 2; part++) begin
-        s0_11[part] <= 19'(p1_10[part] >>> 12) + six_x0_10[part];
-      end
+    for (int part = 0; part < 2; part++) begin
+      s0_11[part] <= 19'(p1_10[part] >>> 12) + six_x0_10[part];
     end
   end
 
@@ -308,11 +281,9 @@ module farrow_datapath #(
   logic signed [24:0]      scaled_high_12 [2];
 
   always_ff @(posedge clk) begin
-    if (valid[10]) begin
-      for (int part = 0; part < 2; part++) begin
-        scaled_low_12[part]  <= 27'(s0_11[part]) * 27'sd171;
-        scaled_high_12[part] <= 25'(s0_11[part]) * 25'sd42;
-      end
+    for (int part = 0; part < 2; part++) begin
+      scaled_low_12[part]  <= 27'(s0_11[part]) * 27'sd171;
+      scaled_high_12[part] <= 25'(s0_11[part]) * 25'sd42;
     end
   end
 
@@ -320,10 +291,8 @@ module farrow_datapath #(
   logic signed [16:0]      scaled_13 [2];
 
   always_ff @(posedge clk) begin
-    if (valid[11]) begin
-      for (int part = 0; part < 2; part++) begin
-        scaled_13[part] <= 17'((34'(scaled_high_12[part]) * 34'sd256 + 34'(scaled_low_12[part]) + 34'sd32768) >>> 16);
-      end
+    for (int part = 0; part < 2; part++) begin
+      scaled_13[part] <= 17'((34'(scaled_high_12[part]) * 34'sd256 + 34'(scaled_low_12[part]) + 34'sd32768) >>> 16);
     end
   end
 

@@ -18,7 +18,7 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - Throughput, R1
    * - mix (seeds 1 and 2)
      - bench run
-     - NR, LTE and Wi-Fi streams at once, one of them split over two tiles, with captures. Wi-Fi bursts start with an STF at noise levels that move the peak across the plateau, and the first 640 read-out samples are checked against the model. The Wi-Fi resampler output (RATE 3.072) is checked sample by sample.
+     - NR, LTE and Wi-Fi streams at once, one of them split over two tiles (seven contexts in the first), with captures. Wi-Fi bursts start with an STF at noise levels that move the peak across the plateau, and the first 640 read-out samples are checked against the model. The Wi-Fi resampler output (RATE 3.072) is checked sample by sample.
      - Resampling, Burst read-out, R4, C3, C4
    * - reset_converter
      - bench run
@@ -46,7 +46,7 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - Register ring, Registers, C2
    * - config
      - bench run
-     - A context enabled in mid-traffic on noise and then given a new W, checked against the model, a threshold rewrite that restarts nothing, and a tile overloaded until it drops.
+     - A context enabled in mid-traffic on noise and then given a new W, checked against the model, a threshold rewrite that restarts nothing, and a tile overloaded until it drops. Stream 3 runs at the input rate near full scale, so that tile 3's four contexts (W up to 2,048) report energies above 2^17. A fifth context of that tile is enabled for the time of one ring write, which backs its queue up, and a disabled context must never report.
      - Window restart, Where requests meet, R3
    * - remap
      - bench run

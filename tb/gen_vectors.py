@@ -551,6 +551,10 @@ WIFI_LOOKBACK = 256
 WIFI_LENGTH = 960
 STATUS_CHECKED = 0x003F_F00F     # DROP, CLAMP and REPORT_LOST; OVERRUN is checked against the read-outs seen
 
+# With the NR stream split, tile 0 keeps seven contexts. It then needs more than half of the stream's read port, which
+# tile 3 beside it must leave free.
+SPLIT_NR_CONTEXTS = 7
+
 
 def mixed_configuration(case, capture_streams=(2,), split_nr=False, tile3_capture=False, second_capture=True, lean=True):
     """NR on tile 0, LTE on tile 1, Wi-Fi on tiles 2 and 3, or tile 3 on NR beside tile 0. A lean set of contexts keeps
@@ -560,7 +564,10 @@ def mixed_configuration(case, capture_streams=(2,), split_nr=False, tile3_captur
     for stream in (2, 3):
         capturing = stream in capture_streams
         case.stream(stream, model.RATE_WIFI, WIFI_SHIFT, WIFI_LOOKBACK if capturing else 0, WIFI_LENGTH if capturing else 0)
-    for hypothesis, (lag, window, threshold) in enumerate(NR_CONTEXTS[:2 if lean else 4]):
+    nr_count = 2 if lean else 4
+    if split_nr and not lean:
+        nr_count = SPLIT_NR_CONTEXTS
+    for hypothesis, (lag, window, threshold) in enumerate(NR_CONTEXTS[:nr_count]):
         case.context(0, hypothesis, lag, window, threshold)
     for hypothesis, (lag, window, threshold) in enumerate(LTE_CONTEXTS[:1 if lean else 3]):
         case.context(1, hypothesis, lag, window, threshold)
@@ -650,6 +657,12 @@ def fine_threshold(quantized, lag, window, limit, mode):
 
 # CASES
 CONFIG_OVERFLOW_END_US = 5.0
+
+# Four contexts on a stream at the input rate load a tile as eight do at full NR load, so its queue often holds more
+# than one sample when a round starts. A shift of 5 keeps the quantizer near full scale, which brings E over 2^17 in
+# the windows of 1,536 and 2,048.
+FULL_SCALE_SHIFT = 5
+FULL_SCALE_CONTEXTS = [(0, 128, 1536), (1, 192, 2048), (3, 16, 16), (6, 1024, 2048)]
 WORKLOAD_SHIFTS = [8, 7, 9, 8]
 
 
@@ -852,14 +865,22 @@ def case_config(traffic):
     case.stream(0, model.RATE_NR, NR_SHIFT)
     case.stream(1, 0x0100_0000, LTE_SHIFT)
     case.stream(2, model.RATE_WIFI, WIFI_SHIFT)
-    case.stream(3, model.RATE_WIFI, WIFI_SHIFT)
+    case.stream(3, RATE_INPUT, FULL_SCALE_SHIFT)
     for hypothesis, (lag, window, threshold) in enumerate(NR_CONTEXTS[:2]):
         case.context(0, hypothesis, lag, window, threshold)
     overloaded = [case.context(1, 0, 2048, 256, 0x2000)]
     overloaded += [case.context(1, h, 2048, 128 + 16 * h, 0x2000) for h in range(1, 8)]
     case.context(2, 0, STF_LAG, STF_WINDOW, STF_THRESHOLD)
     fresh = case.context(2, 7, 64, 64, 0x2000, enable=False)
-    case.context(3, 0, STF_LAG, STF_WINDOW, STF_THRESHOLD)
+
+    # a tile near its load limit, with energies near the top of their range
+    quantized = case.worker(3).quantized
+    for hypothesis, lag, window in FULL_SCALE_CONTEXTS:
+        threshold = fine_threshold(quantized, lag, window, case.limit(3), "dense")
+        case.context(3, hypothesis, lag, window, threshold)
+        case.notes.append(f"tile 3 context {hypothesis}: L {lag}, W {window}, T {threshold:#06x}")
+    pulsed = case.context(3, 7, 2048, 2048, 0x2000, enable=False)
+    pulsed["intervals"] = []
     case.enable()
     case.status_mask = STATUS_CHECKED
 
@@ -886,6 +907,11 @@ def case_config(traffic):
     plan["intervals"] = [Interval(threshold_change=(lo, hi, 0x2800))]
     case.notes.append(f"threshold rewrite at sample {lo} to {hi}, {following[0].first_index - hi} before an excursion")
 
+    # a fifth context, enabled for the time of one write, backs up the queue of tile 3
+    pulse_word = words_at(18.5)
+    case.params[P_EVENT + 14] = pulse_word
+    case.params[P_EVENT + 15] = 3 << 4 | 7
+
     # a context enabled on noise, then given a new window
     enable_word = words_at(22.2)
     window_word = words_at(25.5)
@@ -900,7 +926,7 @@ def case_config(traffic):
     window_lo, window_hi = case.event_window(2, window_word, EVENT_LATE_SHORT_WORDS)
     fresh["intervals"] = [Interval(enable_lo, enable_hi, window_lo, window_hi),
                           Interval(window_lo, window_hi, settings={"window": 128})]
-    check_order([end_word, end_word + words_at(2), threshold_word, enable_word, window_word])
+    check_order([end_word, end_word + words_at(2), threshold_word, pulse_word, enable_word, window_word])
     return case
 
 

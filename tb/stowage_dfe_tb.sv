@@ -1088,6 +1088,7 @@ module stowage_dfe_tb;
     int tile;
     int hypothesis;
     int overloaded;
+    int pulse_start;
     logic [31:0] value;
     standard_start();
 
@@ -1112,6 +1113,14 @@ module stowage_dfe_tb;
     // a threshold rewrite restarts nothing
     write_at(event_word(7), context_register(event_word(8) >> 4, event_word(8) & 7, THRESHOLD), event_word(9),
              "the threshold write");
+
+    // a tile near its load limit takes a fifth context for the time of one write, so its queue backs up
+    tile = event_word(15) >> 4;
+    hypothesis = event_word(15) & 7;
+    write_at(event_word(14), context_register(tile, hypothesis, CONTROL), 1, "the fifth context enable");
+    pulse_start = converter.position;
+    write_register(context_register(tile, hypothesis, CONTROL), 0);
+    check_late(pulse_start, params[P_EVENT_LATE_SHORT], "the fifth context disable");
 
     // a context enabled on noise, then its window changed
     tile = event_word(1) >> 4;

@@ -24,3 +24,4 @@ placement-top-6,2026-12-21,stowage_dfe,detailed placement,-158.7,-5249.7,-21.1,,
 signoff-tile-1,2026-12-21,processing_tile,sign-off,-20.3,-20.3,6.4,0,0,5242,31922,75df93d,first complete sign-off run; open only slack (one endpoint) port-register skew and scan-output buffers once the pending rows that now pass are removed; IR 0.40%; 5.21 mW
 placement-top-7,2026-12-21,stowage_dfe,detailed placement,-30.5,-623.8,-35.5,,,7210,46674,a7863e5,carry-save products by mu, kept mu copies and ungated datapath stages; worst path now the phase accumulator from the word split's select (fanout 27)
 mutants-3,2026-12-21,stowage_dfe,RTL,,,,,,,,375efa1,tile mutants 30 of 30 and 19 of 20 (was 28 and 15); top 28 of 30 and 15 of 20; eight survivors with reasons
+route-top-2,2026-12-21,stowage_dfe,final,-26.7,-131.3,3 violations,0,0,8118,53004,a7863e5,first top GDS; detailed route to zero markers in seven passes (2 h 22 min); misses after routing are long nets from weak cells (94 slew misses); clk_core 473 to 866 ps at the tree

@@ -25,3 +25,4 @@ signoff-tile-1,2026-12-21,processing_tile,sign-off,-20.3,-20.3,6.4,0,0,5242,3192
 placement-top-7,2026-12-21,stowage_dfe,detailed placement,-30.5,-623.8,-35.5,,,7210,46674,a7863e5,carry-save products by mu, kept mu copies and ungated datapath stages; worst path now the phase accumulator from the word split's select (fanout 27)
 mutants-3,2026-12-21,stowage_dfe,RTL,,,,,,,,375efa1,tile mutants 30 of 30 and 19 of 20 (was 28 and 15); top 28 of 30 and 15 of 20; eight survivors with reasons
 route-top-2,2026-12-21,stowage_dfe,final,-26.7,-131.3,3 violations,0,0,8118,53004,a7863e5,first top GDS; detailed route to zero markers in seven passes (2 h 22 min); misses after routing are long nets from weak cells (94 slew misses); clk_core 473 to 866 ps at the tree
+route-tile-3,2026-12-21,processing_tile,final,0.0,0.0,1 violation,0,0,4775,27099,75df93d,scan order by clock gate and gate sizing: hold buffers 0.85% (was 10.03%) and setup met; detailed route to zero markers in ten passes (3 h 45 min); tree still 314 to 374 ps at SS

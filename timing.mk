@@ -33,7 +33,7 @@ TILE_PARASITICS := $(TIMING_PLACED)/processing_tile
 TOP_PARASITICS  := $(TIMING_PLACED)/stowage_dfe
 TIMING_ESTIMATE := 1
 TIMING_RUNS     := $(TIMING_PLACED)
-TIMING_INPUT_FILES := $(foreach level,processing_tile stowage_dfe,$(addprefix $(TIMING_PLACED)/$(level)/,netlist.v slow.spef fast.spef))
+TIMING_INPUT_FILES := $(foreach level,processing_tile stowage_dfe,$(addprefix $(TIMING_PLACED)/$(level)/,netlist.v SS.spef FF.spef))
 endif
 
 $(TIMING_PLACED)/%/3_place.odb:
@@ -41,7 +41,7 @@ $(TIMING_PLACED)/%/3_place.odb:
 	cp $(call results,$*)/3_place.odb $@
 
 # Placement estimates use the kit's one set of layer RC, so the fast corner reads the same file.
-$(TIMING_PLACED)/%/netlist.v $(TIMING_PLACED)/%/slow.spef $(TIMING_PLACED)/%/fast.spef: $(TIMING_PLACED)/%/3_place.odb
+$(TIMING_PLACED)/%/netlist.v $(TIMING_PLACED)/%/SS.spef $(TIMING_PLACED)/%/FF.spef: $(TIMING_PLACED)/%/3_place.odb
 	printf '%s\n' \
 	  'foreach file [glob $$::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_SS_nldm_2*.lib*] {' \
 	  '  read_liberty $$file' \
@@ -49,9 +49,9 @@ $(TIMING_PLACED)/%/netlist.v $(TIMING_PLACED)/%/slow.spef $(TIMING_PLACED)/%/fas
 	  'read_db $<' \
 	  'write_verilog $(@D)/netlist.v' \
 	  'source $$::env(FLOW_HOME)/platforms/asap7/setRC.tcl' \
-	  'estimate_parasitics -placement -spef_file $(@D)/slow.spef' \
+	  'estimate_parasitics -placement -spef_file $(@D)/SS.spef' \
 	  | openroad -no_init -no_splash -threads 4 -exit /dev/stdin > $(@D)/write.log 2>&1
-	cp $(@D)/slow.spef $(@D)/fast.spef
+	cp $(@D)/SS.spef $(@D)/FF.spef
 
 # A run that ends without its verdict line, after a crash or a Tcl error, fails all the same.
 verdict = tail -n 1 $(1) | grep -qx "$(2) FAIL" || echo "$(2) FAIL" | tee -a $(1); exit 1

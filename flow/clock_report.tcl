@@ -51,7 +51,7 @@ foreach level {TOP TILE} {
 set files [list $::env(TIMING_TILE_NETLIST) $::env(CLOCK_SDC) $::env(CLOCK_SCHEDULE)]
 foreach level {TOP TILE} {
   if {$::env(TIMING_${level}_PARASITICS) ne "none"} {
-    lappend files $::env(TIMING_${level}_PARASITICS)/slow.spef
+    lappend files $::env(TIMING_${level}_PARASITICS)/SS.spef
   } elseif {!$estimate} {
     fail "inputs: [string tolower $level] parasitics are needed"
   }
@@ -160,14 +160,14 @@ proc load_count {name} {
 
 set spefs {}
 if {$::env(TIMING_TOP_PARASITICS) ne "none" && !$tile_alone} {
-  lappend spefs {} $::env(TIMING_TOP_PARASITICS)/slow.spef
+  lappend spefs {} $::env(TIMING_TOP_PARASITICS)/SS.spef
 }
 if {$::env(TIMING_TILE_PARASITICS) ne "none"} {
   if {$tile_alone} {
-    lappend spefs {} $::env(TIMING_TILE_PARASITICS)/slow.spef
+    lappend spefs {} $::env(TIMING_TILE_PARASITICS)/SS.spef
   }
   foreach tile $tiles {
-    lappend spefs $tile $::env(TIMING_TILE_PARASITICS)/slow.spef
+    lappend spefs $tile $::env(TIMING_TILE_PARASITICS)/SS.spef
   }
 }
 foreach {path spef} $spefs {

@@ -20,11 +20,12 @@ if {$failures} {
 set out $::env(TIMING_OUT)
 set estimate [expr {[info exists ::env(TIMING_ESTIMATE)] && $::env(TIMING_ESTIMATE)}]
 
+# Sign-off writes its parasitics as SS.spef and FF.spef.
 proc input_files {corner} {
   set files [list $::env(TIMING_TILE_NETLIST) $::env(TIMING_TOP_NETLIST)]
   foreach level {TOP TILE} {
     if {$::env(TIMING_${level}_PARASITICS) ne "none"} {
-      lappend files $::env(TIMING_${level}_PARASITICS)/$corner.spef
+      lappend files $::env(TIMING_${level}_PARASITICS)/[dict get {slow SS fast FF} $corner].spef
     }
   }
   return $files
@@ -251,11 +252,11 @@ proc load_count {name} {
 
 set spefs {}
 if {$::env(TIMING_TOP_PARASITICS) ne "none"} {
-  lappend spefs {} $::env(TIMING_TOP_PARASITICS)/$corner.spef
+  lappend spefs {} $::env(TIMING_TOP_PARASITICS)/$process.spef
 }
 if {$::env(TIMING_TILE_PARASITICS) ne "none"} {
   foreach tile $tiles {
-    lappend spefs $tile $::env(TIMING_TILE_PARASITICS)/$corner.spef
+    lappend spefs $tile $::env(TIMING_TILE_PARASITICS)/$process.spef
   }
 }
 foreach {path spef} $spefs {

@@ -110,7 +110,8 @@ module farrow_datapath #(
     return result;
   endfunction
 
-  // Index 1 of the result is the sum vector and index 0 the carry vector.
+  // Index 1 of the result is the sum vector and index 0 the carry vector. The vectors are assigned
+  // by concatenation, because Icarus stops on part-selects of a packed array there.
   function automatic logic [1:0][31:0] multiply_mu(input logic signed [19:0] coefficient, input logic [11:0] mu);
     logic [11:0][31:0] rows;
     logic [7:0][31:0]  level_1;
@@ -122,18 +123,18 @@ module farrow_datapath #(
     end
 
     for (int group = 0; group < 4; group++) begin
-      level_1[2*group +: 2] = compress(rows[3*group], rows[3*group+1], rows[3*group+2]);
+      {level_1[2*group+1], level_1[2*group]} = compress(rows[3*group], rows[3*group+1], rows[3*group+2]);
     end
 
-    level_2[1:0] = compress(level_1[0], level_1[1], level_1[2]);
-    level_2[3:2] = compress(level_1[3], level_1[4], level_1[5]);
-    level_2[5:4] = level_1[7:6];
+    {level_2[1], level_2[0]} = compress(level_1[0], level_1[1], level_1[2]);
+    {level_2[3], level_2[2]} = compress(level_1[3], level_1[4], level_1[5]);
+    {level_2[5], level_2[4]} = {level_1[7], level_1[6]};
 
-    level_3[1:0] = compress(level_2[0], level_2[1], level_2[2]);
-    level_3[3:2] = compress(level_2[3], level_2[4], level_2[5]);
+    {level_3[1], level_3[0]} = compress(level_2[0], level_2[1], level_2[2]);
+    {level_3[3], level_3[2]} = compress(level_2[3], level_2[4], level_2[5]);
 
-    level_4[1:0] = compress(level_3[0], level_3[1], level_3[2]);
-    level_4[2]   = level_3[3];
+    {level_4[1], level_4[0]} = compress(level_3[0], level_3[1], level_3[2]);
+    level_4[2] = level_3[3];
 
     return compress(level_4[0], level_4[1], level_4[2]);
   endfunction

@@ -18,3 +18,20 @@ module ICGx1_ASAP7_75t_R (
   assign GCLK = CLK && enable_latched;
 
 endmodule
+
+// The flow sizes every gate to ICGx4 before the clock tree, with the same function.
+module ICGx4_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  ICGx1_ASAP7_75t_R gate (
+    .CLK  (CLK),
+    .ENA  (ENA),
+    .SE   (SE),
+    .GCLK (GCLK)
+  );
+
+endmodule

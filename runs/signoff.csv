@@ -1,0 +1,14 @@
+name,figure,value
+processing_tile,bench_updates_per_cycle,3.4952
+processing_tile,cell_area_um2,4775.29
+processing_tile,core_area_um2,8049.91
+processing_tile,die_area_um2,8868.72
+processing_tile,excepted_endpoints,0
+processing_tile,exceptions,2
+processing_tile,hold_slack_ns,0.007771
+processing_tile,period_ns,0.8889
+processing_tile,power_mw,5.10863
+processing_tile,setup_slack_ns,0.007455
+processing_tile,synth_cells,25263
+processing_tile,timed_endpoints,27266
+processing_tile,wire_length_um,176715

@@ -40,6 +40,8 @@ Figures at SS for setup and FF for hold, 5% OCV, with the flow's 10 ps hold marg
      - 31,922 final
      - 27,099 at global route
 
+At placement the accumulator's add and bypass has 109.3 ps of slack and needs no clock offset (make report-processing_tile).
+
 The scan order is what removed the hold buffers: gate sizing alone had left the hold misses nearly as they were (run cts-tile-1). The setup miss on work_gate's enable from the reset and tile_enable ports was still there when the repair after the tree began (-20.1 ps, against -35.1 ps in tree 2), and this time the repair mended it. Why the repair reached it now and not before was not traced.
 
 Global routing had no overflow (M2 58.6%, M3 48.4%, M4 43.9%).

@@ -34,7 +34,7 @@ Closed:
 - The reference model (model/), which shows 3.495 updates per cycle and a tile queue bound of one sample at full NR load.
 - The RTL of both levels. The self-checking testbench passes all eleven runs. Sign-off's coverage (97.9% of lines and branches) and mutant bars pass and are in CI. The four-state Icarus run passes.
 - The processing tile: routed (route-tile-3), and every check of its sign-off run passes (signoff-tile-2), with hold buffers at 0.85% of cell area after the scan chains were ordered by clock gate.
-- The top's placed timing, -30.5 ps at SS before repair (placement-top-7), after the resampler's multiplies were restructured.
+- Placed timing within 5% of the period at both levels before repair: the top -30.5 ps at SS (placement-top-7), after the resampler's multiplies were restructured, and the tile -31.6 ps (route-tile-3).
 - The project's own scripts: flat timing (flow/flat_timing.tcl), clock arrivals against the skew schedule (flow/clock_report.tcl), cell shares (flow/check_cells.tcl), floorplan and keep-out (flow/check_floorplan.tcl) and the scan shift simulation (tests/scan), each seen to fail on its bad input. Flat timing and the clock report have run on routed data of both levels.
 - CI (.ci/run) passes from a fresh clone with an empty HOME.
 

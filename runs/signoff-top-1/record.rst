@@ -15,7 +15,7 @@ The first sign-off run of stowage_dfe, on the routed database and GDS of run rou
    * - equiv
      - open in this run: the 16 tile scan_in pins, which scan stitching rewires, counted as differences. With them held low as the RTL ties them, `signoff run --only equiv` passes all 7 items
    * - rtl
-     - open: 340 registers of the resampler's datapath differ from the RTL and 129 are undecided, 24 RTL registers have no partner in the netlist, and the tile scan_in pins differ as in equiv. Synthesis to the final netlist is proved equal (equiv), and the gate-level runs of every bench test pass, so the cause lies in how the datapath's registers are matched to the RTL. It is not yet traced
+     - open in this run: 340 registers of the resampler's datapath differed from the RTL and 129 were undecided, with 24 RTL registers left without a partner, and the tile scan_in pins differed as in equiv. That RTL assigned the carry-save vectors by part-selects of packed arrays inside a function, where Icarus also stopped. With the vectors assigned by concatenation (commit 065269b, the same logic) and the scan_in pins held low, `signoff run --only rtl` on the same final netlist passes all 6 items
    * - slack
      - open: setup -219.2 ps at SS in func on 23 of 21,654 endpoints (-1.04 ns in all). The worst five are scan_in ports whose chains begin in a tile across the die. Output ports: 3 of 94 miss, all scan_out ports of chains that end in a tile. Hold misses by 13.2 ps at FF on 4 endpoints from scan_in[8] into the resampler's history chain
    * - clocks

@@ -2,7 +2,7 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-The design is **not signed off**. Both levels are routed and have a GDS and a complete sign-off run. The processing tile of run route-tile-3 passes every check of its sign-off run (signoff-tile-2), and the project's own checks on it pass too. The top (route-top-2) is built on the tile of the run before, route-tile-2, and its sign-off run (signoff-top-1) leaves slack, clocks, electrical, IR drop and the RTL-to-netlist check of the resampler's datapath open, besides the check that needs a passing tile on the same GDS. The clock tree of clk_core is the main open problem: flat through the tiles it reaches 480 to 738 ps, against 350 ps. Each figure names its run in runs/ and the commit it was made from.
+The design is **not signed off**. Both levels are routed and have a GDS and a complete sign-off run. The processing tile of run route-tile-3 passes every check of its sign-off run (signoff-tile-2), and the project's own checks on it pass too. The top (route-top-2) is built on the tile of the run before, route-tile-2, and its sign-off run (signoff-top-1) leaves slack, clocks, electrical and IR drop open, besides the check that needs a passing tile on the same GDS. The clock tree of clk_core is the main open problem: flat through the tiles it reaches 480 to 738 ps, against 350 ps. Each figure names its run in runs/ and the commit it was made from.
 
 ![Routed top, run route-top-2: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/route-top-2/final.png)
 
@@ -42,7 +42,6 @@ Open, with the cause in the run records and every sign-off item in signoff/pendi
 - The core clock tree. The tile's tree is 314 to 374 ps by itself and the top balances its registers to it with 302 delay buffers, so clk_core reaches 480 to 738 ps flat. Only the gate cell moved the tile's tree in trials (route-tile-3). A tile with one gating level and a shorter top trunk are the next work.
 - The top's setup and hold: scan chains that start or end in a tile across the die from their port, long nets from weak cells that only detailed routing shows (94 slew misses), and hold on scan inputs. Each wants its own fix: chains that begin and end on top flops beside their ports, and a repair of the routed database as a scripted stage.
 - The top's VSS drop (3.18% against 2.5%), with the mesh not yet widened beside the keep-out.
-- Sign-off's RTL-to-netlist check on the resampler's datapath (340 registers differ, 129 undecided), while synthesis to the final netlist is proved equal and every gate-level bench run passes.
 - The top's port-register skew (48.5 ps against 44.4 ps on 2 of 8) and 32 clock pins with slow slew.
 - The top is built on the tile of route-tile-2, so it must be rebuilt on the tile that passes before its levels check can.
 - Eight mutants survive within the bars (tile 30 of 30 and 19 of 20, top 28 of 30 and 15 of 20), each with its reason in runs/mutants-3.
@@ -58,6 +57,7 @@ Changes since the freeze, all in the resampler's datapath (rtl/farrow_datapath.s
 - 11f3e83: products by mu end their stage in carry-save form, from top placement 6 (the first multiply missed by 158.7 ps).
 - 8a297fa: the copies of mu are made in kept processes, because synthesis had merged them (placement-top-7).
 - a7863e5: the stage registers load on every cycle, so the datapath has no clock gates, from route-top-1 (gated stages 185 ps apart).
+- 065269b: the carry-save vectors are assigned by concatenation, the same logic, because the four-state Icarus run stopped on the part-selects (and sign-off's RTL check then passes on the top, signoff-top-1).
 
 ## Building and testing
 

@@ -27,3 +27,4 @@ mutants-3,2026-12-21,stowage_dfe,RTL,,,,,,,,375efa1,tile mutants 30 of 30 and 19
 route-top-2,2026-12-21,stowage_dfe,final,-26.7,-131.3,3 violations,0,0,8118,53004,a7863e5,first top GDS; detailed route to zero markers in seven passes (2 h 22 min); misses after routing are long nets from weak cells (94 slew misses); clk_core 473 to 866 ps at the tree
 route-tile-3,2026-12-21,processing_tile,final,0.0,0.0,1 violation,0,0,4775,27099,75df93d,scan order by clock gate and gate sizing: hold buffers 0.85% (was 10.03%) and setup met; detailed route to zero markers in ten passes (3 h 45 min); tree still 314 to 374 ps at SS
 signoff-top-1,2026-12-21,stowage_dfe,sign-off,-219.2,-1036,-13.2,0,,8118,53004,a7863e5,first top sign-off on route-top-2 with the tile of route-tile-2; open slack (scan chains into tiles), clocks, electrical (94 slew), ir (VSS 3.18%), rtl (datapath register matching); flat func SS -252.2 ps, clk_core 480 to 738 ps flat
+signoff-tile-2,2026-12-21,processing_tile,sign-off,7.5,0,7.8,0,0,4775,27099,75df93d,SIGNOFF PASS on route-tile-3 (flow a4740dd); recorded in runs/signoff.csv

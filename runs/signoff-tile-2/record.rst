@@ -29,6 +29,10 @@ The first run's last line was::
 
    SIGNOFF FAIL processing_tile (not signed off): 23 passed; failed: slack, clocks, electrical, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
-Each of the four failed only on its row of signoff/pending, with nothing failing under it. The rows were removed, and the second run gave the verdict below.
+Each of the four failed only on its row of signoff/pending, with nothing failing under it. The rows were removed, and the second run ended::
+
+   SIGNOFF PASS processing_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+This is the tile's first SIGNOFF PASS. The tile is not yet the one inside the top's GDS (route-top-2 holds the tile of route-tile-2), so the top's levels check stays open until the top is built on it.
 
 Figures: 25,263 cells after synthesis, 4,775.3 um2 of cells on 8,049.9 um2 of core, 176,720 um of wire. The project's own checks on the same database: hold buffers 0.85% and SLVT 13.5% of cells (flow/check_cells.tcl), floorplan, keep-out and chains pass (flow/check_floorplan.tcl, 59.7% utilization after the tree against the 55% start), and the scan shift simulation passes through all four chains.

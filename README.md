@@ -2,7 +2,7 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-The design is **not signed off**. Both levels are routed and have a GDS and a complete sign-off run. The processing tile of run route-tile-3 passes every check of its sign-off run (signoff-tile-2), and the project's own checks on it pass too. The top (route-top-2) is built on the tile of the run before, route-tile-2, and its sign-off run (signoff-top-1) leaves slack, clocks, electrical and IR drop open, besides the check that needs a passing tile on the same GDS. The clock tree of clk_core is the main open problem: flat through the tiles it reaches 480 to 738 ps, against 350 ps. Each figure names its run in runs/ and the commit it was made from.
+The design is **not signed off**. Both levels are routed and have a GDS and a complete sign-off run. The processing tile of run route-tile-3 gives SIGNOFF PASS (signoff-tile-2), and the project's own checks on it pass too. The top (route-top-2) is built on the tile of the run before, route-tile-2, and its sign-off run (signoff-top-1) leaves slack, clocks, electrical and IR drop open, besides the check that needs a passing tile on the same GDS. The clock tree of clk_core is the main open problem: flat through the tiles it reaches 480 to 738 ps, against 350 ps. Each figure names its run in runs/ and the commit it was made from.
 
 ![Routed top, run route-top-2: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/route-top-2/final.png)
 
@@ -33,7 +33,7 @@ Closed:
 - The specification (doc/plan.rst, doc/interface.rst), the design review table (doc/design_review.rst), the test plan (doc/test_plan.rst) and the integration notes (doc/integration.rst).
 - The reference model (model/), which shows 3.495 updates per cycle and a tile queue bound of one sample at full NR load.
 - The RTL of both levels. The self-checking testbench passes all eleven runs. Sign-off's coverage (97.9% of lines and branches) and mutant bars pass and are in CI. The four-state Icarus run passes.
-- The processing tile: routed (route-tile-3), and every check of its sign-off run passes (signoff-tile-2), with hold buffers at 0.85% of cell area after the scan chains were ordered by clock gate.
+- The processing tile: routed (route-tile-3) and SIGNOFF PASS (signoff-tile-2), with hold buffers at 0.85% of cell area after the scan chains were ordered by clock gate.
 - Placed timing within 5% of the period at both levels before repair: the top -30.5 ps at SS (placement-top-7), after the resampler's multiplies were restructured, and the tile -31.6 ps (route-tile-3).
 - The project's own scripts: flat timing (flow/flat_timing.tcl), clock arrivals against the skew schedule (flow/clock_report.tcl), cell shares (flow/check_cells.tcl), floorplan and keep-out (flow/check_floorplan.tcl) and the scan shift simulation (tests/scan), each seen to fail on its bad input. Flat timing and the clock report have run on routed data of both levels.
 - CI (.ci/run) passes from a fresh clone with an empty HOME.

@@ -20,7 +20,7 @@ The design is **not signed off**. Both levels are routed and have a GDS and a co
 | Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | clk_core 480 to 738 ps flat through the tiles, skew 258 ps; the tile alone passes sign-off's clock check; clk_converter, clk_baseband and clk_ring 146 to 182 ps, skew at most 13 ps | clock report on route-top-2 with route-tile-2, signoff-tile-2 | missed on clk_core |
 | Hold buffers under 10% of cell area | tile 0.85%, top 5.01% in their final databases | route-tile-3, route-top-2 | met |
 | SLVT at most 25% of cells | tile 13.5%, top 10.1% | route-tile-3, route-top-2 | met |
-| 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 238.68 x 473.04 um at 52.8%, keep-out empty of cells, routing and grid | outline, signoff-top-1 | met |
+| 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 238.68 x 473.04 um at 52.8%, keep-out empty of cells, routing and grid in the final database (flow/check_floorplan.tcl) | outline, route-top-2 | met |
 | Signal routing on M1 to M7 | both levels routed to zero router markers, tile on M1 to M6; DRC and LVS pass at the tile | route-tile-3, route-top-2, signoff-tile-2 | met at the tile |
 | Static IR drop within 3% (tile 0.5%, top 2.5%) | tile passes at sign-off; top VDD 2.28%, VSS 3.18% | signoff-tile-2, signoff-top-1 | missed on the top's VSS |
 | About 50,000 cells | 145,594 with four tiles at trial synthesis (tile 24,711, top 46,750) | trial-synthesis | planned size corrected in doc/plan.rst |
@@ -45,7 +45,7 @@ Open, with the cause in the run records and every sign-off item in signoff/pendi
 - The top's port-register skew (48.5 ps against 44.4 ps on 2 of 8) and 32 clock pins with slow slew.
 - The top is built on the tile of route-tile-2, so it must be rebuilt on the tile that passes before its levels check can.
 - Eight mutants survive within the bars (tile 30 of 30 and 19 of 20, top 28 of 30 and 15 of 20), each with its reason in runs/mutants-3.
-- The hand-off views of this state are built by make handoff from these databases; the release waits for a top that passes.
+- The hand-off views (make handoff) were not written in this pass, and the release waits for a top that passes.
 
 The locked planned cell counts (48,000 for the top and 18,000 for the tile) are the plan's estimates, and the measured counts above replace them.
 

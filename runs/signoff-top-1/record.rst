@@ -10,8 +10,10 @@ The first sign-off run of stowage_dfe, on the routed database and GDS of run rou
      - Result
    * - lock, design, bench, coverage, size, structure, placement, macros, crossings, exceptions, constrained, sdc
      - pass
-   * - gatesim, lvs, routing, grid, corners, parasitics, power, antenna
-     - nothing fails (the kit has no antenna rules)
+   * - gatesim, lvs, drc, routing, grid, corners, parasitics, power, antenna, goals
+     - nothing fails (the kit has no antenna rules). drc ran the deck on 231 of the die's 1,152 windows, with the SRAMs as their LEF pins, and 92,802 markers lie in 19 rules that stock blocks break too. Power is 107.5 mW on the workload at TT, each tile counted with its own run's figure and the SRAMs at the plan's 2.5 and 4 mW (estimates). The outline goal on die_area_um2 holds
+   * - levels
+     - open: the tile inside this GDS is that of route-tile-2, whose sign-off did not pass
    * - equiv
      - open in this run: the 16 tile scan_in pins, which scan stitching rewires, counted as differences. With them held low as the RTL ties them, `signoff run --only equiv` passes all 7 items
    * - rtl
@@ -24,6 +26,12 @@ The first sign-off run of stowage_dfe, on the routed database and GDS of run rou
      - open: 94 pins over the 320 ps slew limit at SS, worst 541 ps, long nets from weak cells
    * - ir
      - open: VDD 2.28% passes, VSS 3.18% against the top's 2.5% share (22.2 mV near a clk_core buffer at (54, 264) um)
+
+The run ended::
+
+   SIGNOFF FAIL stowage_dfe (not signed off): 14 passed; failed: gatesim, grid, routing, antenna, power, drc, lvs, corners, parasitics, record; open: equiv, rtl, ir, slack, clocks, electrical, levels; not applicable: frozen, rebuilt, faults
+
+Every check in the failed list failed only on a row of signoff/pending with nothing failing under it, and those rows are removed. The run wrote the top's figures to runs/signoff.csv: setup slack -219.2 ps, hold slack -13.2 ps, 46,716 cells after synthesis, 8,117.6 um2 of cells, 577,460 um of wire, 43,512 timed endpoints.
 
 Flat timing and clocks
 ----------------------

@@ -21,11 +21,11 @@ The design is **not signed off**. Both levels are routed and have a GDS and a co
 | Hold buffers under 10% of cell area | tile 0.85%, top 5.01% in their final databases | route-tile-3, route-top-2 | met |
 | SLVT at most 25% of cells | tile 13.5%, top 10.1% | route-tile-3, route-top-2 | met |
 | 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 238.68 x 473.04 um at 52.8%, keep-out empty of cells, routing and grid in the final database (flow/check_floorplan.tcl) | outline, route-top-2 | met |
-| Signal routing on M1 to M7 | both levels routed to zero router markers, tile on M1 to M6; DRC and LVS pass at the tile | route-tile-3, route-top-2, signoff-tile-2 | met at the tile |
+| Signal routing on M1 to M7 | both levels routed to zero router markers, tile on M1 to M6; DRC and LVS pass at both levels | route-tile-3, route-top-2, signoff-tile-2, signoff-top-1 | met |
 | Static IR drop within 3% (tile 0.5%, top 2.5%) | tile passes at sign-off; top VDD 2.28%, VSS 3.18% | signoff-tile-2, signoff-top-1 | missed on the top's VSS |
 | About 50,000 cells | 145,594 with four tiles at trial synthesis (tile 24,711, top 46,750) | trial-synthesis | planned size corrected in doc/plan.rst |
 
-Power at TT on the bench's workload is 5.11 mW for the tile (signoff-tile-2). The SRAM views are typical only, so every figure on a path through an SRAM, and the power and IR figures, are estimates.
+Power at TT on the bench's workload is 5.11 mW for the tile (signoff-tile-2) and 107.5 mW for the slice with its four tiles and 16 SRAMs (signoff-top-1). The SRAM views are typical only, so every figure on a path through an SRAM, and the power and IR figures, are estimates.
 
 ## What is closed and what is open
 

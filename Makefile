@@ -44,10 +44,11 @@ STAGE_FLOORPLAN = flow/settings.mk:TIMING\ CORNERS flow/settings.mk:FLOORPLAN fl
                   constraints/$(1).sdc flow/die.tcl flow/floorplan.tcl flow/scan_insert.tcl flow/power_grid.tcl \
                   $(MACRO_SCRIPTS_$(1))
 MACRO_SCRIPTS_stowage_dfe = flow/regions.tcl flow/macros.tcl flow/power_mesh.tcl
-STAGE_PLACE     = flow/settings.mk:PLACEMENT flow/$(1)/config.mk:PLACEMENT flow/scan_stitch.tcl
-STAGE_CTS       = flow/settings.mk:CLOCK\ TREE flow/$(1)/config.mk:CLOCK\ TREE flow/clock_gates.tcl flow/clock_pre.tcl \
-                  flow/clock_post.tcl
+STAGE_PLACE     = flow/settings.mk:PLACEMENT flow/$(1)/config.mk:PLACEMENT flow/place_post.tcl flow/clock_gates.tcl \
+                  flow/scan_stitch.tcl
+STAGE_CTS       = flow/settings.mk:CLOCK\ TREE flow/$(1)/config.mk:CLOCK\ TREE flow/clock_pre.tcl flow/clock_post.tcl
 STAGE_ROUTE     = flow/settings.mk:ROUTING flow/global_route.tcl
+STAGE_ECO       = flow/settings.mk:ECO flow/eco.tcl flow/eco_extract.tcl
 STAGE_FINISH    = flow/settings.mk:FINISH flow/final_rc.tcl
 
 define level_rules
@@ -71,6 +72,7 @@ $(call stamps,$(1))/floorplan.stamp: | $(3)
 $(call stamps,$(1))/place.stamp:     STAMP_INPUTS = $(call STAGE_PLACE,$(1))
 $(call stamps,$(1))/cts.stamp:       STAMP_INPUTS = $(call STAGE_CTS,$(1))
 $(call stamps,$(1))/route.stamp:     STAMP_INPUTS = $(call STAGE_ROUTE,$(1))
+$(call stamps,$(1))/eco.stamp:       STAMP_INPUTS = $(call STAGE_ECO,$(1))
 $(call stamps,$(1))/finish.stamp:    STAMP_INPUTS = $(call STAGE_FINISH,$(1))
 
 $(call results,$(1))/1_2_yosys.v: $(call stamps,$(1))/synth.stamp
@@ -92,8 +94,12 @@ $(call results,$(1))/4_cts.odb: $(call results,$(1))/3_place.odb $(call stamps,$
 $(call results,$(1))/5_1_grt.odb: $(call results,$(1))/4_cts.odb $(call stamps,$(1))/route.stamp
 	$(call orfs,$(1)) do-5_1_grt
 
-$(call results,$(1))/5_route.odb: $(call results,$(1))/5_1_grt.odb
-	$(call orfs,$(1)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(call results,$(1))/5_2_route.odb: $(call results,$(1))/5_1_grt.odb
+	$(call orfs,$(1)) do-5_2_route
+
+# The ECO runs in the fill step, on the detailed route (flow/eco.tcl).
+$(call results,$(1))/5_route.odb: $(call results,$(1))/5_2_route.odb $(call stamps,$(1))/eco.stamp
+	$(call orfs,$(1)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(call results,$(1))/6_final.odb: $(call results,$(1))/5_route.odb $(call stamps,$(1))/finish.stamp
 	$(call orfs,$(1)) do-finish
@@ -172,6 +178,17 @@ check-floorplan-processing_tile check-floorplan-stowage_dfe: check-floorplan-%:
 	  CHECK_CONFIG=flow/$*/config.mk CHECK_SDC=constraints/$*.sdc \
 	  openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl
 
+# The chain rules must reject a top chain that begins in a tile. It needs a placed top, so it
+# runs outside CI.
+.PHONY: check-floorplan-chain-bad
+check-floorplan-chain-bad:
+	! CHECK_LEVEL=stowage_dfe CHECK_ODB=$(call results,stowage_dfe)/$(CHECK_STAGE).odb \
+	  CHECK_EDIT=tests/cases/chain_end_bad/tile_first.tcl \
+	  CHECK_CONFIG=flow/stowage_dfe/config.mk CHECK_SDC=constraints/stowage_dfe.sdc \
+	  openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl \
+	  | tee $(FLOW_BUILD)/check_chain_bad.log
+	grep -q "^FAIL chains: chain 0 begins in tiles.*instead of on a flop of this level" $(FLOW_BUILD)/check_chain_bad.log
+
 # The floorplan check must reject a known bad floorplan.
 .PHONY: check-floorplan-bad
 check-floorplan-bad:
@@ -221,7 +238,8 @@ ci-flow:
 # ==============================================================================
 # HAND-OFF
 # ==============================================================================
-# GDS, LEF, Liberty, netlist and constraints of each level, gathered under build/handoff.
+# GDS, LEF, Liberty, netlist, SPEF and constraints of each level, the skew schedule and the top's
+# pin order, gathered under build/handoff.
 
 HANDOFF := build/handoff
 
@@ -239,6 +257,23 @@ handoff: $(call results,processing_tile)/6_final.gds $(call results,stowage_dfe)
 	$(MAKE) --no-print-directory TILE_ABSTRACT_STAGE=6_final $(TILE_VIEWS)/processing_tile.lef
 	cp $(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib \
 	  $(TILE_VIEWS)/processing_tile_fast.lib $(TILE_VIEWS)/processing_tile_typical.lib $(HANDOFF)/
+	$(call top_abstract,slow)
+	$(call top_abstract,fast)
+	$(call top_abstract,typical) \
+	  TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(RAM_LIBS) $(PROJECT_ROOT)/$(TILE_VIEWS)/processing_tile_typical.lib'
+	cp $(TOP_RESULTS)/stowage_dfe.lef $(TOP_RESULTS)/stowage_dfe_slow.lib $(TOP_RESULTS)/stowage_dfe_fast.lib \
+	  $(TOP_RESULTS)/stowage_dfe_typical.lib $(HANDOFF)/
+	for level in processing_tile stowage_dfe; do \
+	  cp $(FLOW_BUILD)/$$level/results/asap7/$$level/base/6_final.spef $(HANDOFF)/$$level.spef; \
+	done
+	cp constraints/skew_schedule.tsv $(HANDOFF)/
+	PIN_ODB=$(TOP_RESULTS)/6_final.odb PIN_LIST=$(HANDOFF)/stowage_dfe.pins.tsv \
+	  openroad -no_init -no_splash -threads 1 -exit flow/pin_order.tcl
+
+# The slice's own views for chip integration, one corner a session as for the tile.
+TOP_RESULTS := $(call results,stowage_dfe)
+top_abstract = $(call orfs,stowage_dfe) ABSTRACT_SOURCE=6_final CORNERS=$(1) \
+  RUN_SCRIPT=$(PROJECT_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run
 
 include verify.mk
 include scan.mk

@@ -6,11 +6,24 @@ set stage $::env(ABSTRACT_SOURCE)
 read_db $::env(RESULTS_DIR)/$stage.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# CLOCK
-# The view is timed from the clock alone. Uncertainty, derates and the port's driving cell are
-# left out, because the top applies its own to every arc and write_timing_model would otherwise
-# count them twice.
-create_clock -name clk_core -period 888.9 [get_ports clk]
+# CLOCKS
+# The view is timed from the functional clocks alone, as the level's constraints name them.
+# Uncertainty, derates and the ports' driving cells are left out, because the level above applies
+# its own to every arc and write_timing_model would otherwise count them twice. The functional
+# clocks come last in the constraints, so the last period given for a clock is the one kept.
+set sdc_file [open $::env(PROJECT_ROOT)/constraints/$::env(DESIGN_NAME).sdc]
+set clocks {}
+foreach {line name period port} [regexp -all -inline {create_clock -name (\S+)\s+-period (\S+)\s+\[get_ports (\S+)\]} [read $sdc_file]] {
+  dict set clocks $name [list $period $port]
+}
+close $sdc_file
+if {[dict size $clocks] == 0} {
+  utl::error FLW 931 "abstract: no clocks in the constraints of $::env(DESIGN_NAME)"
+}
+dict for {name clock} $clocks {
+  lassign $clock period port
+  create_clock -name $name -period $period [get_ports $port]
+}
 
 # PARASITICS
 if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {

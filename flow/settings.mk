@@ -31,20 +31,28 @@ export PDN_TCL            = $(PROJECT_ROOT)/flow/power_grid.tcl
 export REMOVE_ABC_BUFFERS = 0
 
 # PLACEMENT
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/place_post.tcl
+export CLOCK_GATE_CELL        = ICGx8DC_ASAP7_75t_SL
+export GATE_SINKS             = 24
+export GATE_SINKS_MAX         = 30
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # CLOCK TREE
-export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_gates.tcl
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/clock_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # Strong SLVT buffers keep insertion within 350 ps and clock-pin slew under 60 ps at typical.
 export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CLOCK_WIRE_LAYER       = M5
 export HOLD_SLACK_MARGIN      = 10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route.tcl
+
+# ECO
+# Threshold swaps on the routed database, before fill (flow/eco.tcl).
+export PRE_FILLCELL_TCL = $(PROJECT_ROOT)/flow/eco.tcl
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

@@ -36,6 +36,27 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
+# Clock nets route on M6 and M7, which have two thirds of the resistance of M4 and M5, because
+# clk_core crosses the 472 um die.
+export MIN_CLK_ROUTING_LAYER = M6
 
 # PLACEMENT
+# Repair leaves 20% of the slew and capacitance limits free, because long top nets gain length
+# in detailed routing, and route-top-2 ended with 94 pins over the 320 ps slew limit at SS.
 export PLACE_DENSITY = 0.60
+export SLEW_MARGIN   = 20
+export CAP_MARGIN    = 20
+# A delay-line gate reaches three SRAMs 130 um apart, so the top's gates are also cloned until
+# each clone's sinks lie within 30 um.
+export GATE_SPREAD_MAX = 30
+
+# CLOCK TREE
+# The top's trees cross the die with the two strongest SLVT buffers, 100 um apart, and leaves
+# of up to 30 sinks within 60 um, which gave the shortest clk_core tree in the trials on the
+# placed top (about 70 ps less than the tile's settings).
+export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export CTS_ROOT_BUF         = BUFx16f_ASAP7_75t_SL
+export CTS_BUF_DISTANCE     = 100
+export CTS_CLUSTER_SIZE     = 30
+export CTS_CLUSTER_DIAMETER = 60
+export CLOCK_WIRE_LAYER     = M6

@@ -14,6 +14,11 @@ if {[info exists ::env(CHECK_DEF)]} {
   read_db $::env(CHECK_ODB)
 }
 
+# A bad case may edit the database before the checks.
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
+
 # ORFS names each database after its stage. Clock tree synthesis starts at 4 and detailed
 # routing at 5_2.
 set stage [expr {[info exists ::env(CHECK_ODB)] ? [file rootname [file tail $::env(CHECK_ODB)]] : ""}]
@@ -481,6 +486,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set net [$scan_in getNet]
   set length 0
   set previous ""
+  set first ""
   set ended 0
   while {$net ne "NULL" && $length < 100000} {
     set inverters [expr {$previous ne "" && [string match *first_stage* [$previous getName]]}]
@@ -493,6 +499,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
     set inst [$next getInst]
+    if {$first eq ""} {
+      set first $inst
+    }
     if {[[$inst getMaster] isBlock]} {
       set clock [clock_of [$inst findITerm clk]]
       set out [$inst findITerm [string map {scan_in scan_out} [[$next getMTerm] getName]]]
@@ -514,6 +523,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous $inst
     set net [$out getNet]
     incr length
+  }
+  if {$first ne "" && [[$first getMaster] isBlock]} {
+    fail "chains: chain $chain begins in [$first getName] instead of on a flop of this level"
+  }
+  if {$previous ne "" && [[$previous getMaster] isBlock]} {
+    fail "chains: chain $chain ends in [$previous getName] instead of on a flop of this level"
   }
   if {!$ended} {
     fail "chains: chain $chain does not reach scan_out\[$chain\] (broken after $length elements)"

@@ -234,39 +234,128 @@ proc order_elements {members band} {
   return [list $ordered [dict size $groups]]
 }
 
+# CHAIN ENDS
+# Every chain begins and ends on a flop of this level beside its ports. A chain that began in a
+# tile had its scan_in wire cross the die inside one core cycle, and missed setup by 219 ps at SS.
+proc port_centre {block name} {
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc nearest_flop {elements clock point taken} {
+  set best -1
+  set best_distance inf
+  set index 0
+  foreach element $elements {
+    lassign $element element_clock location - - size
+    if {$element_clock eq $clock && $size == 1 && $index ni $taken} {
+      set distance [expr {abs([lindex $location 0] - [lindex $point 0]) + abs([lindex $location 1] - [lindex $point 1])}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    utl::error FLW 904 "scan: no flop on $clock left for a chain end"
+  }
+  return $best
+}
+
+set taken {}
+set chain_heads {}
+set chain_tails {}
+for {set chain 0} {$chain < [llength $chain_clocks]} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  set head [nearest_flop $elements $clock [port_centre $block "scan_in\[$chain\]"] $taken]
+  lappend taken $head
+  set tail [nearest_flop $elements $clock [port_centre $block "scan_out\[$chain\]"] $taken]
+  lappend taken $tail
+  dict set chain_heads $chain [lindex $elements $head]
+  dict set chain_tails $chain [lindex $elements $tail]
+}
+set index 0
+set inner {}
+foreach element $elements {
+  if {$index ni $taken} {
+    lappend inner $element
+  }
+  incr index
+}
+
 set output_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
 set core [$block getCoreArea]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set chain_count [llength $chain_clocks]
 foreach clock [lsort -unique $chain_clocks] {
   set chains [lsearch -all $chain_clocks $clock]
-  set members [lsearch -all -inline -index 0 $elements $clock]
+  set members [lsearch -all -inline -index 0 $inner $clock]
   lassign [order_elements $members $band] ordered group_count
   set plain [lmap pair [lsort -integer -index 0 [lmap element $members {list [snake_key {*}[lindex $element 1] $band] $element}]] {lindex $pair 1}]
   puts [format "scan: %s has %d clock groups, %.0f um of links in gate order against %.0f um in plain bands" \
     $clock $group_count [expr {double([wire_length $ordered]) / $dbu}] [expr {double([wire_length $plain]) / $dbu}]]
-  set flops 0
-  foreach element $ordered {
-    incr flops [lindex $element 4]
-  }
-  set per_chain [expr {double($flops) / [llength $chains]}]
-  set position 0
+  # The sequence is cut into the domain's chains by even counts of flops. A tile's chain is one
+  # element, so where tiles are in the sequence an even cut could leave one chain 1,400 flops
+  # longer than the next. There each chain is filled up to the shortest feasible longest chain,
+  # which is found by bisection.
+  set sizes [lmap element $ordered {lindex $element 4}]
+  set with_tiles [expr {[tcl::mathfunc::max {*}$sizes] > 2}]
+  set per_chain [expr {double([tcl::mathop::+ {*}$sizes]) / [llength $chains]}]
   set counted 0
+  set low [tcl::mathfunc::max {*}$sizes]
+  set high [tcl::mathop::+ {*}$sizes]
+  while {$low < $high} {
+    set trial [expr {($low + $high) / 2}]
+    set needed 1
+    set filled 0
+    foreach size $sizes {
+      if {$filled + $size > $trial} {
+        incr needed
+        set filled 0
+      }
+      incr filled $size
+    }
+    if {$needed <= [llength $chains]} {
+      set high $trial
+    } else {
+      set low [expr {$trial + 1}]
+    }
+  }
+  set longest $low
+  set position 0
   foreach chain $chains {
     set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous $scan_in
     set length 0
+    set filled 0
     set limit [expr {round($per_chain * ([lsearch $chains $chain] + 1))}]
+    set last [expr {$chain == [lindex $chains end]}]
     puts $report "chain $chain $clock"
-    while {$position < [llength $ordered] && ($counted < $limit || $chain == [lindex $chains end])} {
-      lassign [lindex $ordered $position] - - scan_input scan_output size
+    set segment [list [dict get $chain_heads $chain]]
+    while {$position < [llength $ordered]} {
+      set element [lindex $ordered $position]
+      if {!$last && $with_tiles && $filled + [lindex $element 4] > $longest} {
+        break
+      }
+      if {!$last && !$with_tiles && $counted >= $limit} {
+        break
+      }
+      lappend segment $element
+      incr filled [lindex $element 4]
+      incr counted [lindex $element 4]
+      incr position
+    }
+    lappend segment [dict get $chain_tails $chain]
+    set link 0
+    foreach element $segment {
+      lassign $element - - scan_input scan_output size
       release $scan_input
       $scan_input connect $previous
-      set previous [net_of $scan_output "scan_net_${chain}_$position"]
+      set previous [net_of $scan_output "scan_net_${chain}_$link"]
       puts $report "  [[$scan_input getInst] getName] [[$scan_input getMTerm] getName]"
-      incr counted $size
       incr length $size
-      incr position
+      incr link
     }
     set scan_out [$block findBTerm "scan_out\[$chain\]"]
     set tied [$scan_out getNet]

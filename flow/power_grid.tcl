@@ -26,7 +26,9 @@ if {$top} {
 
 # MACRO GRIDS
 # The SRAMs take the core M5 straps through their M4 pins. Each tile takes the M7 straps
-# through its M6 pins.
+# through its M6 pins. The halo is half a micron, inside the 1 um row cut around each macro,
+# because a 1 um halo also dropped the vias of the first rail beyond the cut, which left a VSS
+# rail above the burst buffers fed only from its ends (22 mV at SS).
 set ram_masters {}
 set tile_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -39,11 +41,11 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {[llength $ram_masters] > 0} {
   define_pdn_grid -name ram -voltage_domains CORE -macro -cells [lsort -unique $ram_masters] \
-    -halo {1.0 1.0 1.0 1.0}
+    -halo {0.5 0.5 0.5 0.5}
   add_pdn_connect -grid ram -layers {M4 M5}
 }
 if {[llength $tile_masters] > 0} {
   define_pdn_grid -name tile -voltage_domains CORE -macro -cells [lsort -unique $tile_masters] \
-    -halo {1.0 1.0 1.0 1.0}
+    -halo {0.5 0.5 0.5 0.5}
   add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 }

@@ -487,6 +487,8 @@ Clock gates use the clock_gate wrapper around the kit's ICG, with the test enabl
 
 Every functional gate is held open while the core's synchronized reset is asserted, so that the reset reaches the registers behind it. Configuration registers, enables, the update counters and the ring-facing logic stay on the ungated clock. A context written while its tile is disabled keeps its value. A unit clears its working state in its first cycle after its enable rises, and no state from before a disable survives.
 
+In the layout no register is more than one gate below its clock port. A gate that sits behind another gate (a synthesis gate behind the tile's own gate, for example) is moved up to the parent's clock after placement, and its enable is ANDed with the parent's enable. The function is the same, because both enables are latched in the same low phase of the clock. A gate with more than 30 registers is then cloned by location, about 24 registers to a clone, and every gate is the SLVT ICGx8DC, which drives its registers without a tree below it. The numbers that this gives are in "Clock tree" below.
+
 A tile that serves a disabled stream can be left with a read request to the stopped memory tile. The request stays held and is granted once the clock runs again. The stream has restarted by then, and the tile discards the word by its tag.
 
 Scan
@@ -497,7 +499,10 @@ Every flop is a scan flop except the two in each reset synchronizer. The top has
 - a chain stays inside one clock domain,
 - its first and last flops are unskewed,
 - it crosses from one skew group to another at most once, with a lockup latch or hold delay at the crossing,
-- the reset synchronizer flops are in no chain.
+- the reset synchronizer flops are in no chain,
+- it begins and ends on a flop of its own level, the one nearest its scan port, so that no chain starts or ends inside a tile across the die.
+
+The top's core chains hold the tiles' 16 chains of about 1,657 flops each as single elements. The cut between chains is set so that the longest chain is as short as the order allows.
 
 In shift mode scan_enable is 1 and all four clocks run at 100 MHz. The chain order comes from the layout and is listed with the hand-off views.
 
@@ -628,6 +633,15 @@ Every clock has at most 350 ps of insertion delay at SS and at most 80 ps of ske
 
 The routed arrival of a scheduled sink may differ from its plan by up to 15 ps, and all sinks, scheduled ones included, are planned within 335 ps. A late group is what limits the mean. With a late offset of 120 ps the mean can be at most 335 - 120 = 215 ps, while unscheduled sinks within 40 ps of the mean would allow 295 ps. An early group only needs its sinks 120 ps ahead of the mean, and the delay-line macros come early by their position, because clk_core enters beside the delay-line array and the macros are its nearest sinks. We therefore prefer early offsets. Port registers are never skewed, because port delays count from their mean arrival.
 
+Tree structure
+~~~~~~~~~~~~~~
+
+Each level builds one tree per clock port, down to the clock gates, the ungated registers, the tile clock pins and any SRAM clock pin on an ungated net. No tree is built under a gate, since every gate drives its registers straight (see "Clock gating"). The top's trees use BUFx16f and BUFx12f, 100 um apart, with leaves of up to 30 sinks within 60 um, and its clocks route on M6 and M7.
+
+The structure was chosen from clock tree trials on placed databases at SS with placement parasitics (runs cts-tile-2 and cts-top-1). With nested gates and a tree under each gate, the tile's slowest register was 339 ps from the port, and one gate level without a tree under it brought it to 235 ps. The routed tile's view gives 164 to 166 ps from its clock pin (route-tile-4).
+
+The flat limit of 350 ps is not reached at the top's present size. The die is 238 x 472 um, about twice the plan's, because the slice has 145,594 cells against the 50,000 planned. A repeated M6 line costs about 0.5 to 0.6 ps per um at SS, the farthest tile pin is about 380 um of Manhattan distance from clk_core, and the tile adds its own 165 ps. The best trial reaches the tile pins at 262 to 273 ps and the top's registers at 259 to 344 ps, which puts the tiles' registers near 440 ps flat.
+
 Skew schedule
 ~~~~~~~~~~~~~
 
@@ -713,6 +727,6 @@ The static IR-drop limit is 3% of 0.7 V per rail at the typical corner, 21 mV. A
    * - M7
      - straps over the tiles, reaching their M6 supply pins
    * - M8, M9
-     - mesh that carries the block's supply pins, widened beside the keep-out and over the delay-line array
+     - mesh that carries the block's supply pins, 2.0 um straps on a 40 um pitch per rail, the widest the kit allows, which covers the keep-out side and the delay-line array
 
 Signal routing stays on M1 to M7. Sign-off feeds each rail from bumps on a 40 um grid, each bump as points along its M9 strap under a 16 um pad. The tile's own run feeds it only where the top's M7 straps cross its pins, so no part of the drop goes uncounted.

@@ -28,3 +28,8 @@ route-top-2,2026-12-21,stowage_dfe,final,-26.7,-131.3,3 violations,0,0,8118,5300
 route-tile-3,2026-12-21,processing_tile,final,0.0,0.0,1 violation,0,0,4775,27099,75df93d,scan order by clock gate and gate sizing: hold buffers 0.85% (was 10.03%) and setup met; detailed route to zero markers in ten passes (3 h 45 min); tree still 314 to 374 ps at SS
 signoff-top-1,2026-12-21,stowage_dfe,sign-off,-219.2,-1036,-13.2,0,,8118,53004,a7863e5,first top sign-off on route-top-2 with the tile of route-tile-2; open slack (scan chains into tiles), clocks, electrical (94 slew), ir (VSS 3.18%), rtl (datapath register matching); flat func SS -252.2 ps, clk_core 480 to 738 ps flat
 signoff-tile-2,2026-12-21,processing_tile,sign-off,7.5,0,7.8,0,0,4775,27099,75df93d,SIGNOFF PASS on route-tile-3 (flow a4740dd); recorded in runs/signoff.csv
+cts-tile-2,2026-12-21,processing_tile,clock tree trials,,,,,,,,3707679,one gate level with gates cloned to 24 registers and no tree under them: slowest register 339 to 235 ps at SS (placement parasitics)
+eco-top-1,2026-12-21,stowage_dfe,ECO trial,2.5,,-8.5,,,,52987,3707679,SLVT swaps on a copy of route-top-2's detailed route: setup -26.7 to +2.5 ps and 94 to 22 slew misses
+route-tile-4,2026-12-21,processing_tile,final,2.9,0.0,met,0,0,4683,25857,1280702,one-level local clock gates: tile tree 164 to 166 ps from its pin (was 368 to 391); detailed route in 32 min (was 3 h 45 min); hold buffers 0.53%
+signoff-tile-3,2026-12-21,processing_tile,sign-off,3.5,0,5.9,0,0,4683,25857,1280702,SIGNOFF PASS on route-tile-4; power 6.53 mW (was 5.11) from the larger clock gates
+cts-top-1,2026-12-21,stowage_dfe,clock tree trials,,,,,,,,1280702,best clk_core tree reaches the tile pins at 274 to 285 ps and registers at 271 to 356 ps (placement parasitics); about 440 to 450 ps flat through the tiles against 350

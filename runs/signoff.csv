@@ -1,17 +1,17 @@
 name,figure,value
 processing_tile,bench_updates_per_cycle,3.4952
-processing_tile,cell_area_um2,4775.29
+processing_tile,cell_area_um2,4683.45
 processing_tile,core_area_um2,8049.91
 processing_tile,die_area_um2,8868.72
 processing_tile,excepted_endpoints,0
 processing_tile,exceptions,2
-processing_tile,hold_slack_ns,0.007771
+processing_tile,hold_slack_ns,0.005921
 processing_tile,period_ns,0.8889
-processing_tile,power_mw,5.10863
-processing_tile,setup_slack_ns,0.007455
+processing_tile,power_mw,6.52887
+processing_tile,setup_slack_ns,0.003539
 processing_tile,synth_cells,25263
-processing_tile,timed_endpoints,27266
-processing_tile,wire_length_um,176715
+processing_tile,timed_endpoints,27686
+processing_tile,wire_length_um,167489
 stowage_dfe,bench_updates_per_cycle,3.4952
 stowage_dfe,cell_area_um2,8117.63
 stowage_dfe,core_area_um2,109344

@@ -15,7 +15,8 @@ model:
 # BENCH AND SIGN-OFF
 # ==============================================================================
 
-SIGNOFF_CORES ?= 8
+# The mutant runs are single-threaded simulations and fill twelve of the machine's 15 cores.
+SIGNOFF_CORES ?= 12
 
 .PHONY: vectors bench mutants four-state ci signoff
 vectors:

@@ -41,12 +41,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - With a 230 ps mean, late accumulators sit at 350 ps before the 15 ps routing tolerance. With clk_core at the north edge the delay-line macros were the farthest sinks, at 150 to 180 ps at best, and making them 120 ps early would push the mean to 270 to 300 ps and the late group to 390 to 420 ps. The top's latency figure did not see the tile's tree.
      - high
      - Offsets set from placed timing with early preferred, every sink planned within 335 ps, clk_core on the west edge beside the delay-line array, and arrivals reported flat through the tile.
-     - placed delay-line read path (runs placement-top-1, placement-top-7); tree trials of the tile and the top (runs cts-tile-1, route-tile-3, route-top-2), which miss the 350 ps; flat clock arrivals from flow/clock_report.tcl on the routed top with its tiles, clk_core 480 to 738 ps (signoff-top-1)
+     - placed delay-line read path (runs placement-top-1, placement-top-7); tree trials of the tile and the top (runs cts-tile-1, cts-tile-2, cts-top-1, route-tile-3, route-tile-4, route-top-2), which miss the 350 ps at the top's present size of 238 x 472 um; flat clock arrivals from flow/clock_report.tcl on the routed top with its tiles, clk_core 480 to 738 ps (signoff-top-1, before the one-level clock gates)
    * - R7
      - At about 2.5 W/mm2, one source point per bump on a 40 um grid gives 2.5 to 2.7% at the top, over its earlier 2.0% share. The keep-out removes the bump nearest the densest macros (3.6 W/mm2), and the tile's drop between feeds was counted at neither level.
      - medium
      - The tile takes 0.5% and the top 2.5%. Each bump is modelled as points along its M9 strap under the pad, the mesh is widened beside the keep-out and over the delay-line array, and the tile's run is fed only where the top's straps cross it.
-     - signoff ir with the feed points from flow/power_sources.py: the tile passes its 0.5% (signoff-tile-1, signoff-tile-2); the top has VDD 2.28% and VSS 3.18% against 2.5% (signoff-top-1), and its mesh is not yet widened
+     - signoff ir with the feed points from flow/power_sources.py: the tile passes its 0.5% (signoff-tile-1, signoff-tile-2, signoff-tile-3 at 0.32%); the top had VDD 2.28% and VSS 3.18% against 2.5% (signoff-top-1), where the VSS figure came from one rail left without vias by the macro grid's halo. The halo is now inside the row cut and the mesh is 2.0 um wide, the kit's widest, and the top has not been signed off since
    * - R8
      - Sign-off counts each hardened tile at its full footprint, and the earlier die read 56 to 60%, which fails the utilization check.
      - medium

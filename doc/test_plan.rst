@@ -82,7 +82,7 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - Skew schedule
    * - floorplan and scan targets
      - own script, in CI
-     - On the placed design and the flow's settings: utilization counted as sign-off counts it, keep-out blockages on every layer, pin sides, macro orientation (R0 or MY) and overlaps, 16 chains each inside one domain with at most one skew-group crossing, and routing on M1 to M7. On a routed database also no wire, via or pin shape inside the keep-out, power grid included.
+     - On the placed design and the flow's settings: utilization counted as sign-off counts it, keep-out blockages on every layer, pin sides, macro orientation (R0 or MY) and overlaps, 16 chains each inside one domain with at most one skew-group crossing, each beginning and ending on a flop of its own level, and routing on M1 to M7. On a routed database also no wire, via or pin shape inside the keep-out, power grid included.
      - Floorplan, Scan, R5, R8, R12
    * - trial synthesis
      - flow run

@@ -2,7 +2,7 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-The design is **not signed off**. Both levels are routed and have a GDS and a complete sign-off run. The processing tile of run route-tile-3 gives SIGNOFF PASS (signoff-tile-2), and the project's own checks on it pass too. The top (route-top-2) is built on the tile of the run before, route-tile-2, and its sign-off run (signoff-top-1) leaves slack, clocks, electrical and IR drop open, besides the check that needs a passing tile on the same GDS. The clock tree of clk_core is the main open problem: flat through the tiles it reaches 480 to 738 ps, against 350 ps. Each figure names its run in runs/ and the commit it was made from.
+The design is **not signed off**. The processing tile gives SIGNOFF PASS with its one-level clock gates (run route-tile-4, sign-off signoff-tile-3, commit 1280702), and the project's own checks on it pass. The top was rebuilt by make on that tile with this session's flow (run route-top-3); its routed figures are in its record, and its sign-off run is the next step. The last top sign-off (signoff-top-1, on the older tile) left slack, clocks, electrical, IR drop and the level check open, and each has had a fix since. The core clock does not meet 350 ps of insertion at the top's present size: flat through the tiles it reaches 260 to 472 ps at the clock tree stage (was 480 to 738 ps), and three different trees have missed the limit for the same cause, a die twice the planned area (runs/cts-top-1). Each figure names its run in runs/ and the commit it was made from.
 
 ![Routed top, run route-top-2: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/route-top-2/final.png)
 
@@ -10,42 +10,40 @@ The design is **not signed off**. Both levels are routed and have a GDS and a co
 
 | Target (specification) | Measured | Run, commit | State |
 | --- | --- | --- | --- |
-| Correlator throughput, at least 3.45 updates per core cycle at full NR load | 3.4952 | signoff-top-1 bench, a7863e5 | met |
-| First update within 9 core cycles of the resampler output, eighth context by cycle 15 | held by the latency assertions in every run | bench, all eleven runs, a7863e5 | met in RTL simulation |
-| Setup at SS 0.63 V 100 C with 5% OCV and 3% uncertainty | tile +7.5 ps at sign-off; top -219.2 ps at sign-off (23 endpoints, mostly scan ports into the tiles' chains), -252.2 ps flat | signoff-tile-2 (route-tile-3, 75df93d, flow a4740dd); signoff-top-1 (route-top-2, a7863e5) | met at the tile |
-| Hold at SS and FF, 8 ps uncertainty | tile +7.8 ps at sign-off; top -13.2 ps at FF on 4 scan-input endpoints, -69.2 ps flat | signoff-tile-2, signoff-top-1 | met at the tile |
+| Correlator throughput, at least 3.45 updates per core cycle at full NR load | 3.4952 | signoff-tile-3 bench, 1280702 | met |
+| First update within 9 core cycles of the resampler output, eighth context by cycle 15 | held by the latency assertions in every run | bench, all eleven runs, 1280702 | met in RTL simulation |
+| Setup at SS 0.63 V 100 C with 5% OCV and 3% uncertainty | tile +3.5 ps at sign-off; top +0.14 ps at global routing with estimated parasitics, last signed -219.2 ps (signoff-top-1, scan ports into the tiles, fixed since) | signoff-tile-3 (route-tile-4, 1280702); route-top-3 | met at the tile |
+| Hold at SS and FF, 8 ps uncertainty | tile +5.9 ps at sign-off; top last signed -13.2 ps at FF on 4 scan-input endpoints | signoff-tile-3, signoff-top-1 | met at the tile |
 | Delay-line read in one cycle (218 ps access) | +129.1 ps at placement, no clock offset needed | placement-top-7 | met at placement |
 | Accumulator add and bypass in one cycle | +109.3 ps at placement, no clock offset needed | route-tile-3 | met at placement |
-| Converter input 1.8 ns, baseband 0.69 ns in and out, ring 4 ns | timed at sign-off on the routed top, where the port misses are on scan ports only | signoff-top-1 | met |
-| Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | clk_core 480 to 738 ps flat through the tiles, skew 258 ps; the tile alone passes sign-off's clock check; clk_converter, clk_baseband and clk_ring 146 to 182 ps, skew at most 13 ps | clock report on route-top-2 with route-tile-2, signoff-tile-2 | missed on clk_core |
-| Hold buffers under 10% of cell area | tile 0.85%, top 5.01% in their final databases | route-tile-3, route-top-2 | met |
-| SLVT at most 25% of cells | tile 13.5%, top 10.1% | route-tile-3, route-top-2 | met |
-| 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 238.68 x 473.04 um at 52.8%, keep-out empty of cells, routing and grid in the final database (flow/check_floorplan.tcl) | outline, route-top-2 | met |
-| Signal routing on M1 to M7 | both levels routed to zero router markers, tile on M1 to M6; DRC and LVS pass at both levels | route-tile-3, route-top-2, signoff-tile-2, signoff-top-1 | met |
-| Static IR drop within 3% (tile 0.5%, top 2.5%) | tile passes at sign-off; top VDD 2.28%, VSS 3.18% | signoff-tile-2, signoff-top-1 | missed on the top's VSS |
+| Converter input 1.8 ns, baseband 0.69 ns in and out, ring 4 ns | timed at sign-off on the routed top, where the port misses were on scan ports only | signoff-top-1 | met |
+| Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | clk_core 260 to 472 ps flat through the routed tiles at the top's clock tree stage, skew 212 ps; the tile alone 189.6 ps with 38 ps of skew; clk_converter, clk_baseband and clk_ring 122 to 235 ps, skew at most 25 ps | clock report on route-top-3 with route-tile-4; signoff-tile-3 | missed on clk_core |
+| Hold buffers under 10% of cell area | tile 0.53%, top 5.01% in its last final database | route-tile-4, route-top-2 | met |
+| SLVT at most 25% of cells | tile 10.9%, top 10.1% | route-tile-4, route-top-2 | met |
+| 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 238.14 x 471.96 um at 53.0%, keep-out empty of cells (flow/check_floorplan.tcl on the placed top) | route-top-3 | met |
+| Signal routing on M1 to M7 | both levels routed to zero router markers, tile on M1 to M6; DRC and LVS pass at both levels | route-tile-4, route-top-2, signoff-tile-3, signoff-top-1 | met |
+| Static IR drop within 3% (tile 0.5%, top 2.5%) | tile 0.32%; top last signed VDD 2.28%, VSS 3.18% (one rail without vias, fixed since) | signoff-tile-3, signoff-top-1 | met at the tile |
 | About 50,000 cells | 145,594 with four tiles at trial synthesis (tile 24,711, top 46,750) | trial-synthesis | planned size corrected in doc/plan.rst |
 
-Power at TT on the bench's workload is 5.11 mW for the tile (signoff-tile-2) and 107.5 mW for the slice with its four tiles and 16 SRAMs (signoff-top-1). The SRAM views are typical only, so every figure on a path through an SRAM, and the power and IR figures, are estimates.
+Power at TT on the bench's workload is 6.53 mW for the tile (signoff-tile-3), 1.4 mW more than with the earlier gates, and was 107.5 mW for the slice with its four tiles and 16 SRAMs (signoff-top-1). The SRAM views are typical only, so every figure on a path through an SRAM, and the power and IR figures, are estimates.
 
 ## What is closed and what is open
 
 Closed:
 - The specification (doc/plan.rst, doc/interface.rst), the design review table (doc/design_review.rst), the test plan (doc/test_plan.rst) and the integration notes (doc/integration.rst).
 - The reference model (model/), which shows 3.495 updates per cycle and a tile queue bound of one sample at full NR load.
-- The RTL of both levels. The self-checking testbench passes all eleven runs. Sign-off's coverage (97.9% of lines and branches) and mutant bars pass and are in CI. The four-state Icarus run passes.
-- The processing tile: routed (route-tile-3) and SIGNOFF PASS (signoff-tile-2), with hold buffers at 0.85% of cell area after the scan chains were ordered by clock gate.
-- Placed timing within 5% of the period at both levels before repair: the top -30.5 ps at SS (placement-top-7), after the resampler's multiplies were restructured, and the tile -31.6 ps (route-tile-3).
-- The project's own scripts: flat timing (flow/flat_timing.tcl), clock arrivals against the skew schedule (flow/clock_report.tcl), cell shares (flow/check_cells.tcl), floorplan and keep-out (flow/check_floorplan.tcl) and the scan shift simulation (tests/scan), each seen to fail on its bad input. Flat timing and the clock report have run on routed data of both levels.
+- The RTL of both levels. The self-checking testbench passes all eleven runs. Sign-off's coverage (97.5% of lines, 97.7% of branches) and mutant bars pass and are in CI. The four-state Icarus run passes.
+- The processing tile: routed with one-level clock gates (route-tile-4) and SIGNOFF PASS (signoff-tile-3). Its tree is 164 to 166 ps from its clock pin, and detailed routing takes 32 minutes.
+- The flow: clock gates merged to one level and cloned by location, one tree per clock down to the gates, scan chains that begin and end beside their ports, an ECO stage on the routed database (SLVT swaps), and a power grid whose macro halo leaves every rail its vias.
+- The project's own scripts: flat timing (flow/flat_timing.tcl), clock arrivals against the skew schedule (flow/clock_report.tcl), cell shares (flow/check_cells.tcl), floorplan, keep-out and scan chains (flow/check_floorplan.tcl) and the scan shift simulation (tests/scan), each seen to fail on its bad input. The scan shift passes on the routed tile and on the placed top of route-top-3.
 - CI (.ci/run) passes from a fresh clone with an empty HOME.
 
 Open, with the cause in the run records and every sign-off item in signoff/pending:
-- The core clock tree. The tile's tree is 314 to 374 ps by itself and the top balances its registers to it with 302 delay buffers, so clk_core reaches 480 to 738 ps flat. Only the gate cell moved the tile's tree in trials (route-tile-3). A tile with one gating level and a shorter top trunk are the next work.
-- The top's setup and hold: scan chains that start or end in a tile across the die from their port, long nets from weak cells that only detailed routing shows (94 slew misses), and hold on scan inputs. Each wants its own fix: chains that begin and end on top flops beside their ports, and a repair of the routed database as a scripted stage.
-- The top's VSS drop (3.18% against 2.5%), with the mesh not yet widened beside the keep-out.
-- The top's port-register skew (48.5 ps against 44.4 ps on 2 of 8) and 32 clock pins with slow slew.
-- The top is built on the tile of route-tile-2, so it must be rebuilt on the tile that passes before its levels check can.
+- The core clock's insertion and skew. The top's registers are reached at 260 to 356 ps and the tiles' registers near 470 ps flat. The farthest tile pin is about 380 um from clk_core and a repeated M6 line costs 0.5 to 0.6 ps per um at SS, so the limit cannot be met at this die size with the tile's own 165 ps. The skew follows, because the top's registers are not delayed to the tiles' level.
+- The top's sign-off on route-top-3, which must show the fixes for slack (scan chains, ECO), electrical (repair margins, ECO), IR drop (grid halo, mesh), and the level check (the passing tile inside the GDS).
 - Eight mutants survive within the bars (tile 30 of 30 and 19 of 20, top 28 of 30 and 15 of 20), each with its reason in runs/mutants-3.
-- The hand-off views (make handoff) were not written in this pass, and the release waits for a top that passes.
+- The hand-off views (make handoff, which now also writes the top's LEF and Liberty, SPEF, the skew schedule and the pin order) wait for the routed top.
+- CI takes about 26 minutes against the 20 it aims at, half of it in the mutant runs.
 
 The locked planned cell counts (48,000 for the top and 18,000 for the tile) are the plan's estimates, and the measured counts above replace them.
 
@@ -65,7 +63,7 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It takes about 30 minutes on 15 cores.
+It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It takes about 26 minutes on 15 cores.
 
 Other targets:
 - `make model` runs the reference model's self-test and the load model.

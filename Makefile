@@ -108,8 +108,11 @@ $(call results,$(1))/6_final.gds: $(call results,$(1))/6_final.odb
 	$(call orfs,$(1)) do-gds
 endef
 
-$(eval $(call level_rules,processing_tile,$(TILE_JSON) $(call design_files,$(TILE_JSON))))
-$(eval $(call level_rules,stowage_dfe,$(TOP_JSON) $(call design_files,$(TOP_JSON)),\
+# Synthesis reads only the file list of a level's JSON, so its stamp takes the files' content and
+# their order, and a change to the bench's runs in the same JSON rebuilds nothing.
+synth_inputs = $(call design_files,$(1)) -- $(call design_files,$(1))
+$(eval $(call level_rules,processing_tile,$(call synth_inputs,$(TILE_JSON))))
+$(eval $(call level_rules,stowage_dfe,$(call synth_inputs,$(TOP_JSON)),\
   $(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib $(TILE_VIEWS)/processing_tile_fast.lib))
 
 # Tile views for the top, written by flow/abstract.tcl in one session per corner, because with

@@ -99,7 +99,8 @@
       "+test=backpressure",
       "+test=ring",
       "+test=config",
-      "+test=remap"
+      "+test=remap",
+      "+test=load"
     ]
   },
   "spec": "doc/interface.rst",

@@ -67,7 +67,8 @@
       "+test=backpressure",
       "+test=ring",
       "+test=config",
-      "+test=remap"
+      "+test=remap",
+      "+test=load"
     ],
     "seconds": 40
   },

@@ -52,6 +52,10 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - bench run
      - A tile disabled and enabled again during an excursion, and with a report offered while baseband_ready is low, a remap with samples queued, and a stream disabled during its read-out. No report leaves twice or carries an index from before the event.
      - Window restart, Where requests meet, R2, C1
+   * - load
+     - bench run
+     - Tiles near their limits, with every report checked against the model and STATUS.DROP clear. Tile 3 carries three contexts on a stream at the input rate whose thresholds sit within 2^15 of T x E^2, so that the compare is decided in its low bits. Tiles 2 and 0 run one and two contexts on streams at the input rate, so that a tile goes idle between samples that can come four core cycles apart. Tile 1 carries five contexts at RATE 1.125, 97% of its updates, and the cycle model shows its queue at two samples at most.
+     - Correlation, Peak detector and reports, Tile queue, Throughput and latency
    * - model/dfe_model.py
      - model
      - The reference model of the interface, which gives the samples, reports and beats that the bench expects.

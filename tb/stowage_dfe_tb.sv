@@ -1187,7 +1187,7 @@ module stowage_dfe_tb;
     join_none
     case (test_name)
       "workload": test_workload();
-      "mix": test_mix();
+      "mix", "load": test_mix();
       "reset_converter": test_reset_converter();
       "reset_core": test_reset_core();
       "reset_baseband": test_reset_baseband();

@@ -11,7 +11,7 @@ The design is **not signed off**. The processing tile gives SIGNOFF PASS with it
 | Target (specification) | Measured | Run, commit | State |
 | --- | --- | --- | --- |
 | Correlator throughput, at least 3.45 updates per core cycle at full NR load | 3.4952 | signoff-tile-3 bench, 1280702 | met |
-| First update within 9 core cycles of the resampler output, eighth context by cycle 15 | held by the latency assertions in every run | bench, all eleven runs, 1280702 | met in RTL simulation |
+| First update within 9 core cycles of the resampler output, eighth context by cycle 15 | held by the latency assertions in every run | bench, all twelve runs, b409501 | met in RTL simulation |
 | Setup at SS 0.63 V 100 C with 5% OCV and 3% uncertainty | tile +3.5 ps at sign-off; top +0.14 ps at global routing with estimated parasitics, last signed -219.2 ps (signoff-top-1, scan ports into the tiles, fixed since) | signoff-tile-3 (route-tile-4, 1280702); route-top-3 | met at the tile |
 | Hold at SS and FF, 8 ps uncertainty | tile +5.9 ps at sign-off; top last signed -13.2 ps at FF on 4 scan-input endpoints | signoff-tile-3, signoff-top-1 | met at the tile |
 | Delay-line read in one cycle (218 ps access) | +129.1 ps at placement, no clock offset needed | placement-top-7 | met at placement |
@@ -32,7 +32,7 @@ Power at TT on the bench's workload is 6.53 mW for the tile (signoff-tile-3), 1.
 Closed:
 - The specification (doc/plan.rst, doc/interface.rst), the design review table (doc/design_review.rst), the test plan (doc/test_plan.rst) and the integration notes (doc/integration.rst).
 - The reference model (model/), which shows 3.495 updates per cycle and a tile queue bound of one sample at full NR load.
-- The RTL of both levels. The self-checking testbench passes all eleven runs. Sign-off's coverage (97.5% of lines, 97.7% of branches) and mutant bars pass and are in CI. The four-state Icarus run passes.
+- The RTL of both levels. The self-checking testbench passes all twelve runs. Sign-off's coverage (97.5% of lines, 97.7% of branches) and mutant bars pass and are in CI. The four-state Icarus run passes.
 - The processing tile: routed with one-level clock gates (route-tile-4) and SIGNOFF PASS (signoff-tile-3). Its tree is 164 to 166 ps from its clock pin, and detailed routing takes 32 minutes.
 - The flow: clock gates merged to one level and cloned by location, one tree per clock down to the gates, scan chains that begin and end beside their ports, an ECO stage on the routed database (SLVT swaps), and a power grid whose macro halo leaves every rail its vias.
 - The project's own scripts: flat timing (flow/flat_timing.tcl), clock arrivals against the skew schedule (flow/clock_report.tcl), cell shares (flow/check_cells.tcl), floorplan, keep-out and scan chains (flow/check_floorplan.tcl) and the scan shift simulation (tests/scan), each seen to fail on its bad input. The scan shift passes on the routed tile and on the placed top of route-top-3.
@@ -41,7 +41,7 @@ Closed:
 Open, with the cause in the run records and every sign-off item in signoff/pending:
 - The core clock's insertion and skew. The top's registers are reached at 260 to 356 ps and the tiles' registers near 470 ps flat. The farthest tile pin is about 380 um from clk_core and a repeated M6 line costs 0.5 to 0.6 ps per um at SS, so the limit cannot be met at this die size with the tile's own 165 ps. The skew follows, because the top's registers are not delayed to the tiles' level.
 - The top's sign-off on route-top-3, which must show the fixes for slack (scan chains, ECO), electrical (repair margins, ECO), IR drop (grid halo, mesh), and the level check (the passing tile inside the GDS).
-- Eight mutants survive within the bars (tile 30 of 30 and 19 of 20, top 28 of 30 and 15 of 20), each with its reason in runs/mutants-3.
+- Five mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 16 of 20), each with its reason in runs/mutants-4.
 - The hand-off views (make handoff, which now also writes the top's LEF and Liberty, SPEF, the skew schedule and the pin order) wait for the routed top.
 - CI takes about 26 minutes against the 20 it aims at, half of it in the mutant runs.
 

@@ -2,9 +2,9 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-The design is **not signed off**. The processing tile gives SIGNOFF PASS with its one-level clock gates (run route-tile-4, sign-off signoff-tile-3, commit 1280702), and the project's own checks on it pass. The top was rebuilt by make on that tile with this session's flow (run route-top-3); its routed figures are in its record, and its sign-off run is the next step. The last top sign-off (signoff-top-1, on the older tile) left slack, clocks, electrical, IR drop and the level check open, and each has had a fix since. The core clock does not meet 350 ps of insertion at the top's present size: flat through the tiles it reaches 260 to 472 ps at the clock tree stage (was 480 to 738 ps), and three different trees have missed the limit for the same cause, a die twice the planned area (runs/cts-top-1). Each figure names its run in runs/ and the commit it was made from.
+The design is **not signed off**. The processing tile gives SIGNOFF PASS with its one-level clock gates (run route-tile-4, sign-off signoff-tile-3, commit 1280702), and the project's own checks on it pass. The top was rebuilt by make on that tile and routed (run route-top-3, flow of commit 305b502): setup is met after the ECO stage, and the flow's view leaves seven hold misses of up to 7.0 ps. The last top sign-off (signoff-top-1, on the older tile) left slack, clocks, electrical, IR drop and the level check open, and each has had a fix since. The core clock does not meet 350 ps of insertion at the top's present size: flat through the routed tiles it reaches 225.5 to 441.5 ps (was 480 to 738 ps), and three different trees have missed the limit for the same cause, a die twice the planned area (runs/cts-top-1). Each figure names its run in runs/ and the commit it was made from.
 
-![Routed top, run route-top-2: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/route-top-2/final.png)
+![Routed top, run route-top-3: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/route-top-3/final.png)
 
 ## Targets and measured results
 
@@ -12,16 +12,16 @@ The design is **not signed off**. The processing tile gives SIGNOFF PASS with it
 | --- | --- | --- | --- |
 | Correlator throughput, at least 3.45 updates per core cycle at full NR load | 3.4952 | signoff-tile-3 bench, 1280702 | met |
 | First update within 9 core cycles of the resampler output, eighth context by cycle 15 | held by the latency assertions in every run | bench, all twelve runs, b409501 | met in RTL simulation |
-| Setup at SS 0.63 V 100 C with 5% OCV and 3% uncertainty | tile +3.5 ps at sign-off; top +0.14 ps at global routing with estimated parasitics, last signed -219.2 ps (signoff-top-1, scan ports into the tiles, fixed since) | signoff-tile-3 (route-tile-4, 1280702); route-top-3 | met at the tile |
-| Hold at SS and FF, 8 ps uncertainty | tile +5.9 ps at sign-off; top last signed -13.2 ps at FF on 4 scan-input endpoints | signoff-tile-3, signoff-top-1 | met at the tile |
+| Setup at SS 0.63 V 100 C with 5% OCV and 3% uncertainty | tile +3.5 ps at sign-off; top +8.66 ps in the flow's final report after the ECO, last signed -219.2 ps (signoff-top-1, scan ports into the tiles, fixed since) | signoff-tile-3 (route-tile-4, 1280702); route-top-3 (305b502) | met at the tile |
+| Hold at SS and FF, 8 ps uncertainty | tile +5.9 ps at sign-off; top -7.0 ps on seven baseband FIFO paths in the flow's final report | signoff-tile-3, route-top-3 | met at the tile |
 | Delay-line read in one cycle (218 ps access) | +129.1 ps at placement, no clock offset needed | placement-top-7 | met at placement |
 | Accumulator add and bypass in one cycle | +109.3 ps at placement, no clock offset needed | route-tile-3 | met at placement |
 | Converter input 1.8 ns, baseband 0.69 ns in and out, ring 4 ns | timed at sign-off on the routed top, where the port misses were on scan ports only | signoff-top-1 | met |
-| Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | clk_core 260 to 472 ps flat through the routed tiles at the top's clock tree stage, skew 212 ps; the tile alone 189.6 ps with 38 ps of skew; clk_converter, clk_baseband and clk_ring 122 to 235 ps, skew at most 25 ps | clock report on route-top-3 with route-tile-4; signoff-tile-3 | missed on clk_core |
-| Hold buffers under 10% of cell area | tile 0.53%, top 5.01% in its last final database | route-tile-4, route-top-2 | met |
-| SLVT at most 25% of cells | tile 10.9%, top 10.1% | route-tile-4, route-top-2 | met |
-| 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 238.14 x 471.96 um at 53.0%, keep-out empty of cells (flow/check_floorplan.tcl on the placed top) | route-top-3 | met |
-| Signal routing on M1 to M7 | both levels routed to zero router markers, tile on M1 to M6; DRC and LVS pass at both levels | route-tile-4, route-top-2, signoff-tile-3, signoff-top-1 | met |
+| Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | clk_core 225.5 to 441.5 ps flat through the tiles, skew 216 ps; the tile alone 189.6 ps with 38 ps of skew; clk_converter, clk_baseband and clk_ring 117 to 177 ps, skew at most 19 ps | clock report on route-top-3 with route-tile-4 (flow's parasitics); signoff-tile-3 | missed on clk_core |
+| Hold buffers under 10% of cell area | tile 0.53%, top 3.03% | route-tile-4, route-top-3 | met |
+| SLVT at most 25% of cells | tile 10.9%, top 7.8% | route-tile-4, route-top-3 | met |
+| 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 238.14 x 471.96 um at 53.0% placed, keep-out empty of cells, routing and grid in the final database (flow/check_floorplan.tcl) | route-top-3 | met |
+| Signal routing on M1 to M7 | both levels routed to zero router markers, tile on M1 to M6; DRC and LVS pass at the tile and passed on the earlier top | route-tile-4, route-top-3, signoff-tile-3, signoff-top-1 | met |
 | Static IR drop within 3% (tile 0.5%, top 2.5%) | tile 0.32%; top last signed VDD 2.28%, VSS 3.18% (one rail without vias, fixed since) | signoff-tile-3, signoff-top-1 | met at the tile |
 | About 50,000 cells | 145,594 with four tiles at trial synthesis (tile 24,711, top 46,750) | trial-synthesis | planned size corrected in doc/plan.rst |
 
@@ -39,8 +39,8 @@ Closed:
 - CI (.ci/run) passes from a fresh clone with an empty HOME.
 
 Open, with the cause in the run records and every sign-off item in signoff/pending:
-- The core clock's insertion and skew. The top's registers are reached at 260 to 356 ps and the tiles' registers near 470 ps flat. The farthest tile pin is about 380 um from clk_core and a repeated M6 line costs 0.5 to 0.6 ps per um at SS, so the limit cannot be met at this die size with the tile's own 165 ps. The skew follows, because the top's registers are not delayed to the tiles' level.
-- The top's sign-off on route-top-3, which must show the fixes for slack (scan chains, ECO), electrical (repair margins, ECO), IR drop (grid halo, mesh), and the level check (the passing tile inside the GDS).
+- The core clock's insertion and skew. The top's registers are reached from 225.5 ps and the tiles' registers up to 441.5 ps flat (route-top-3). The farthest tile pin is about 380 um from clk_core and a repeated M6 line costs 0.5 to 0.6 ps per um at SS, so the limit cannot be met at this die size with the tile's own 165 ps. The skew follows, because the top's registers are not delayed to the tiles' level.
+- The top's sign-off on route-top-3 (signoff-top-2), which must show the fixes for slack (scan chains, ECO), electrical (repair margins, ECO), IR drop (grid halo, mesh), and the level check (the passing tile inside the GDS), and the seven hold misses of the flow's view.
 - Five mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 16 of 20), each with its reason in runs/mutants-4.
 - The hand-off views (make handoff, which now also writes the top's LEF and Liberty, SPEF, the skew schedule and the pin order) wait for the routed top.
 - CI takes about 26 minutes against the 20 it aims at, half of it in the mutant runs.

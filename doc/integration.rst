@@ -6,7 +6,7 @@ Stowage-DFE is delivered as one hard block, placed twice on the chip (one slice 
 Views
 -----
 
-``make handoff`` writes the views of both levels to build/handoff: GDS, the final netlist, the SDC of each mode (func and shift, and the flow's own mode with scan_enable free), the scan chain lists, and the processing tile's LEF and Liberty. The tile's Liberty is written by flow/abstract.tcl from its final database, one corner in each session, from the clock alone, so that the top does not count the tile's port driver, derates or uncertainty twice. The top's LEF, Liberty and SPEF follow the same rule. The figures of each view name the run that made them.
+``make handoff`` writes the views of both levels to build/handoff: GDS, the final netlist, the SPEF of the final route, the SDC of each mode (func and shift, and the flow's own mode with scan_enable free), the scan chain lists, the LEF and Liberty (slow, fast and typical) of the processing tile and of the slice, the skew schedule, and the slice's pin list (stowage_dfe.pins.tsv, each pin with its edge, position and layer, in order along each edge). Each Liberty is written by flow/abstract.tcl from the level's final database, one corner in each session, from the functional clocks alone, so that the level above does not count the port drivers, derates or uncertainty twice. The figures of each view name the run that made them.
 
 The skew schedule is constraints/skew_schedule.tsv. It lists each scheduled group or macro clock pin, its planned offset from the clk_core mean, and the path that needs it, and flow/clock_report.tcl compares the routed arrivals at SS with it. The first schedule has both groups (the delay-line macro clock pins and the accumulator registers) at 0 ps, because placed timing needed no offset.
 
@@ -14,7 +14,7 @@ Placement on the chip
 ---------------------
 
 - The converter PLL sits in the 35 x 35 um keep-out at the block's south-west corner. The block has a placement blockage and a routing blockage on every layer there, power grid included, so the PLL and its own routing may use the whole square.
-- Converter pins are on the south edge east of the keep-out, baseband pins on the north edge, and ring, scan and clk_ring pins on the west edge near the top. clk_core and rst_core_n enter on the west edge beside the delay-line array (y 81.2 to 83.2 um). The pin order of the converter and baseband edges is in doc/plan.rst (Floorplan), bus bits in order from west to east.
+- Converter pins are on the south edge east of the keep-out, baseband pins on the north edge, and ring, scan and clk_ring pins on the west edge near the top. clk_core and rst_core_n enter on the west edge beside the delay-line array (y 81.2 to 83.2 um). The pin order of the converter and baseband edges is in doc/plan.rst (Floorplan), bus bits in order from west to east, and the measured positions are in the pin list of the hand-off.
 - Signal routing stays on M1 to M7. The block's supply pins are on the top metals of its grid, and the tiles are joined by M7 straps inside the block.
 
 Clocks and resets

@@ -9,9 +9,12 @@ The second sign-off run of stowage_dfe, on the routed database and GDS of run ro
    * - Check
      - signoff-top-1
      - This run
-   * - lock, size, design, placement, structure, coverage, bench, parasitics, corners, crossings, grid, power, exceptions, constrained, sdc, macros, gatesim, lvs, equiv, routing, mutants
-     - pass (equiv after a rerun)
-     - pass
+   * - lock, size, design, placement, structure, coverage, bench, parasitics, corners, crossings, grid, power, exceptions, constrained, sdc, macros, gatesim, lvs, equiv, rtl, routing, drc, goals, mutants
+     - pass (equiv and rtl after reruns)
+     - pass. drc ran the deck on 231 of the die's 1,152 windows, with the SRAMs as their LEF pins, and 95,654 markers lie in 19 rules that stock blocks break too
+   * - levels
+     - open: the tile inside was that of route-tile-2
+     - pass, apart from its pending row: the tile inside is that of route-tile-4, which passes
    * - slack
      - setup -219.2 ps at SS (scan ports into the tiles), hold -13.2 ps at FF
      - setup met; hold -8.0 ps at FF in func and shift on 5 of 21,831 endpoints, the scan links of the resampler's history chain (resampler.history[258] QN into resampler.history[157] SI)
@@ -28,7 +31,11 @@ The second sign-off run of stowage_dfe, on the routed database and GDS of run ro
      - all 28 of 30, control 15 of 20
      - all 30 of 30, control 16 of 20
 
-Electrical and IR drop failed only on their rows in signoff/pending, with nothing failing under them, and those rows are removed. The slack and clocks rows carry this run's figures.
+The run ended::
+
+   SIGNOFF FAIL stowage_dfe (not signed off): 24 passed; failed: ir, electrical, levels; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Electrical, IR drop and levels failed only on their rows in signoff/pending, with nothing failing under them, and those rows are removed, so slack and clocks are what is left open. The slack and clocks rows carry this run's figures. The run wrote its figures to runs/signoff.csv: setup slack +8.7 ps, hold slack -8.0 ps, 7,904.7 um2 of cells, 575,520 um of wire, 44,072 timed endpoints, and 111.9 mW on the workload at TT with each tile at its own run's 6.53 mW and the SRAMs at the plan's figures (estimates), against 107.5 mW in signoff-top-1.
 
 The project's flat timing (make flat-timing) ran on this run's netlist and parasitics with those of signoff-tile-3:
 

@@ -2,7 +2,7 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-The design is **not signed off**. The processing tile gives SIGNOFF PASS with its one-level clock gates (run route-tile-4, sign-off signoff-tile-3, commit 1280702), and the project's own checks on it pass. The top was rebuilt by make on that tile and routed (run route-top-3, flow of commit 305b502), and its sign-off run (signoff-top-2) passes setup, electrical, IR drop, LVS, equivalence and the mutant bars, where signoff-top-1 had failed setup, electrical and IR drop. It leaves hold 8.0 ps short at FF on five scan links of the resampler and nine clock pins with too slow a slew at TT. The core clock does not meet 350 ps of insertion at the top's present size: flat through the routed tiles it reaches 225.5 to 441.5 ps (was 480 to 738 ps), and three different trees have missed the limit for the same cause, a die twice the planned area (runs/cts-top-1). Each figure names its run in runs/ and the commit it was made from.
+The design is **not signed off**. The processing tile gives SIGNOFF PASS with its one-level clock gates (run route-tile-4, sign-off signoff-tile-3, commit 1280702), and the project's own checks on it pass. The top was rebuilt by make on that tile and routed (run route-top-3, flow of commit 305b502), and its sign-off run (signoff-top-2) passes setup, electrical, IR drop, LVS, equivalence and the mutant bars, where signoff-top-1 had failed setup, electrical and IR drop. It also passes the level check and DRC, and leaves open only hold, 8.0 ps short at FF on five scan links of the resampler, and nine clock pins with too slow a slew at TT. The core clock does not meet 350 ps of insertion at the top's present size: flat through the routed tiles it reaches 225.5 to 441.5 ps (was 480 to 738 ps), and three different trees have missed the limit for the same cause, a die twice the planned area (runs/cts-top-1). Each figure names its run in runs/ and the commit it was made from.
 
 ![Routed top, run route-top-3: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/route-top-3/final.png)
 
@@ -25,7 +25,7 @@ The design is **not signed off**. The processing tile gives SIGNOFF PASS with it
 | Static IR drop within 3% (tile 0.5%, top 2.5%) | tile 0.32%; top VDD 2.08%, VSS 1.67% (was 3.18%) | signoff-tile-3, signoff-top-2 | met |
 | About 50,000 cells | 145,594 with four tiles at trial synthesis (tile 24,711, top 46,750) | trial-synthesis | planned size corrected in doc/plan.rst |
 
-Power at TT on the bench's workload is 6.53 mW for the tile (signoff-tile-3), 1.4 mW more than with the earlier gates, and was 107.5 mW for the slice with its four tiles and 16 SRAMs (signoff-top-1). The SRAM views are typical only, so every figure on a path through an SRAM, and the power and IR figures, are estimates.
+Power at TT on the bench's workload is 6.53 mW for the tile (signoff-tile-3), 1.4 mW more than with the earlier gates, and 111.9 mW for the slice with its four tiles and 16 SRAMs (signoff-top-2, was 107.5 mW). The SRAM views are typical only, so every figure on a path through an SRAM, and the power and IR figures, are estimates.
 
 ## What is closed and what is open
 

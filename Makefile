@@ -178,6 +178,7 @@ CHECK_STAGE ?= 3_3_place_gp
 .PHONY: check-floorplan-processing_tile check-floorplan-stowage_dfe
 check-floorplan-processing_tile check-floorplan-stowage_dfe: check-floorplan-%:
 	CHECK_LEVEL=$* CHECK_ODB=$(call results,$*)/$(CHECK_STAGE).odb \
+	  CHECK_START_ODB=$(call results,$*)/2_floorplan.odb \
 	  CHECK_CONFIG=flow/$*/config.mk CHECK_SDC=constraints/$*.sdc \
 	  openroad -no_init -no_splash -threads 1 -exit flow/check_floorplan.tcl
 

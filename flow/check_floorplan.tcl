@@ -22,7 +22,6 @@ if {[info exists ::env(CHECK_EDIT)]} {
 # ORFS names each database after its stage. Clock tree synthesis starts at 4 and detailed
 # routing at 5_2.
 set stage [expr {[info exists ::env(CHECK_ODB)] ? [file rootname [file tail $::env(CHECK_ODB)]] : ""}]
-set clock_tree_built [regexp {^[4-6]_} $stage]
 set routed_stage [regexp {^(5_[2-9]|5_route|6_)} $stage]
 
 set block [ord::get_db_block]
@@ -213,10 +212,23 @@ foreach bterm [$block getBTerms] {
 
 # UTILIZATION
 # Standard cells and taps at their area, macros at their full footprint, over the core less
-# the keep-out. The target is the starting utilization, so it is held only until clock tree
-# synthesis, which adds clock and hold buffers.
+# the keep-out. The target is the starting utilization, so it is counted on the level's
+# floorplan database when the make rule names one. Global placement adds buffers and the
+# cloned clock gates, and clock tree synthesis adds clock and hold buffers.
+set start_block $block
+set start_stage $stage
+if {[info exists ::env(CHECK_START_ODB)]} {
+  if {![file exists $::env(CHECK_START_ODB)]} {
+    fail "utilization: the floorplan database $::env(CHECK_START_ODB) is missing"
+  } else {
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db $::env(CHECK_START_ODB)
+    set start_block [[$start_db getChip] getBlock]
+    set start_stage [file rootname [file tail $::env(CHECK_START_ODB)]]
+  }
+}
 set used 0.0
-foreach inst [$block getInsts] {
+foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
   if {[$master getType] in {CORE_SPACER} || [string match FILLER* [$master getName]]} {
     continue
@@ -228,8 +240,10 @@ set core_keepout [expr {$keepout_size > 0 ?
   [microns [expr {max(0, min([$core yMax], [$keepout_box yMax]) - [$core yMin])}]] : 0.0}]
 set free [expr {[microns [$core dx]] * [microns [$core dy]] - $core_keepout}]
 set utilization [expr {100 * $used / $free}]
-puts [format "utilization %.1f%% (%.0f of %.0f um2), die %.2f x %.2f um" $utilization $used $free $die_width $die_height]
-if {$clock_tree_built} {
+puts [format "utilization %.1f%% (%.0f of %.0f um2) at %s, die %.2f x %.2f um" \
+  $utilization $used $free [expr {$start_stage eq "" ? "the checked stage" : $start_stage}] \
+  $die_width $die_height]
+if {[regexp {^[4-6]_} $start_stage]} {
   puts [format "utilization: the starting target of %.0f%% is not held after clock tree synthesis" $target_utilization]
 } elseif {abs($utilization - $target_utilization) > 1.5} {
   fail [format "utilization: %.1f%% against the planned %.0f%%" $utilization $target_utilization]

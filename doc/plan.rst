@@ -636,7 +636,7 @@ The routed arrival of a scheduled sink may differ from its plan by up to 15 ps, 
 Tree structure
 ~~~~~~~~~~~~~~
 
-Each level builds one tree per clock port, down to the clock gates, the ungated registers, the tile clock pins and any SRAM clock pin on an ungated net. No tree is built under a gate, since every gate drives its registers straight (see "Clock gating"). The top's trees use BUFx16f and BUFx12f, 100 um apart, with leaves of up to 30 sinks within 60 um, and its clocks route on M6 and M7.
+Each level builds one tree per clock port, down to the clock gates, the ungated registers, the tile clock pins and any SRAM clock pin on an ungated net. No tree is built under a gate, since every gate drives its registers straight (see "Clock gating"). The top's trees use BUFx16f and BUFx12f, 100 um apart, with leaves of up to 20 sinks within 40 um, and its clocks route on M6 and M7. Leaves of 30 sinks within 60 um gave a shorter tree in the trials, but a leaf of that size spread over 86 um after legalization and left nine registers at up to 82.3 ps of clock slew at TT against 60 ps (route-top-3).
 
 The structure was chosen from clock tree trials on placed databases at SS with placement parasitics (runs cts-tile-2 and cts-top-1). With nested gates and a tree under each gate, the tile's slowest register was 339 ps from the port, and one gate level without a tree under it brought it to 235 ps. The routed tile's view gives 164 to 166 ps from its clock pin (route-tile-4).
 
@@ -691,6 +691,16 @@ The read launches at the macro clock pin and is captured by the switch register 
      - 560.9
 
 The longest route runs from the south-west column to the switch register of the northern tile, up to about 280 um. An early macro offset adds up to 120 ps to the budget, and placed timing decides whether it is used.
+
+Closure on the routed database
+------------------------------
+
+The last fixes are made on the detailed route before fill, with parasitics extracted from its wires (flow/eco.tcl). The step only changes the threshold of a cell whose outline and pins are the same in both flavors, so no wire moves and nothing is routed again.
+
+- A driver whose net breaks the slew limit takes its SLVT twin, and so does every cell on a failing setup path, for up to five rounds while SLVT stays under 24% of the cells.
+- At the top a cell on a path with less than 4 ps of hold slack at the fast corner then takes the next slower threshold (flow/eco_hold.tcl). Of the launching flop and the cells on the path, the one with the most setup slack is taken, and only above 25 ps. A flop is taken only while its own inputs keep 10 ps of hold slack, because a slower flop needs a longer hold time. A round that opens a setup miss or lowers the worst hold slack is undone.
+
+The step cannot add delay where every cell of a short path is already RVT, for example a scan input fed from its port through the hold buffers of the earlier repair. Such a path must get its margin from the hold repair before routing.
 
 Power
 -----

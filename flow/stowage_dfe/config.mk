@@ -51,12 +51,20 @@ export CAP_MARGIN    = 20
 export GATE_SPREAD_MAX = 30
 
 # CLOCK TREE
-# The top's trees cross the die with the two strongest SLVT buffers, 100 um apart, and leaves
-# of up to 30 sinks within 60 um, which gave the shortest clk_core tree in the trials on the
-# placed top (about 70 ps less than the tile's settings).
+# The top's trees cross the die with the two strongest SLVT buffers, 100 um apart. Leaves of
+# 30 sinks within 60 um gave the shortest clk_core tree in the trials on the placed top, but one
+# spread over 86 um and left nine registers over the 60 ps clock slew limit at TT (route-top-3),
+# so leaves take 20 sinks within 40 um.
 export CTS_BUF_LIST         = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export CTS_ROOT_BUF         = BUFx16f_ASAP7_75t_SL
 export CTS_BUF_DISTANCE     = 100
-export CTS_CLUSTER_SIZE     = 30
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_SIZE     = 20
+export CTS_CLUSTER_DIAMETER = 40
 export CLOCK_WIRE_LAYER     = M6
+
+# ECO
+# The top adds hold swaps after the threshold swaps for slew and setup.
+export PRE_FILLCELL_TCL     = $(PROJECT_ROOT)/flow/eco_hold.tcl
+export ECO_HOLD_TARGET      = 4
+export ECO_HOLD_SETUP_FLOOR = 25
+export ECO_HOLD_INPUT_FLOOR = 10

@@ -1,0 +1,155 @@
+# Threshold swaps for slew and setup first (flow/eco.tcl), on the same extracted route.
+source $::env(PROJECT_ROOT)/flow/eco.tcl
+
+# The cell of the same function and drive at another threshold, when its outline and pins are
+# the same
+proc vt_twin {master vt} {
+  if {![regexp {^(.*_ASAP7_75t)_(R|L|SL)$} [$master getName] -> stem]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${stem}_$vt]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return ""
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set twin_boxes {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend twin_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $boxes] ne [lsort $twin_boxes]} {
+      return ""
+    }
+  }
+  return $twin
+}
+
+# HOLD
+# A hold miss left at the fast corner is a short path between leaves of the tree, which the
+# router lengthened or the swaps above sped up. The launching flop or a cell on the path takes
+# the next slower threshold of the same outline (SLVT to LVT, LVT to RVT). Paths under
+# ECO_HOLD_TARGET are taken, because sign-off read 1 ps less than this stage (route-top-3).
+#
+# The cells of a path are tried in order of their setup slack at the slow corner, above
+# ECO_HOLD_SETUP_FLOOR only, and a flop only while its own inputs keep ECO_HOLD_INPUT_FLOOR of
+# hold slack, because a slower flop needs a longer hold time. A swap is kept when the path gains
+# and neither the worst hold slack nor the worst setup slack gets lower. A slower cell can
+# lose, since its slower edge lengthens the hold time of the flop that it drives.
+set hold_target $::env(ECO_HOLD_TARGET)
+set setup_floor $::env(ECO_HOLD_SETUP_FLOOR)
+set input_floor $::env(ECO_HOLD_INPUT_FLOOR)
+proc setup_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc input_hold_slack {cell} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+proc slower_twin {inst} {
+  if {![regexp {_(SL|L)$} [[$inst getMaster] getName] -> vt]} {
+    return ""
+  }
+  return [vt_twin [$inst getMaster] [dict get {SL L L R} $vt]]
+}
+
+set kept 0
+set tried 0
+for {set round 1} {$round <= 10} {incr round} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+
+  # The paths are read before any other timing query or swap, which would free them. Cells are
+  # kept as database instances, because the timer's names carry escapes.
+  set paths {}
+  set cell_of {}
+  foreach end $ends {
+    set insts {}
+    foreach pin [lrange [[$end path] pins] 0 end-1] {
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst [sta::sta_to_db_inst $cell]
+      dict set cell_of $inst $cell
+      lappend insts $inst
+    }
+    lappend paths [list [$end pin] [lsort -unique $insts]]
+  }
+  set slack_of {}
+  dict for {inst cell} $cell_of {
+    set slack [setup_slack $cell]
+    if {[[$inst getMaster] isSequential] && [input_hold_slack $cell] < $input_floor} {
+      set slack -1e9
+    }
+    dict set slack_of $inst $slack
+  }
+
+  set round_kept 0
+  foreach entry $paths {
+    lassign $entry end_pin insts
+    set order {}
+    foreach inst $insts {
+      if {[dict get $slack_of $inst] > $setup_floor} {
+        lappend order [list [dict get $slack_of $inst] $inst]
+      }
+    }
+    foreach item [lsort -real -decreasing -index 0 $order] {
+      set inst [lindex $item 1]
+      set twin [slower_twin $inst]
+      if {$twin eq ""} {
+        continue
+      }
+      set end_before [get_property $end_pin slack_min]
+      set hold_before [worst_slack -min]
+      set setup_before [worst_slack -max]
+      set master [$inst getMaster]
+      $inst swapMaster $twin
+      incr tried
+      set setup_after [worst_slack -max]
+      if {[get_property $end_pin slack_min] > $end_before && [worst_slack -min] >= $hold_before
+          && ($setup_after >= $setup_before || $setup_after >= 0)} {
+        incr round_kept
+        break
+      }
+      $inst swapMaster $master
+    }
+  }
+  incr kept $round_kept
+  puts [format "eco: hold round %d, %d endpoints under %s ps, %d cells to a slower threshold, hold %.1f ps after" \
+    $round [llength $ends] $hold_target $round_kept [worst_slack -min]]
+  if {$round_kept == 0} {
+    break
+  }
+}
+puts "eco: $kept hold swaps kept of $tried tried"
+
+puts "eco: after hold swaps"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end

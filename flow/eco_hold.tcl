@@ -39,13 +39,17 @@ proc vt_twin {master vt} {
 # A hold miss left at the fast corner is a short path between leaves of the tree, which the
 # router lengthened or the swaps above sped up. The launching flop or a cell on the path takes
 # the next slower threshold of the same outline (SLVT to LVT, LVT to RVT). Paths under
-# ECO_HOLD_TARGET are taken, because sign-off read 1 ps less than this stage (route-top-3).
+# ECO_HOLD_TARGET are taken, because sign-off reads up to 5 ps less than this stage on some of
+# them (route-top-3, route-top-4).
 #
 # The cells of a path are tried in order of their setup slack at the slow corner, above
 # ECO_HOLD_SETUP_FLOOR only, and a flop only while its own inputs keep ECO_HOLD_INPUT_FLOOR of
-# hold slack, because a slower flop needs a longer hold time. A swap is kept when the path gains
-# and neither the worst hold slack nor the worst setup slack gets lower. A slower cell can
-# lose, since its slower edge lengthens the hold time of the flop that it drives.
+# hold slack, because a slower flop needs a longer hold time. The capturing flop is tried last at
+# the other thresholds, whose hold times differ by edge and slew. A swap is kept when the path
+# gains and neither the worst nor the total negative hold slack nor the worst setup slack gets
+# lower. A slower cell can lose, since its slower edge lengthens the hold time of the flop that
+# it drives. The rounds end when one no longer lowers the count of paths under the target,
+# because later swaps only trade paths near the target for each other (route-top-4).
 set hold_target $::env(ECO_HOLD_TARGET)
 set setup_floor $::env(ECO_HOLD_SETUP_FLOOR)
 set input_floor $::env(ECO_HOLD_INPUT_FLOOR)
@@ -78,11 +82,13 @@ proc slower_twin {inst} {
 
 set kept 0
 set tried 0
+set last_count 0
 for {set round 1} {$round <= 10} {incr round} {
   set ends [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 1000 -endpoint_path_count 1]
-  if {[llength $ends] == 0} {
+  if {[llength $ends] == 0 || ($round > 1 && [llength $ends] >= $last_count)} {
     break
   }
+  set last_count [llength $ends]
 
   # The paths are read before any other timing query or swap, which would free them. Cells are
   # kept as database instances, because the timer's names carry escapes.
@@ -99,7 +105,11 @@ for {set round 1} {$round <= 10} {incr round} {
       dict set cell_of $inst $cell
       lappend insts $inst
     }
-    lappend paths [list [$end pin] [lsort -unique $insts]]
+    set end_inst ""
+    if {[string first / [get_full_name [$end pin]]] >= 0} {
+      set end_inst [sta::sta_to_db_inst [get_cells -of_objects [$end pin]]]
+    }
+    lappend paths [list [$end pin] [lsort -unique $insts] $end_inst]
   }
   set slack_of {}
   dict for {inst cell} $cell_of {
@@ -112,27 +122,37 @@ for {set round 1} {$round <= 10} {incr round} {
 
   set round_kept 0
   foreach entry $paths {
-    lassign $entry end_pin insts
+    lassign $entry end_pin insts end_inst
     set order {}
     foreach inst $insts {
       if {[dict get $slack_of $inst] > $setup_floor} {
         lappend order [list [dict get $slack_of $inst] $inst]
       }
     }
+    set tries {}
     foreach item [lsort -real -decreasing -index 0 $order] {
-      set inst [lindex $item 1]
-      set twin [slower_twin $inst]
-      if {$twin eq ""} {
+      lappend tries [list [lindex $item 1] [slower_twin [lindex $item 1]]]
+    }
+    if {$end_inst ne ""} {
+      foreach vt {SL L R} {
+        lappend tries [list $end_inst [vt_twin [$end_inst getMaster] $vt]]
+      }
+    }
+    foreach try $tries {
+      lassign $try inst twin
+      if {$twin eq "" || $twin eq [$inst getMaster]} {
         continue
       }
       set end_before [get_property $end_pin slack_min]
       set hold_before [worst_slack -min]
+      set hold_total_before [total_negative_slack -min]
       set setup_before [worst_slack -max]
       set master [$inst getMaster]
       $inst swapMaster $twin
       incr tried
       set setup_after [worst_slack -max]
       if {[get_property $end_pin slack_min] > $end_before && [worst_slack -min] >= $hold_before
+          && [total_negative_slack -min] >= $hold_total_before
           && ($setup_after >= $setup_before || $setup_after >= 0)} {
         incr round_kept
         break
@@ -141,7 +161,7 @@ for {set round 1} {$round <= 10} {incr round} {
     }
   }
   incr kept $round_kept
-  puts [format "eco: hold round %d, %d endpoints under %s ps, %d cells to a slower threshold, hold %.1f ps after" \
+  puts [format "eco: hold round %d, %d endpoints under %s ps, %d swaps kept, hold %.1f ps after" \
     $round [llength $ends] $hold_target $round_kept [worst_slack -min]]
   if {$round_kept == 0} {
     break

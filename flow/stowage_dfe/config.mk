@@ -65,6 +65,6 @@ export CLOCK_WIRE_LAYER     = M6
 # ECO
 # The top adds hold swaps after the threshold swaps for slew and setup.
 export PRE_FILLCELL_TCL     = $(PROJECT_ROOT)/flow/eco_hold.tcl
-export ECO_HOLD_TARGET      = 4
+export ECO_HOLD_TARGET      = 8
 export ECO_HOLD_SETUP_FLOOR = 25
 export ECO_HOLD_INPUT_FLOOR = 10

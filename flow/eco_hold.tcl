@@ -66,6 +66,10 @@ proc setup_slack {cell} {
 proc input_hold_slack {cell} {
   set worst 1e9
   foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    # The clock pin carries the hold slack of the paths that the flop launches.
+    if {[get_property $pin is_register_clock]} {
+      continue
+    }
     set slack [get_property $pin slack_min]
     if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
       set worst $slack

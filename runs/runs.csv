@@ -37,3 +37,5 @@ cts-top-1,2026-12-21,stowage_dfe,clock tree trials,,,,,,,,1280702,best clk_core 
 route-top-3,2026-12-21,stowage_dfe,final,8.7,0.0,7 violations,0,0,7905,50331,305b502,top by make on the tile of route-tile-4; detailed route in 1 h 24 min (was 2 h 30 min); ECO -14.1 to +8.7 ps and 15 to 0 slew misses; clk_core 225.5 to 441.5 ps flat, skew 216 ps
 signoff-top-2,2026-12-21,stowage_dfe,sign-off,met,0,-8.0,0,,7905,50331,305b502,on route-top-3 with the tile of route-tile-4: setup, electrical and IR drop pass (VDD 2.08%, VSS 1.67%); open hold -8.0 ps at FF on 5 scan links and 9 clock pins at up to 82.3 ps of slew at TT; flat func SS setup +5.1 ps
 route-top-4,2026-12-21,stowage_dfe,final,1.2,0.0,-3.2,0,0,7957,50682,df0a2f4,from the placement of route-top-3 with leaves of 20 sinks within 40 um and hold swaps in the ECO: clock pins at most 54.5 ps at TT (flow parasitics); hold -3.3 to -3.2 ps with 14 swaps, the rest scan_in port paths through RVT buffers; detailed route 1 h 14 min
+signoff-top-3,2026-12-21,stowage_dfe,sign-off,1.2,0,-0.8,0,1,7957,50682,df0a2f4,on route-top-4: clocks pass (worst clock pin 54.5 ps at TT); hold -0.8 ps at FF on 2 endpoints; one V1.S.2 DRC marker at the CLK pin of clock gate _79164__clone5; IR VDD 2.08% VSS 1.74%; 113.2 mW
+signoff-top-4,2026-12-21,stowage_dfe,sign-off (stopped),1.2,0,-0.7,0,,7957,50682,b60bee2,on route-top-4 after its second ECO: hold -0.7 ps on 1 scan link whose launching flop the ECO had turned down; stopped after 23 checks

@@ -127,3 +127,46 @@ ran flat on the flow's extracted parasitics of this top with the routed tile of 
 
 The smaller leaves cost clk_core 2.6 ps at its latest sink. Sign-off of this database is
 signoff-top-3.
+
+Second ECO
+----------
+
+signoff-top-3 read hold at -0.8 ps on a switch scan link that the flow had at 4 ps or more, and
+at -0.3 ps on the scan_in[2] path. The ECO was run again on the same detailed route (commit
+b60bee2) with a target of 8 ps, the capturing flop tried at its other thresholds, and a swap
+kept only when the total negative hold slack does not fall either::
+
+   eco: hold round 1, 73 endpoints under 8 ps, 70 swaps kept, hold -2.1 ps after
+   eco: hold round 2, 33 endpoints under 8 ps, 25 swaps kept, hold -2.0 ps after
+   eco: 95 hold swaps kept of 124 tried
+
+A first try without a stop rule ran four rounds of 73, 33, 43 and 59 endpoints, trading paths
+near the target for each other, and was stopped. The rounds now end when the count no longer
+falls. In the flow's timing one path is left below zero, scan_in[2] into
+baseband.fifo.memory[7][4] at -2.0 ps, whose capturing flop now is RVT. Setup stays at +1.2 ps,
+and SLVT falls to 7.83% of the cells.
+The stages from fill to GDS were run in a copy of the build folder beside signoff-top-3 and the
+results moved into the build folder, with the ECO and finish stamps rewritten from the committed
+files.
+
+Third ECO
+---------
+
+The sign-off run of the second ECO (signoff-top-4, stopped once its timing checks were in) read
+one hold miss, -0.7 ps on the scan link switch.line_second_word[14] QN into
+switch.line_second_tag[26] SI through a hold buffer, which the flow times at +6.7 ps because the
+capturing flop's clock leaf (clkbuf_leaf_68_clk_core) reads 10 ps later in sign-off's
+extraction. The path was under the 8 ps target, but the launching flop was never tried: the
+check of a flop's input hold slack also read its clock pin, whose slack is that of the paths the
+flop launches (6.7 ps, under the 10 ps floor). With the clock pin left out (commit 2e0e142)::
+
+   eco: hold round 1, 73 endpoints under 8 ps, 71 swaps kept, hold -2.3 ps after
+   eco: hold round 2, 16 endpoints under 8 ps, 11 swaps kept, hold -2.3 ps after
+   eco: hold round 3, 7 endpoints under 8 ps, 2 swaps kept, hold -2.3 ps after
+   eco: hold round 4, 5 endpoints under 8 ps, 0 swaps kept, hold -2.3 ps after
+   eco: 84 hold swaps kept of 122 tried
+
+In the flow's timing the one path left below zero is again scan_in[2] into
+baseband.fifo.memory[7][4], at -2.3 ps, which sign-off read at +0.0 to -0.3 ps after the first
+two ECOs. Setup stays at +1.2 ps. The stages from fill to GDS were again run in the copy and the
+results moved into the build folder, and sign-off of this database is signoff-top-5.

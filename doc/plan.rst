@@ -698,7 +698,7 @@ Closure on the routed database
 The last fixes are made on the detailed route before fill, with parasitics extracted from its wires (flow/eco.tcl). The step only changes the threshold of a cell whose outline and pins are the same in both flavors, so no wire moves and nothing is routed again.
 
 - A driver whose net breaks the slew limit takes its SLVT twin, and so does every cell on a failing setup path, for up to five rounds while SLVT stays under 24% of the cells.
-- At the top a cell on a path with less than 4 ps of hold slack at the fast corner then takes the next slower threshold (flow/eco_hold.tcl). Of the launching flop and the cells on the path, the one with the most setup slack is taken, and only above 25 ps. A flop is taken only while its own inputs keep 10 ps of hold slack, because a slower flop needs a longer hold time. A round that opens a setup miss or lowers the worst hold slack is undone.
+- At the top a cell on a path with less than 8 ps of hold slack at the fast corner then takes the next slower threshold (flow/eco_hold.tcl). The margin covers sign-off's own extraction, which reads some clock leaves up to 10 ps later than the flow does. The cells of the path are tried in order of their setup slack, above 25 ps only, and a flop only while its data inputs keep 10 ps of hold slack, because a slower flop needs a longer hold time. The capturing flop is tried last at its other thresholds. A swap is kept only when its path gains and neither the worst nor the total negative hold slack nor the worst setup slack falls, and the rounds end when the count of paths under the margin stops falling.
 
 The step cannot add delay where every cell of a short path is already RVT, for example a scan input fed from its port through the hold buffers of the earlier repair. Such a path must get its margin from the hold repair before routing.
 

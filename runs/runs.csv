@@ -39,3 +39,4 @@ signoff-top-2,2026-12-21,stowage_dfe,sign-off,met,0,-8.0,0,,7905,50331,305b502,o
 route-top-4,2026-12-21,stowage_dfe,final,1.2,0.0,-3.2,0,0,7957,50682,df0a2f4,from the placement of route-top-3 with leaves of 20 sinks within 40 um and hold swaps in the ECO: clock pins at most 54.5 ps at TT (flow parasitics); hold -3.3 to -3.2 ps with 14 swaps, the rest scan_in port paths through RVT buffers; detailed route 1 h 14 min
 signoff-top-3,2026-12-21,stowage_dfe,sign-off,1.2,0,-0.8,0,1,7957,50682,df0a2f4,on route-top-4: clocks pass (worst clock pin 54.5 ps at TT); hold -0.8 ps at FF on 2 endpoints; one V1.S.2 DRC marker at the CLK pin of clock gate _79164__clone5; IR VDD 2.08% VSS 1.74%; 113.2 mW
 signoff-top-4,2026-12-21,stowage_dfe,sign-off (stopped),1.2,0,-0.7,0,,7957,50682,b60bee2,on route-top-4 after its second ECO: hold -0.7 ps on 1 scan link whose launching flop the ECO had turned down; stopped after 23 checks
+signoff-top-5,2026-12-21,stowage_dfe,sign-off,1.2,0,0.4,0,1,7957,50682,2e0e142,on route-top-4 after its third ECO: setup +1.2 ps and hold +0.4 ps at FF in both modes; clocks pass (54.5 ps at TT); one V1.S.2 DRC marker left open; IR VDD 2.08% VSS 1.74%; 113.2 mW; flat setup -0.1 ps and hold -0.4 ps across the tile boundary

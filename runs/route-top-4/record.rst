@@ -168,5 +168,7 @@ flop launches (6.7 ps, under the 10 ps floor). With the clock pin left out (comm
 
 In the flow's timing the one path left below zero is again scan_in[2] into
 baseband.fifo.memory[7][4], at -2.3 ps, which sign-off read at +0.0 to -0.3 ps after the first
-two ECOs. Setup stays at +1.2 ps. The stages from fill to GDS were again run in the copy and the
-results moved into the build folder, and sign-off of this database is signoff-top-5.
+two ECOs. Setup stays at +1.2 ps, hold buffers at 3.37% of cell area and SLVT at 7.91% of the
+cells. The stages from fill to GDS were again run in the copy and the results moved into the
+build folder, and sign-off of this database is signoff-top-5. The scan shift simulation passes
+again on this final database (445 s).

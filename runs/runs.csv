@@ -18,6 +18,7 @@ route-tile-1,2026-12-20,processing_tile,detailed route (stopped),-48.7,-48.7,10.
 cts-tile-trial,2026-12-20,processing_tile,global route,-24.5,-149.1,10.0,0,,,,uncommitted,tile gates un-nested and 296 ps on tile_enable and reset; tree not lower (438 ps mean); 5186 hold buffers (10.06%)
 ci-3,2026-12-21,processing_tile,global placement,,,,,,,,421d8eb,.ci/run from a fresh clone with an empty HOME passes in about 36 min on a loaded machine
 ci-4,2026-12-21,processing_tile,global placement,,,,,,,,a36e853,.ci/run from a fresh clone passes in 21 min 40 s after the floorplan check counts starting utilization on the floorplan database (failed at 57.7% on global placement before)
+ci-5,2026-12-21,processing_tile,global placement,,,,,,,,bc3dc42,.ci/run from a fresh clone with an empty HOME passes in 22 min 39 s on an idle machine; mutants 465 s; the bench runs took 43 s in all
 route-top-1,2026-12-21,stowage_dfe,global route,-149.3,-4075.9,10.0,0,,8897,,e088b31,tile views from its clock-tree stage; placed -203.5 ps (merged mu copies); tree 580 to 760 ps balanced to the tiles; 8021 hold buffers
 signoff-tile-grt,2026-12-21,processing_tile,global route,,,,,,5242,,75df93d,sign-off without routing on a copy of the global-route database: equiv rtl structure crossings placement macros size pass; gatesim passes on all 44 runs after the armed checks and the monitors' reset rule
 route-tile-2,2026-12-21,processing_tile,final,-17.1,-17.1,2 violations,0,0,5242,31922,421d8eb,detailed route to zero markers in six passes (2 h 53 min); hold buffers 10.03%; GDS written

@@ -37,7 +37,7 @@ Closed:
 - The flow: clock gates merged to one level and cloned by location, one tree per clock down to the gates, scan chains that begin and end beside their ports, an ECO stage on the routed database (SLVT swaps for slew and setup, and at the top threshold swaps for hold), and a power grid whose macro halo leaves every rail its vias.
 - The top's timing at sign-off: setup, hold in both modes at SS and FF, clock slew and port skew all pass (signoff-top-5 on route-top-4).
 - The project's own scripts: flat timing (flow/flat_timing.tcl), clock arrivals against the skew schedule (flow/clock_report.tcl), cell shares (flow/check_cells.tcl), floorplan, keep-out and scan chains (flow/check_floorplan.tcl) and the scan shift simulation (tests/scan), each seen to fail on its bad input. The scan shift passes on the routed tile and on the routed top of route-top-4.
-- CI (.ci/run) passes from a fresh clone with an empty HOME, in 21 min 40 s on a shared machine (runs/ci-4).
+- CI (.ci/run) passes from a fresh clone of commit bc3dc42 with an empty HOME, in 22 min 39 s (runs/runs.csv, ci-5).
 - The hand-off views (make handoff) of route-tile-4 and route-top-4: GDS, netlists, SPEF, LEF and Liberty of both levels in three corners, SDC of both modes, scan chains, the skew schedule and the pin list.
 
 Open, with the cause in the run records and every sign-off item in signoff/pending:
@@ -45,7 +45,7 @@ Open, with the cause in the run records and every sign-off item in signoff/pendi
 - The top's DRC: one V1 corner-to-corner spacing marker on the 231 windows that the deck ran. The router reached the CLK pin of the clock gate _79164__clone5 (ICGx8DC) through a V1 on its M1 stub, 10 nm across and 18 nm up from the cell's own V1 on that pin. The kit's technology LEF has no V1 corner rule, so detailed routing saw no marker. A scan of all 436 clock gates finds no other, and the pin's M2 strap would take the connection without the cut. The fix is a routing rule or a post-route move for such pin accesses, and it needs the route run again.
 - Flat timing through the tiles: setup 0.1 ps short at SS on one tile output into the switch, and hold 0.4 ps short at FF in both modes on two switch outputs into a tile's word buffer (flat timing on signoff-top-5 and signoff-tile-3). The top's sign-off times the tiles from their Liberty views and passes these paths.
 - Five mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 16 of 20), each with its reason in runs/mutants-4.
-- CI took 21 min 40 s in its last run against the 20 minutes it aims at, a third of it in the mutant runs, and the bench's twelve runs took 41 to 44 s against 40 s on a loaded machine.
+- CI took 22 min 39 s in its last run against the 20 minutes it aims at, a third of it in the mutant runs, and the bench's twelve runs took 43 s against 40 s.
 
 The locked planned cell counts (48,000 for the top and 18,000 for the tile) are the plan's estimates, and the measured counts above replace them.
 
@@ -65,7 +65,7 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 21 min 40 s on 15 cores shared with a flow run (runs/ci-4).
+It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 22 min 39 s on 15 cores in its last run (ci-5).
 
 Other targets:
 - `make model` runs the reference model's self-test and the load model.

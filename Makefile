@@ -49,7 +49,7 @@ STAGE_PLACE     = flow/settings.mk:PLACEMENT flow/$(1)/config.mk:PLACEMENT flow/
 STAGE_CTS       = flow/settings.mk:CLOCK\ TREE flow/$(1)/config.mk:CLOCK\ TREE flow/clock_pre.tcl flow/clock_post.tcl
 STAGE_ROUTE     = flow/settings.mk:ROUTING flow/global_route.tcl
 STAGE_ECO       = flow/settings.mk:ECO flow/eco.tcl flow/eco_extract.tcl $(ECO_SCRIPTS_$(1))
-ECO_SCRIPTS_stowage_dfe = flow/stowage_dfe/config.mk:ECO flow/eco_hold.tcl
+ECO_SCRIPTS_stowage_dfe = flow/stowage_dfe/config.mk:ECO flow/eco_hold.tcl flow/eco_route.tcl
 STAGE_FINISH    = flow/settings.mk:FINISH flow/final_rc.tcl
 
 define level_rules

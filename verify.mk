@@ -31,8 +31,14 @@ mutants:
 four-state:
 	bash tb/run_four_state.sh
 
-# The checks that CI runs on every landing.
-ci: model mutants ci-flow
+# The checks that CI runs on every landing. The mutant runs and the flow run side by side, the
+# mutants on eight cores, since the flow's steps use few of theirs.
+CI_MUTANT_CORES ?= 8
+ci: model
+	mkdir -p build/signoff
+	$(MAKE) --no-print-directory mutants SIGNOFF_CORES=$(CI_MUTANT_CORES) > build/signoff/ci_mutants.log 2>&1 & mutants=$$!; \
+	  flow=0; $(MAKE) --no-print-directory ci-flow || flow=$$?; \
+	  wait $$mutants || { cat build/signoff/ci_mutants.log; exit 1; }; cat build/signoff/ci_mutants.log; exit $$flow
 	$(MAKE) --no-print-directory scan-shift-processing_tile SCAN_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory scan-shift-bad SCAN_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory check-cells-processing_tile CELLS_STAGE=3_3_place_gp

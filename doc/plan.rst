@@ -695,12 +695,15 @@ The longest route runs from the south-west column to the switch register of the 
 Closure on the routed database
 ------------------------------
 
-The last fixes are made on the detailed route before fill, with parasitics extracted from its wires (flow/eco.tcl). The step only changes the threshold of a cell whose outline and pins are the same in both flavors, so no wire moves and nothing is routed again.
+The last fixes are made on the detailed route before fill, with parasitics extracted from its wires (flow/eco.tcl). At both levels the step first changes only the threshold of a cell whose outline and pins are the same in both flavors, so no wire moves.
 
 - A driver whose net breaks the slew limit takes its SLVT twin, and so does every cell on a failing setup path, for up to five rounds while SLVT stays under 24% of the cells.
-- At the top a cell on a path with less than 8 ps of hold slack at the fast corner then takes the next slower threshold (flow/eco_hold.tcl). The margin covers sign-off's own extraction, which reads some clock leaves up to 10 ps later than the flow does. The cells of the path are tried in order of their setup slack, above 25 ps only, and a flop only while its data inputs keep 10 ps of hold slack, because a slower flop needs a longer hold time. The capturing flop is tried last at its other thresholds. A swap is kept only when its path gains and neither the worst nor the total negative hold slack nor the worst setup slack falls, and the rounds end when the count of paths under the margin stops falling.
+- At the top every cell on a path through a tile pin with less than 10 ps of setup slack then takes its SLVT twin (flow/eco_hold.tcl). The top times a tile from its Liberty view, and flat timing through the routed tile read such a path 1.3 ps lower than the top did.
+- At the top a cell on a path with less than 8 ps of hold slack at the fast corner then takes the next slower threshold. The margin covers sign-off's own extraction, which reads some clock leaves up to 10 ps later than the flow does. The cells of the path are tried in order of their setup slack, above 25 ps only, and a flop only while its data inputs keep 10 ps of hold slack, because a slower flop needs a longer hold time. The capturing flop is tried last at its other thresholds. A swap is kept only when its path gains and neither the worst nor the total negative hold slack nor the worst setup slack falls, and the rounds end when the count of paths under the margin stops falling.
 
-The step cannot add delay where every cell of a short path is already RVT, for example a scan input fed from its port through the hold buffers of the earlier repair. Such a path must get its margin from the hold repair before routing.
+Swaps cannot add delay where every cell of a short path is already RVT, for example a scan input fed from its port through the hold buffers of the earlier repair. At the top an endpoint still under the margin therefore gets a delay cell (HB1xp67, RVT) ahead of its pin, where its setup slack keeps 25 ps after the cell. A tile input gets one under 16 ps, because the tile's Liberty view leaves out the 5% derate on the tile's own clock and data paths. Its input read_return_data[59] had 10.8 ps at the top and -0.4 ps flat through the routed tile (route-top-4). The new cells are legalized with every other cell locked, and their nets are routed again (flow/eco_route.tcl).
+
+The same route repairs one class of marker that the router cannot see. The deck spaces V1 cuts 23 nm apart corner to corner, and the kit's technology LEF has no such rule, so the router can set a V1 diagonal to a V1 inside a cell. In route-top-4 this happened once, on the CLK pin of an ICGx8DC clock gate. Every router V1 within the rule of a cell's own V1 is blocked on V1 for the route, and its net is routed again.
 
 Power
 -----

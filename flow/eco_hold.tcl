@@ -1,6 +1,56 @@
 # Threshold swaps for slew and setup first (flow/eco.tcl), on the same extracted route.
 source $::env(PROJECT_ROOT)/flow/eco.tcl
 
+# SETUP MARGIN AT THE TILES
+# The top reads a tile through its timing view, and flat timing through the routed tile read up
+# to 1.3 ps less setup slack on such paths than the top did (signoff-top-5). Paths that pass a
+# tile pin and have less than ECO_SETUP_TARGET therefore take SLVT twins for every cell, as in
+# flow/eco.tcl, for up to three rounds.
+set setup_target $::env(ECO_SETUP_TARGET)
+proc tile_pin {pin} {
+  set cell [get_cells -quiet -of_objects $pin]
+  return [expr {$cell ne "" && [get_property $cell ref_name] eq "processing_tile"}]
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 2000 -endpoint_path_count 1]
+  set insts {}
+  set tile_ends 0
+  foreach end $ends {
+    set pins [[$end path] pins]
+    set through_tile 0
+    foreach pin $pins {
+      if {[string first / [get_full_name $pin]] >= 0 && [tile_pin $pin]} {
+        set through_tile 1
+      }
+    }
+    if {!$through_tile} {
+      continue
+    }
+    incr tile_ends
+    foreach pin $pins {
+      if {[string first / [get_full_name $pin]] >= 0} {
+        lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  if {$tile_ends == 0} {
+    break
+  }
+  lassign [slvt_cell_count] slvt total
+  if {$slvt > 0.24 * $total} {
+    puts "eco: SLVT share at [format %.1f [expr {100.0 * $slvt / $total}]]%, no more swaps"
+    break
+  }
+  set swapped 0
+  foreach inst [lsort -unique $insts] {
+    incr swapped [swap_to_slvt $inst]
+  }
+  puts "eco: setup round $round, $tile_ends endpoints through a tile pin under $setup_target ps, $swapped cells swapped to SLVT"
+  if {$swapped == 0} {
+    break
+  }
+}
+
 # The cell of the same function and drive at another threshold, when its outline and pins are
 # the same
 proc vt_twin {master vt} {
@@ -173,7 +223,77 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 puts "eco: $kept hold swaps kept of $tried tried"
 
-puts "eco: after hold swaps"
+# HOLD BUFFERS
+# An endpoint that the swaps leave under the target takes a delay cell ahead of its pin, where
+# its setup slack at the slow corner keeps ECO_HOLD_SETUP_FLOOR after the cell's 40 ps or so.
+# A tile input takes one under ECO_HOLD_TARGET plus ECO_HOLD_TILE_MARGIN. Its hold time in the
+# tile's timing view leaves out the 5% derate on the tile's own clock and data paths. The input
+# read_return_data[59] of tiles[0] had 10.8 ps here and -0.4 ps in flat timing through the routed
+# tile (route-top-4, signoff-top-5 with signoff-tile-3), and one delay cell adds 10 ps or so at
+# FF. The new cells are legalized with every other cell locked, and their nets are routed again
+# below (flow/eco_route.tcl).
+set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
+set tile_target [expr {$hold_target + $::env(ECO_HOLD_TILE_MARGIN)}]
+set ends [find_timing_paths -path_delay min -slack_max $tile_target -group_path_count 2000 -endpoint_path_count 1]
+set end_pins {}
+foreach end $ends {
+  if {[string first / [get_full_name [$end pin]]] >= 0} {
+    lappend end_pins [get_full_name [$end pin]]
+  }
+}
+set hold_pins {}
+foreach pin_name $end_pins {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin slack_min] < ([tile_pin $pin] ? $tile_target : $hold_target)} {
+    lappend hold_pins $pin_name
+  }
+}
+set eco_nets {}
+if {[llength $hold_pins] > 0} {
+  source $::env(PROJECT_ROOT)/flow/global_route.tcl
+  global_route -start_incremental
+}
+set count 0
+foreach pin_name $hold_pins {
+  set pin [get_pins $pin_name]
+  set hold [get_property $pin slack_min]
+  set setup [get_property $pin slack_max]
+  if {$setup < $setup_floor + 40} {
+    puts [format "eco:   no hold buffer at %s, hold %.1f ps, setup %.1f ps" $pin_name $hold $setup]
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  incr count
+  insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] \
+    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  set after [get_property $pin slack_min]
+  puts [format "eco:   hold buffer at %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
+    $pin_name $hold $after $setup [get_property $pin slack_max]]
+  lappend eco_nets $net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+}
+puts "eco: $count hold buffers of [llength $hold_pins] endpoints under $hold_target ps, or $tile_target ps at a tile pin"
+if {[llength $hold_pins] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+}
+
+puts "eco: after hold repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+
+source $::env(PROJECT_ROOT)/flow/eco_route.tcl

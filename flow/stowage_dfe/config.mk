@@ -63,8 +63,13 @@ export CTS_CLUSTER_DIAMETER = 40
 export CLOCK_WIRE_LAYER     = M6
 
 # ECO
-# The top adds hold swaps after the threshold swaps for slew and setup.
+# After the threshold swaps for slew and setup, the top swaps cells on paths through tile pins
+# under ECO_SETUP_TARGET to SLVT, swaps thresholds and then inserts delay cells for hold, and
+# routes the changed nets again with its V1 repair (flow/eco_hold.tcl, flow/eco_route.tcl).
 export PRE_FILLCELL_TCL     = $(PROJECT_ROOT)/flow/eco_hold.tcl
 export ECO_HOLD_TARGET      = 8
 export ECO_HOLD_SETUP_FLOOR = 25
 export ECO_HOLD_INPUT_FLOOR = 10
+export ECO_HOLD_CELL        = HB1xp67_ASAP7_75t_R
+export ECO_HOLD_TILE_MARGIN = 8
+export ECO_SETUP_TARGET     = 10

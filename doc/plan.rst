@@ -701,9 +701,9 @@ The last fixes are made on the detailed route before fill, with parasitics extra
 - At the top every cell on a path through a tile pin with less than 10 ps of setup slack then takes its SLVT twin (flow/eco_hold.tcl). The top times a tile from its Liberty view, and flat timing through the routed tile read such a path 1.3 ps lower than the top did.
 - At the top a cell on a path with less than 8 ps of hold slack at the fast corner then takes the next slower threshold. The margin covers sign-off's own extraction, which reads some clock leaves up to 10 ps later than the flow does. The cells of the path are tried in order of their setup slack, above 25 ps only, and a flop only while its data inputs keep 10 ps of hold slack, because a slower flop needs a longer hold time. The capturing flop is tried last at its other thresholds. A swap is kept only when its path gains and neither the worst nor the total negative hold slack nor the worst setup slack falls, and the rounds end when the count of paths under the margin stops falling.
 
-Swaps cannot add delay where every cell of a short path is already RVT, for example a scan input fed from its port through the hold buffers of the earlier repair. At the top an endpoint still under the margin therefore gets a delay cell (HB1xp67, RVT) ahead of its pin, where its setup slack keeps 25 ps after the cell. A tile input gets one under 16 ps, because the tile's Liberty view leaves out the 5% derate on the tile's own clock and data paths. Its input read_return_data[59] had 10.8 ps at the top and -0.4 ps flat through the routed tile (route-top-4). The new cells are legalized with every other cell locked, and their nets are routed again (flow/eco_route.tcl).
+Swaps cannot add delay where every cell of a short path is already RVT, for example a scan input fed from its port through the hold buffers of the earlier repair. Such a path must get its margin from the hold repair before routing. Tile inputs need more margin at the top than the top's figure shows. The input read_return_data[59] of tiles[0] had 10.8 ps at the top and -0.4 ps flat through the routed tile (route-top-4). Inside the tile that path has 115 ps of clock and 62 ps of data, and 5% of them is 8.9 ps, so the derate that flat timing puts on the tile's own paths, and the tile's Liberty view most likely does not, accounts for most of the difference. That was not checked arc by arc.
 
-The same route repairs one class of marker that the router cannot see. The deck spaces V1 cuts 23 nm apart corner to corner, and the kit's technology LEF has no such rule, so the router can set a V1 diagonal to a V1 inside a cell. In route-top-4 this happened once, on the CLK pin of an ICGx8DC clock gate. Every router V1 within the rule of a cell's own V1 is blocked on V1 for the route, and its net is routed again.
+A last step repairs one class of marker that the router cannot see (flow/eco_route.tcl). The deck spaces V1 cuts 23 nm apart corner to corner, and the kit's technology LEF has no such rule, so the router can set a V1 diagonal to a V1 inside a cell. In route-top-4 this happened once, on the CLK pin of an ICGx8DC clock gate. Every router V1 within the rule of a cell's own V1 is blocked on V1, its net loses its wires and is routed again in its guides, and the blockages are removed after the route.
 
 Power
 -----

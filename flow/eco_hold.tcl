@@ -223,75 +223,7 @@ for {set round 1} {$round <= 10} {incr round} {
 }
 puts "eco: $kept hold swaps kept of $tried tried"
 
-# HOLD BUFFERS
-# An endpoint that the swaps leave under the target takes a delay cell ahead of its pin, where
-# its setup slack at the slow corner keeps ECO_HOLD_SETUP_FLOOR after the cell's 40 ps or so.
-# A tile input takes one under ECO_HOLD_TARGET plus ECO_HOLD_TILE_MARGIN. Its hold time in the
-# tile's timing view leaves out the 5% derate on the tile's own clock and data paths. The input
-# read_return_data[59] of tiles[0] had 10.8 ps here and -0.4 ps in flat timing through the routed
-# tile (route-top-4, signoff-top-5 with signoff-tile-3), and one delay cell adds 10 ps or so at
-# FF. The new cells are legalized with every other cell locked, and their nets are routed again
-# below (flow/eco_route.tcl).
-set hold_cell [lindex [get_lib_cells */$::env(ECO_HOLD_CELL)] 0]
-set tile_target [expr {$hold_target + $::env(ECO_HOLD_TILE_MARGIN)}]
-set ends [find_timing_paths -path_delay min -slack_max $tile_target -group_path_count 2000 -endpoint_path_count 1]
-set end_pins {}
-foreach end $ends {
-  if {[string first / [get_full_name [$end pin]]] >= 0} {
-    lappend end_pins [get_full_name [$end pin]]
-  }
-}
-set hold_pins {}
-foreach pin_name $end_pins {
-  set pin [get_pins $pin_name]
-  if {[get_property $pin slack_min] < ([tile_pin $pin] ? $tile_target : $hold_target)} {
-    lappend hold_pins $pin_name
-  }
-}
-set eco_nets {}
-if {[llength $hold_pins] > 0} {
-  source $::env(PROJECT_ROOT)/flow/global_route.tcl
-  global_route -start_incremental
-}
-set count 0
-foreach pin_name $hold_pins {
-  set pin [get_pins $pin_name]
-  set hold [get_property $pin slack_min]
-  set setup [get_property $pin slack_max]
-  if {$setup < $setup_floor + 40} {
-    puts [format "eco:   no hold buffer at %s, hold %.1f ps, setup %.1f ps" $pin_name $hold $setup]
-    continue
-  }
-  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  incr count
-  insert_buffer -buffer_cell $hold_cell -load_pins $pin -location [list $x $y] \
-    -buffer_name eco_hold_$count -net_name eco_hold_net_$count
-  set after [get_property $pin slack_min]
-  puts [format "eco:   hold buffer at %s, hold %.1f to %.1f ps, setup %.1f to %.1f ps" \
-    $pin_name $hold $after $setup [get_property $pin slack_max]]
-  lappend eco_nets $net [sta::sta_to_db_net [get_nets -of_objects $pin]]
-}
-puts "eco: $count hold buffers of [llength $hold_pins] endpoints under $hold_target ps, or $tile_target ps at a tile pin"
-if {[llength $hold_pins] > 0} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_hold_* [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental
-}
-
-puts "eco: after hold repair"
+puts "eco: after hold swaps"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end

@@ -41,3 +41,7 @@ route-top-4,2026-12-21,stowage_dfe,final,1.2,0.0,-3.2,0,0,7957,50682,df0a2f4,fro
 signoff-top-3,2026-12-21,stowage_dfe,sign-off,1.2,0,-0.8,0,1,7957,50682,df0a2f4,on route-top-4: clocks pass (worst clock pin 54.5 ps at TT); hold -0.8 ps at FF on 2 endpoints; one V1.S.2 DRC marker at the CLK pin of clock gate _79164__clone5; IR VDD 2.08% VSS 1.74%; 113.2 mW
 signoff-top-4,2026-12-21,stowage_dfe,sign-off (stopped),1.2,0,-0.7,0,,7957,50682,b60bee2,on route-top-4 after its second ECO: hold -0.7 ps on 1 scan link whose launching flop the ECO had turned down; stopped after 23 checks
 signoff-top-5,2026-12-21,stowage_dfe,sign-off,1.2,0,0.4,0,1,7957,50682,2e0e142,on route-top-4 after its third ECO: setup +1.2 ps and hold +0.4 ps at FF in both modes; clocks pass (54.5 ps at TT); one V1.S.2 DRC marker left open; IR VDD 2.08% VSS 1.74%; 113.2 mW; flat setup -0.1 ps and hold -0.4 ps across the tile boundary
+eco-top-2,2026-12-22,stowage_dfe,ECO (stopped),,,,,,,,01bbfe1,on the detailed route of route-top-4: 66 delay cells for hold (61 at tile inputs under 16 ps) and the V1 repair; detailed routing of the 133 changed nets stopped after 1 h 13 min on DRT-1231 at a flop beside the new cells; nothing kept
+ci-6,2026-12-22,processing_tile,global placement,,,,,,,,01bbfe1,.ci/run from a fresh clone with an empty HOME passes in 19 min 43 s with the mutants (701 s on eight cores) beside the flow; run at low priority beside an 8-thread detailed route; the bench runs took 43 s in all
+eco-top-3,2026-12-22,stowage_dfe,final,1.1,0.0,-2.4,0,0,,,uncommitted,V1 repair by a route of the whole die with the cut blocked (53 min): no V1 under the corner rule after it and zero router markers; the router left clk_baseband without its 144 um branch to the port
+signoff-top-6,2026-12-22,stowage_dfe,sign-off (stopped),met,0,,0,,,,uncommitted,on eco-top-3: slack passes; parasitics fail at every corner on clk_baseband (open to its port); stopped after 16 checks

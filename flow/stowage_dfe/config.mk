@@ -64,12 +64,10 @@ export CLOCK_WIRE_LAYER     = M6
 
 # ECO
 # After the threshold swaps for slew and setup, the top swaps cells on paths through tile pins
-# under ECO_SETUP_TARGET to SLVT, swaps thresholds and then inserts delay cells for hold, and
-# routes the changed nets again with its V1 repair (flow/eco_hold.tcl, flow/eco_route.tcl).
+# under ECO_SETUP_TARGET to SLVT and swaps thresholds for hold (flow/eco_hold.tcl), then routes
+# again the nets of router V1 cuts under the deck's corner rule (flow/eco_route.tcl).
 export PRE_FILLCELL_TCL     = $(PROJECT_ROOT)/flow/eco_hold.tcl
 export ECO_HOLD_TARGET      = 8
 export ECO_HOLD_SETUP_FLOOR = 25
 export ECO_HOLD_INPUT_FLOOR = 10
-export ECO_HOLD_CELL        = HB1xp67_ASAP7_75t_R
-export ECO_HOLD_TILE_MARGIN = 8
 export ECO_SETUP_TARGET     = 10

@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - At about 2.5 W/mm2, one source point per bump on a 40 um grid gives 2.5 to 2.7% at the top, over its earlier 2.0% share. The keep-out removes the bump nearest the densest macros (3.6 W/mm2), and the tile's drop between feeds was counted at neither level.
      - medium
      - The tile takes 0.5% and the top 2.5%. Each bump is modelled as points along its M9 strap under the pad, the mesh is widened beside the keep-out and over the delay-line array, and the tile's run is fed only where the top's straps cross it.
-     - signoff ir with the feed points from flow/power_sources.py: the tile passes its 0.5% (signoff-tile-1, signoff-tile-2, signoff-tile-3 at 0.32%); the top had VDD 2.28% and VSS 3.18% against 2.5% (signoff-top-1), where the VSS figure came from one rail left without vias by the macro grid's halo. The halo is now inside the row cut and the mesh is 2.0 um wide, the kit's widest, and the top passes at VDD 2.08% and VSS 1.74% (signoff-top-5)
+     - signoff ir with the feed points from flow/power_sources.py: the tile passes its 0.5% (signoff-tile-1, signoff-tile-2, signoff-tile-3 at 0.32%); the top had VDD 2.28% and VSS 3.18% against 2.5% (signoff-top-1), where the VSS figure came from one rail left without vias by the macro grid's halo. The halo is now inside the row cut and the mesh is 2.0 um wide, the kit's widest, and the top passes at VDD 2.08% and VSS 1.74% (signoff-top-5, signoff-top-7)
    * - R8
      - Sign-off counts each hardened tile at its full footprint, and the earlier die read 56 to 60%, which fails the utilization check.
      - medium
@@ -61,7 +61,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - OpenSTA passes no clock edge through a gate whose test enable is held at 1, so a flow SDC with scan_enable at 1 never repairs hold on the scan paths behind the gates. Sign-off does time them, and the paths into a late skew group fail hold at FF.
      - medium
      - The flow's SDC leaves scan_enable free, and sign-off's shift mode sets it to 1.
-     - signoff timing in shift at SS and FF on the routed tile, where hold passes on every scan input, those behind gates included (signoff-tile-1, signoff-tile-2); on the routed top hold misses by 13.2 ps at FF on four endpoints from scan_in[8] (signoff-top-1); on route-top-4, after the ECO's hold swaps, hold passes at FF in shift and func with +0.4 ps (signoff-top-5)
+     - signoff timing in shift at SS and FF on the routed tile, where hold passes on every scan input, those behind gates included (signoff-tile-1, signoff-tile-2); on the routed top hold misses by 13.2 ps at FF on four endpoints from scan_in[8] (signoff-top-1); on route-top-4, after the ECO's hold swaps, hold passes at FF in shift and func with +0.4 ps (signoff-top-5), and again on eco-top-4 (signoff-top-7)
    * - R11
      - With a 256-sample look-back at 80 MS/s, 336 samples are in use when a read-out starts. baseband_ready held low for 8.6 us lets the writer overwrite unread words, which are then sent as if they followed. Two antennas that report one burst lose the second look-back if their read-outs are served in turn.
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A chain kept inside a late skew group has skewed first and last flops, while port registers must be unskewed.
      - low
      - A chain may cross from one skew group to another once, with a lockup latch or hold delay at the crossing, and its first and last flops are unskewed.
-     - scan shift simulation (tests/scan) on the final databases of both levels, which passes on route-tile-4 and route-top-4; signoff timing in shift at SS and FF (signoff-tile-2, signoff-top-1, signoff-top-5)
+     - scan shift simulation (tests/scan) on the final databases of both levels, which passes on route-tile-4 and route-top-4; signoff timing in shift at SS and FF (signoff-tile-2, signoff-top-1, signoff-top-5, signoff-top-7)
    * - C1
      - A tile disabled with a report offered stops its clock with the valid high, and the scheduler takes the same report again and again. A stream disabled during a read-out leaves the burst buffer's read data frozen in the same way.
      - high

@@ -698,12 +698,12 @@ Closure on the routed database
 The last fixes are made on the detailed route before fill, with parasitics extracted from its wires (flow/eco.tcl). At both levels the step first changes only the threshold of a cell whose outline and pins are the same in both flavors, so no wire moves.
 
 - A driver whose net breaks the slew limit takes its SLVT twin, and so does every cell on a failing setup path, for up to five rounds while SLVT stays under 24% of the cells.
-- At the top every cell on a path through a tile pin with less than 10 ps of setup slack then takes its SLVT twin (flow/eco_hold.tcl). The top times a tile from its Liberty view, and flat timing through the routed tile read such a path 1.3 ps lower than the top did.
+- At the top every cell on a path through a tile pin with less than 10 ps of setup slack then takes its SLVT twin (flow/eco_hold.tcl). The top times a tile from its Liberty view, and flat timing through the routed tile reads such paths lower. The margin is too small for the path from tiles[3] into switch.line_second_valid[3], which the flow read at 10 ps or more and flat timing at -0.1 ps (eco-top-4). The tile launches it behind about 200 ps of its own clock, six delay buffers of the skew schedule among them, and 5% of that alone is 10 ps.
 - At the top a cell on a path with less than 8 ps of hold slack at the fast corner then takes the next slower threshold. The margin covers sign-off's own extraction, which reads some clock leaves up to 10 ps later than the flow does. The cells of the path are tried in order of their setup slack, above 25 ps only, and a flop only while its data inputs keep 10 ps of hold slack, because a slower flop needs a longer hold time. The capturing flop is tried last at its other thresholds. A swap is kept only when its path gains and neither the worst nor the total negative hold slack nor the worst setup slack falls, and the rounds end when the count of paths under the margin stops falling.
 
 Swaps cannot add delay where every cell of a short path is already RVT, for example a scan input fed from its port through the hold buffers of the earlier repair. Such a path must get its margin from the hold repair before routing. Tile inputs need more margin at the top than the top's figure shows. The input read_return_data[59] of tiles[0] had 10.8 ps at the top and -0.4 ps flat through the routed tile (route-top-4). Inside the tile that path has 115 ps of clock and 62 ps of data, and 5% of them is 8.9 ps, so the derate that flat timing puts on the tile's own paths, and the tile's Liberty view most likely does not, accounts for most of the difference. That was not checked arc by arc.
 
-A last step repairs one class of marker that the router cannot see (flow/eco_route.tcl). The deck spaces V1 cuts 23 nm apart corner to corner, and the kit's technology LEF has no such rule, so the router can set a V1 diagonal to a V1 inside a cell. In route-top-4 this happened once, on the CLK pin of an ICGx8DC clock gate. Every router V1 within the rule of a cell's own V1 is blocked on V1, its net loses its wires and is routed again in its guides, and the blockages are removed after the route.
+A last step repairs one class of marker that the router cannot see (flow/eco_route.tcl). The deck spaces V1 cuts 23 nm apart corner to corner, and the kit's technology LEF has no such rule, so the router can set a V1 diagonal to a V1 inside a cell. In route-top-4 this happened once, on the CLK pin of an ICGx8DC clock gate. Every router V1 within the rule of a cell's own V1 is moved along its own M2 wire, away from the cell's cut, until the two are 23 nm apart across. The move is made only where the via's M1 stays on the pin and no other M2 or V1 comes within the spacing rules, and the net's wire is encoded again with the one point changed, so nothing is routed. A route of the net with the cut blocked was tried first, and it took an hour for one via and left a port net open (eco-top-3).
 
 Power
 -----

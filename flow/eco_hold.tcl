@@ -2,10 +2,10 @@
 source $::env(PROJECT_ROOT)/flow/eco.tcl
 
 # SETUP MARGIN AT THE TILES
-# The top reads a tile through its timing view, and flat timing through the routed tile read up
-# to 1.3 ps less setup slack on such paths than the top did (signoff-top-5). Paths that pass a
-# tile pin and have less than ECO_SETUP_TARGET therefore take SLVT twins for every cell, as in
-# flow/eco.tcl, for up to three rounds.
+# The top reads a tile through its timing view, which leaves out the derate on the tile's own
+# clock, and flat timing through the routed tile reads some such paths lower than the top does,
+# one by more than 10 ps (eco-top-4). Paths that pass a tile pin and have less than
+# ECO_SETUP_TARGET take SLVT twins for every cell, as in flow/eco.tcl, for up to three rounds.
 set setup_target $::env(ECO_SETUP_TARGET)
 proc tile_pin {pin} {
   set cell [get_cells -quiet -of_objects $pin]

@@ -45,3 +45,5 @@ eco-top-2,2026-12-22,stowage_dfe,ECO (stopped),,,,,,,,01bbfe1,on the detailed ro
 ci-6,2026-12-22,processing_tile,global placement,,,,,,,,01bbfe1,.ci/run from a fresh clone with an empty HOME passes in 19 min 43 s with the mutants (701 s on eight cores) beside the flow; run at low priority beside an 8-thread detailed route; the bench runs took 43 s in all
 eco-top-3,2026-12-22,stowage_dfe,final,1.1,0.0,-2.4,0,0,,,uncommitted,V1 repair by a route of the whole die with the cut blocked (53 min): no V1 under the corner rule after it and zero router markers; the router left clk_baseband without its 144 um branch to the port
 signoff-top-6,2026-12-22,stowage_dfe,sign-off (stopped),met,0,,0,,,,uncommitted,on eco-top-3: slack passes; parasitics fail at every corner on clk_baseband (open to its port); stopped after 16 checks
+eco-top-4,2026-12-22,stowage_dfe,final,1.2,0.0,-2.3,0,0,7957,50682,796b99d,from the detailed route of route-top-4: threshold swaps as before and the one router V1 under the corner rule moved 13 nm along its own M2 wire by re-encoding the net's wire; no route; flat timing and clocks unchanged; scan shift passes
+signoff-top-7,2026-12-22,stowage_dfe,sign-off,1.2,0,0.4,0,0,7957,50682,796b99d,SIGNOFF PASS on eco-top-4: 29 checks pass with DRC (231 windows) and LVS; IR 2.08%; 113.2 mW; flat timing still -0.1 ps setup and -0.4 ps hold through the tiles

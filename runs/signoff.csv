@@ -21,8 +21,8 @@ stowage_dfe,exceptions,6
 stowage_dfe,hold_slack_ns,0.000418
 stowage_dfe,max_delays_ns,16.2079
 stowage_dfe,period_ns,0.8889
-stowage_dfe,power_mw,113.212
-stowage_dfe,setup_slack_ns,0.001188
+stowage_dfe,power_mw,113.214
+stowage_dfe,setup_slack_ns,0.001244
 stowage_dfe,synth_cells,46716
 stowage_dfe,timed_endpoints,44072
 stowage_dfe,wire_length_um,576375

@@ -14,8 +14,8 @@ Top sign-off 7
    SIGNOFF PASS stowage_dfe: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The pending row for the V1 marker of signoff-top-5 was taken out before the run, since a row under
-which nothing fails must go. The first start of this run, with the row still in place, was stopped after 14 checks for that
-reason.
+which nothing fails must go. The first start of this run, with the row still in place, was
+stopped after 14 checks for that reason.
 
 .. list-table::
    :header-rows: 1

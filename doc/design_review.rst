@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Every fix below is in the plan or the interface. A test marked planned does not exist yet, and every other test named here has been run and passes.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
 
 .. list-table::
    :header-rows: 1
@@ -106,27 +106,27 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The latency table of the revised clock plan mixed early, late and mid arrivals: adding its own rows (24 + 134 + 116 and 24 + 153 + 154 ps) gives 274 to 331 ps, not the 270.6 to 309.0 ps it states, and at 331 ps the skew would be 91.9 ps.
      - medium
      - Every arrival in the table is taken midway between early and late from the port, as the clock report takes it: tile pins 143.8 ps, the tile's own tree 127 to 165 ps.
-     - flow/clock_report.tcl on the placed top (cts-top-2, t8), and on the routed top (planned)
+     - flow/clock_report.tcl on the placed top (cts-top-2, t8), and on the routed top with sign-off's parasitics (release-2: 230.2 to 336.1 ps, skew 105.9 ps, open)
    * - K2
      - Read literally, tiles[3] launches behind about 200 ps of its own clock "with six delay buffers of the skew schedule", which at a 153 ps pin puts a scheduled tile sink at 353 ps, and with every sink at or after 239 ps a late group can no longer be 120 ps late.
      - high as read, none in the figures
      - The six buffers are the tree builder's latency balancing inside the tile and are part of the 127 to 165 ps, which the flat insertion figure (309.0 ps at placement) covers for every sink. The plan now gives the late-offset limit as 335 ps less the mean, 47 ps at the present mean, and both groups stay at 0 ps.
-     - flow/clock_report.tcl over every sink, scheduled ones included, on the routed top (planned)
+     - flow/clock_report.tcl over every sink, scheduled ones included, on the routed top (release-2: the latest sink at 336.1 ps, 11 sinks over 335 ps, open)
    * - K3
      - Tile registers now launch at 270.6 ps and top registers capture up to 308.2 ps, so paths out of a tile lose up to 38 ps of clock against hold, where before the tiles launched after every top register. The top sees the tile through its view and may read such paths differently from flat timing.
      - high
      - In the flow's mode every path out of a tile must take at least 15 ps more than the hold check asks, and 15 ps less than the period, and every tile input gets 15 ps more hold uncertainty, so the top's repair leaves margin both ways.
-     - flow/flat_timing.tcl, hold at FF in func and shift on the routed top, every tile output and scan output included (planned)
+     - flow/flat_timing.tcl, hold at FF in func and shift on the routed top, every tile output and scan output included (release-2: +5.4 ps in func and +3.5 ps in shift). Setup at SS misses by 55.4 ps on paths that leave a tile and return into it, which the 15 ps margin does not cover (open)
    * - K4
      - The skew margin (10 ps at placement) rests on the route moving the trunk and the register tree alike, while the register tree's farthest leaves lie about 450 um of tree from the entry and the trunk's pins 230 um, and the earlier routed top spread was 110 ps.
      - medium
      - The routed figure from sign-off's parasitics decides. If it misses, it stays open with its figure, and the next step is separate register-tree roots for the north and south halves.
-     - flow/clock_report.tcl on the routed top with sign-off's parasitics (planned)
+     - flow/clock_report.tcl on the routed top with sign-off's parasitics (release-2: skew 105.9 ps, open)
    * - K5
      - The delay-line read budget gave the longest route as about 280 um and left out skew, while bank 0 of column 0 to the switch register of tiles[3] is about 381 um between centres and unscheduled skew inside the top is up to 69 ps.
      - medium
-     - The budget takes 80 ps of skew off and gives 381 um. The read path meets at +98.1 ps routed with propagated clocks (eco-top-4).
-     - routed setup at SS with propagated clocks from every delay-line bank into the switch registers (signoff slack on the revised top, planned)
+     - The budget takes 80 ps of skew off and gives 381 um. The read path meets at +98.1 ps routed with propagated clocks (eco-top-4), and at +46.5 ps on the revised top (release-2).
+     - routed setup at SS with propagated clocks from every delay-line bank into the switch registers (release-2)
    * - K6
      - A chain that holds a flop of a scheduled group must enter and leave the group, two crossings, against the rule of at most one.
      - medium

@@ -3,7 +3,7 @@ Integration notes
 
 Stowage-DFE is one hard block, placed twice on the chip, one slice for each antenna pair. Both slices are the same GDS and differ only in their ring_node_id strap. Each slice holds its top level (stowage_dfe) with 16 SRAM macros and four copies of the hardened processing tile. The ports, the register map and the behaviour at the ports are given in "Stowage-DFE interface", and these notes cover what the chip needs beyond that.
 
-The figures below come from the present best routed databases. The top is run eco-top-4 (commit 796b99d), signed off in signoff-top-7, and the tile is run route-tile-4 (commit 1280702), signed off in signoff-tile-3. Both levels give SIGNOFF PASS. Two items are still open on the slice. The first is flat timing through the routed tiles, where one path from a tile into the switch misses setup at SS by 0.1 ps and two paths into a tile's word buffer miss hold at FF by 0.4 ps. The second is the core clock's insertion and skew, which are given under Core clock. A release run will refresh the figures, and each one names the run that made it.
+The figures below come from release 1.0, run release-2: one ``make signoff`` from a fresh clone of commit 73f7bc5 with an empty build folder. The tile gives SIGNOFF PASS. The top gives SIGNOFF FAIL on one DRC marker and the slew of one net at FF, and the slice is not signed off. Flat timing through the routed tiles misses setup at SS by 55.4 ps on paths that leave a tile and return into it, and the core clock's skew misses its limit (see Core clock). Each figure names the run that made it.
 
 Placement on the chip
 ---------------------
@@ -16,7 +16,7 @@ Each slice is 238.14 x 471.96 um. It needs these from the chip:
 - a place on the register ring and a ring_node_id strap,
 - supply bumps over its M9 straps (see Power), and the scan ports on the chip's test access.
 
-The keep-out holds a placement blockage and an obstruction on every routing and cut layer, power grid included, and the rows stop at its east edge. flow/check_floorplan.tcl finds it empty of cells, routing and grid in the final database of eco-top-4. The PLL and its wiring may therefore use the whole square. The slice's LEF, however, obstructs all layers over the whole outline, keep-out included, so the chip's placer and router must be told that the square is free.
+The keep-out holds a placement blockage and an obstruction on every routing and cut layer, power grid included, and the rows stop at its east edge. flow/check_floorplan.tcl finds it empty of cells, routing and grid in the final database of release-2. The PLL and its wiring may therefore use the whole square. The slice's LEF, however, obstructs all layers over the whole outline, keep-out included, so the chip's placer and router must be told that the square is free.
 
 Signal routing inside the slice stays on M1 to M7, and the tiles are fed by M7 straps inside the slice. The supply pins are the M9 straps. Both slices should be placed unrotated (R0). A mirrored copy would put the keep-out at the south-east corner and reverse both buses along their edges.
 
@@ -43,7 +43,7 @@ The four clocks are asynchronous to each other. All crossings between them are s
 
 Both slices are the same layout, so each clock's insertion inside them is the same. The chip's tree balances the two entry pins of a clock, and the slice's insertion adds to that. The port budgets count from the mean arrival at the slice's port registers, so that mean is the figure to balance the interfaces with. The slice's Liberty views time each port from its clock pin and so include it.
 
-.. list-table:: Clock entry and insertion. Flat figures at SS from the clock report on eco-top-4 with the tile of route-tile-4. Means at the port registers from signoff-top-7.
+.. list-table:: Clock entry and insertion. Flat figures at SS from the clock report of release-2 on sign-off's netlists and parasitics. Means at the port registers from the sign-off of release-2.
    :header-rows: 1
 
    * - Clock
@@ -54,37 +54,47 @@ Both slices are the same layout, so each clock's insertion inside them is the sa
      - Insertion at SS, min to max (mean)
      - Skew at SS
      - Mean at port registers, SS, TT, FF
+   * - clk_core
+     - 1.125 GHz
+     - chip PLL
+     - west edge, M4, y 235.404 um
+     - 34,718
+     - 230.2 to 336.1 ps (297.9 ps)
+     - 105.9 ps
+     - 258.1, 204.2, 177.5 ps
    * - clk_converter
      - 245.76 MHz
      - converter PLL
      - south edge, M5, between converter_data[62] and [63]
      - 1,177
-     - 117.0 to 134.0 ps (125.0 ps)
-     - 17.0 ps
-     - 125.0, 94.2, 78.3 ps
+     - 101.9 to 132.4 ps (122.7 ps)
+     - 30.5 ps
+     - 122.7, 92.2, 76.4 ps
    * - clk_baseband
      - 800 MHz
      - baseband fabric
      - north edge, M5, between baseband_data[27] and [28]
      - 169
-     - 149.2 to 155.6 ps (152.6 ps)
-     - 6.4 ps
-     - 152.6, 109.1, 87.6 ps
+     - 149.2 to 158.1 ps (154.4 ps)
+     - 8.9 ps
+     - 154.4, 110.1, 88.3 ps
    * - clk_ring
      - 100 MHz
      - register ring
      - west edge, M4, y 419.724 um
      - 177
-     - 158.8 to 177.4 ps (168.8 ps)
-     - 18.6 ps
-     - 168.8, 122.0, 99.0 ps
+     - 135.0 to 150.3 ps (143.2 ps)
+     - 15.4 ps
+     - 143.2, 108.5, 90.5 ps
 
-At FF sign-off measures only the mean at the port registers, and the port registers lie within 9.8 ps of it on clk_converter, 1.6 ps on clk_baseband and 8.5 ps on clk_ring (signoff-top-7). We have not measured insertion over all sinks or skew at FF on any clock.
+At FF sign-off measures only the mean at the port registers, and the port registers lie within 18.7 ps of it on clk_core, 12.2 ps on clk_converter, 2.4 ps on clk_baseband and 6.0 ps on clk_ring (release-2). Insertion over all sinks and skew at FF have not been measured on any clock, because the clock report times SS only.
 
 Core clock
 ~~~~~~~~~~
 
-clk_core (1.125 GHz) comes from the chip PLL and enters on the west edge level with the middle of the tile column (see "Stowage-DFE plan", section Clock tree). Its insertion delay and skew at SS and FF, and its mean at the port registers are taken from the clock report of the release run.
+clk_core (1.125 GHz) comes from the chip PLL and enters on the west edge level with the middle of the tile column (see "Stowage-DFE plan", section Clock tree). One buffer at the port drives a trunk of equal branches to the four tile clock pins, and the top's register trees start behind the trunk.
+
+Flat through the routed tiles, the sinks are reached from 230.2 to 336.1 ps at SS (release-2). The latest sink is within the specification's 350 ps and 1.1 ps over the plan's 335 ps on 11 sinks. The skew is 105.9 ps against 80 ps, which is open. The early end is the top's own register trees and the late end is inside the tiles, whose tree adds about 165 ps from the tile's clock pin. The chip should balance the slices on the mean at the port registers, 258.1 ps at SS.
 
 Resets
 ------
@@ -162,7 +172,7 @@ The slices sit on the chip's register ring in series. The ring master keeps one 
 Scan
 ----
 
-The slice has 16 scan chains, each inside one clock domain. The tiles' four chains each are linked into the core chains, so the tile flops count in the lengths below. Chain k runs from scan_in[k] to scan_out[k]. ASAP7's scan flops have only an inverting output, so a chain of odd length returns its data inverted at scan_out. The reset synchronizers' flops keep their asynchronous clear and are on no chain. The lengths are counted from the chain lists of eco-top-4 and route-tile-4, which are handed over with the flops of each chain in order, and the scan shift simulation passes through all 16 chains of eco-top-4 with the routed tiles in place.
+The slice has 16 scan chains, each inside one clock domain. The tiles' four chains each are linked into the core chains, so the tile flops count in the lengths below. Chain k runs from scan_in[k] to scan_out[k]. ASAP7's scan flops have only an inverting output, so a chain of odd length returns its data inverted at scan_out. The reset synchronizers' flops keep their asynchronous clear and are on no chain. The lengths are those that the scan shift simulation measures from scan_in to scan_out through all 16 chains of release-2 with the routed tiles in place. The chain lists are handed over with the flops of each chain in order.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +183,7 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      - Tile chains inside
    * - 0
      - clk_core
-     - 1,755
+     - 1,758
      - tiles[0] chain 0
    * - 1
      - clk_core
@@ -181,7 +191,7 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      - tiles[0] chains 1 and 2
    * - 2
      - clk_core
-     - 2,770
+     - 2,952
      - tiles[0] chain 3
    * - 3
      - clk_core
@@ -193,7 +203,7 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      - tiles[1] chains 2 and 3
    * - 5
      - clk_core
-     - 2,802
+     - 2,562
      - tiles[2] chain 0
    * - 6
      - clk_core
@@ -201,11 +211,11 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      - tiles[2] chains 1 and 2
    * - 7
      - clk_core
-     - 3,310
+     - 3,316
      - tiles[2] chain 3
    * - 8
      - clk_core
-     - 2,857
+     - 3,199
      -
    * - 9
      - clk_core
@@ -217,11 +227,11 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      - tiles[3] chains 2 and 3
    * - 11
      - clk_core
-     - 1,299
+     - 1,019
      -
    * - 12
      - clk_converter
-     - 582
+     - 588
      -
    * - 13
      - clk_converter
@@ -229,11 +239,11 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      -
    * - 14
      - clk_baseband
-     - 161
+     - 167
      -
    * - 15
      - clk_ring
-     - 173
+     - 175
      -
 
 In shift, scan_enable is 1 and all four clocks run at 100 MHz, so a load of the longest chain takes 33.2 us. The shift constraints (stowage_dfe_shift.sdc) hold scan_enable at 1, give each clock a 10 ns period with 300 ps of setup uncertainty and 8 ps of hold uncertainty, and give each data port 4 ns of the cycle. Each scan port is timed against the clock of its chain and scan_enable against clk_core. scan_enable must stay steady through a shift and change only between load and capture. The flow's constraints give it 6 ns to settle, the shift cycle less the port budget. Only shift is constrained as a separate mode. A capture cycle, with scan_enable at 0, runs the functional paths, which func times at the functional periods.
@@ -257,19 +267,19 @@ The static IR-drop limit is 3% of 0.7 V per rail at TT, shared between the level
      - 0.5% (3.5 mV)
      - 0.30% (2.09 mV)
      - 0.32% (2.22 mV)
-     - signoff-tile-3
+     - release-2
    * - stowage_dfe
      - 2.5% (17.5 mV)
-     - 2.08% (14.6 mV)
-     - 1.74% (12.2 mV)
-     - signoff-top-7
+     - 2.09% (14.6 mV)
+     - 1.95% (13.6 mV)
+     - release-2
    * - Slice
      - 3.0% (21 mV)
-     - at most 2.38%
-     - at most 2.06%
+     - at most 2.39%
+     - at most 2.27%
      - sum of the two
 
-The worst VDD drop is at the delay-line macro of bank 0 in column 0, beside the keep-out, which takes away its nearest bump. A slice draws 113.2 mW at TT on the bench's workload (signoff-top-7), so the two draw 226.4 mW. Of a slice's power, the top's own cells take 17.7 mW, the four tiles 26.1 mW (6.53 mW each, signoff-tile-3) and the 16 SRAMs 69.4 mW. Sign-off counts each SRAM at its Liberty figure plus the 2.5 mW for a 256x64 and 4 mW for a 256x128 that the plan states. The activity comes from a simulation without cell delays, so glitch power is left out.
+The worst VDD drop is at the delay-line macro of bank 0 in column 0, beside the keep-out, which takes away its nearest bump. A slice draws 112.5 mW at TT on the bench's workload (release-2), so the two draw 225.1 mW. Of a slice's power, the top's own cells take 17.0 mW, the four tiles 26.1 mW (6.53 mW each) and the 16 SRAMs 69.4 mW. Sign-off counts each SRAM at its Liberty figure plus the 2.5 mW for a 256x64 and 4 mW for a 256x128 that the plan states. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 What rests on the SRAM model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -306,7 +316,7 @@ The skew schedule (skew_schedule.tsv) lists each scheduled group or macro clock 
      - add into the accumulator register and bypass into the issue register
      - placed slack of +58 ps needs no late accumulator clock
 
-We timed the routed figures below in func mode on the group's paths alone, the delay-line read with signoff-top-7's netlist, parasitics and constraints on eco-top-4, and the accumulators with signoff-tile-3's on route-tile-4. With both offsets at 0 ps, the slack with the offset equals the slack without it.
+The routed figures below are timed in func mode on the group's paths alone, on sign-off's netlists, parasitics and constraints of release-2, the delay-line read at the top and the accumulators in the tile. With both offsets at 0 ps, the slack with the offset equals the slack without it. The arrivals are from the clock report of release-2 at SS, against the clk_core mean of 297.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -316,13 +326,15 @@ We timed the routed figures below in func mode on the group's paths alone, the d
      - Hold margin at FF that the offset leaves
      - Routed arrival at SS against plan
    * - delay_line_read
-     - +98.1 ps on the read, +280.2 ps into the SRAM inputs
-     - +191.3 ps on the read, +6.4 ps into the SRAM inputs
-     - from the clock report of the release run
+     - +46.5 ps on the read, +316.2 ps into the SRAM inputs
+     - +203.5 ps on the read, +8.5 ps into the SRAM inputs
+     - -37.8 to -0.9 ps, 11 of 12 pins outside 15 ps
    * - accumulator
-     - +100.5 ps on the add, +209.1 ps on the bypass, +21.9 ps from the accumulators into the metric
+     - +89.3 ps into the accumulator registers (on the tile's reset input), +209.1 ps on the bypass, +21.9 ps from the accumulators into the metric
      - +22.7 ps into the accumulators, +12.7 ps on a scan link into them
-     - from the clock report of the release run
+     - -12.7 to +32.3 ps, 93 of 280 registers outside 15 ps
+
+The schedule's routed arrivals are open, and every path of both groups passes at SS and FF.
 
 An early SRAM clock takes from the setup of the SRAM inputs and the hold of the read, and a late accumulator clock from the setup out of the accumulators and the hold into them.
 

@@ -97,9 +97,11 @@ All 112 failing endpoints are word-buffer registers of tiles[2] and tiles[3], on
   1158.8   capture clock at the register, after a clock gate
    -55.4   slack (VIOLATED)
 
-The top's sign-off times the tile through its Liberty view and finds every path positive (+0.29 ps worst). With the same netlist, parasitics and constraints, timing through the tile's slow view reads this path at +1.5 ps, with 411.9 ps from the tile's clock pin to read_request, where flat timing has 441.7 ps to the output buffer. The view leaves out the 5% derate on the tile's own clock and data. On this path the tile holds 178.5 ps of launch clock, 263.6 ps of data to the output pin and 409.8 ps from the input pin, and the capture clock inside the tile is 150.1 ps. 5% late on the first three and 5% early on the last comes to 50.1 ps, which is most of the 56.9 ps between the two readings. The top's cells on the path are already SLVT, so the top's ECO has nothing left to swap, and the tile's two port buffers, hold cells at 94.2 and 115.0 ps, are the tile's own. The 15 ps margin in the top's flow constraints covers paths out of a tile only, not a path that returns into one. Before this rebuild the worst such path ended in the switch and missed by 0.1 ps (signoff-top-7).
+The top's sign-off times the tile through its Liberty view and finds every path positive (+0.29 ps worst). With the same netlist, parasitics and constraints, timing through the tile's slow view reads this path at +1.5 ps, with 411.9 ps from the tile's clock pin to read_request, where flat timing has 441.7 ps to the output buffer. On this path the tile holds 178.5 ps of launch clock, 263.6 ps of data to the output pin and 409.8 ps from the input pin, and the capture clock inside the tile is 150.1 ps, all derated in flat timing. The top's cells on the path are already SLVT, so the top's ECO has nothing left to swap, and the tile's two port buffers, hold cells at 94.2 and 115.0 ps, are the tile's own. The 15 ps margin in the top's flow constraints covers paths out of a tile only, not a path that returns into one. Before this rebuild the worst such path ended in the switch and missed by 0.1 ps (signoff-top-7).
 
-Next: write the tile's views with the sign-off derates on the tile's own clock and data, so that the top's repair and sign-off see these paths as flat timing does, and take the hold cells off the tile's enable output. This needs a rebuild of both levels.
+A second reading of the same path through the view with the top's derates taken out of the constraints gives +32.7 ps. The arc from the tile's clock pin to read_request goes from 411.9 to 392.3 ps, so the top does derate the view's clock-to-output arcs, while the setup arc at read_grant stays at 206.3 ps, because a timing check takes no derate. Two things are therefore missing from the view. The setup arcs leave out the derate on the tile's data and capture clock behind an input, about 28 ps here, and the clock-to-output arc is 28.4 ps below what flat timing finds without derates (392.3 against 441.7 / 1.05 = 420.7 ps), which is not a derate at all. Views written with the derates applied would count the output arcs' derate twice.
+
+Next: compare the view's arcs with flat timing pin by pin to find the 28 ps on the output arc (the view is written from the flow's extraction, and flat timing reads sign-off's, with the top's clock slew at the tile pin), give the tile's setup arcs the derate of what lies behind each input, and take the hold cells off the tile's ports on this path. This needs a rebuild of both levels.
 
 Electrical and DRC
 ------------------

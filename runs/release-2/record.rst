@@ -99,9 +99,31 @@ All 112 failing endpoints are word-buffer registers of tiles[2] and tiles[3], on
 
 The top's sign-off times the tile through its Liberty view and finds every path positive (+0.29 ps worst). With the same netlist, parasitics and constraints, timing through the tile's slow view reads this path at +1.5 ps, with 411.9 ps from the tile's clock pin to read_request, where flat timing has 441.7 ps to the output buffer. On this path the tile holds 178.5 ps of launch clock, 263.6 ps of data to the output pin and 409.8 ps from the input pin, and the capture clock inside the tile is 150.1 ps, all derated in flat timing. The top's cells on the path are already SLVT, so the top's ECO has nothing left to swap, and the tile's two port buffers, hold cells at 94.2 and 115.0 ps, are the tile's own. The 15 ps margin in the top's flow constraints covers paths out of a tile only, not a path that returns into one. Before this rebuild the worst such path ended in the switch and missed by 0.1 ps (signoff-top-7).
 
-A second reading of the same path through the view with the top's derates taken out of the constraints gives +32.7 ps. The arc from the tile's clock pin to read_request goes from 411.9 to 392.3 ps, so the top does derate the view's clock-to-output arcs, while the setup arc at read_grant stays at 206.3 ps, because a timing check takes no derate. Two things are therefore missing from the view. The setup arcs leave out the derate on the tile's data and capture clock behind an input, about 28 ps here, and the clock-to-output arc is 28.4 ps below what flat timing finds without derates (392.3 against 441.7 / 1.05 = 420.7 ps), which is not a derate at all. Views written with the derates applied would count the output arcs' derate twice.
+Both readings were repeated without the derates. Flat timing then gives +2.0 ps and the view +32.7 ps, so the derates cost 57.4 ps flat and 31.2 ps through the view. The view misses 26.2 ps of derate, the part behind the tile's input: the top derates the view's clock-to-output arc (392.3 ps becomes 411.9 ps), but a setup arc takes no derate. Without derates the view is still 30.7 ps optimistic:
 
-Next: compare the view's arcs with flat timing pin by pin to find the 28 ps on the output arc (the view is written from the flow's extraction, and flat timing reads sign-off's, with the top's clock slew at the tile pin), give the tile's setup arcs the derate of what lies behind each input, and take the hold cells off the tile's ports on this path. This needs a rebuild of both levels.
+.. list-table:: The worst round trip without derates, view against flat
+   :header-rows: 1
+
+   * - Part
+     - Tile view
+     - Flat
+     - Difference
+   * - Tile clock pin to read_request (flat: to the output buffer's output)
+     - 392.3 ps
+     - 401.7 ps
+     - +9.4 ps
+   * - read_request to read_grant through the switch, wire to the tile pin included
+     - 230.9 ps
+     - 231.8 ps
+     - +0.9 ps
+   * - Setup arc at read_grant (flat: 336.9 ps of data and 28.5 ps of setup, less 138.6 ps of capture clock from the tile pin)
+     - 206.3 ps
+     - 226.8 ps
+     - +20.5 ps
+
+The tile alone, timed with no transition at its clock pin, gives 395.0 ps to read_request with either the flow's or sign-off's extraction, so the extraction is not the cause. The clock's slew at the tile pin and the input slew at the port buffers (HB1xp67 at read_grant) are the candidates.
+
+Next: compare the view's arcs with flat timing at every tile pin and find the source of the 9 and 20 ps, give the setup arcs the derate of what lies behind each input, and take the hold cells off the tile's ports on this path. This needs a rebuild of both levels.
 
 Electrical and DRC
 ------------------

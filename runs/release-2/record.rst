@@ -121,9 +121,11 @@ Both readings were repeated without the derates. Flat timing then gives +2.0 ps 
      - 226.8 ps
      - +20.5 ps
 
-The tile alone, timed with no transition at its clock pin, gives 395.0 ps to read_request with either the flow's or sign-off's extraction, so the extraction is not the cause. The clock's slew at the tile pin and the input slew at the port buffers (HB1xp67 at read_grant) are the candidates.
+The view is characterized with no transition at the tile's pins, and its checks are scalars and its output arcs depend on load only (processing_tile_slow.lib, pins read_grant and read_request), so the top's slews at the pins never reach it. In the top, read_grant sees about 170 ps of transition after a long wire from rebuffer11474, and the clock about 69 ps at the tile pin. The tile alone, timed with those two transitions on sign-off's netlist and parasitics, gives 405.3 ps to read_request and 337.1 ps of data from read_grant against 140.3 ps of capture clock, which is the flat figure within 4 ps. With no transitions it gives the view's 395.0 ps and 206.4 ps, with either the flow's or sign-off's extraction. write_timing_model takes set_input_transition: a view written with 170 ps on the inputs and 69 ps on the clock has a setup arc of 225.2 ps at read_grant (206.3 ps before) and read_request 10.3 ps later.
 
-Next: compare the view's arcs with flat timing at every tile pin and find the source of the 9 and 20 ps, give the setup arcs the derate of what lies behind each input, and take the hold cells off the tile's ports on this path. This needs a rebuild of both levels.
+write_timing_model leaves set_timing_derate out: the same view written with the sign-off derates set has the same arcs to the last digit. The derate behind a tile input must therefore come from the top's constraints.
+
+Next: write the tile's views with the transitions that the top may deliver at each pin, hold the top to them with a maximum transition on the tile's input pins in the flow's constraints, and give the tile's inputs a setup margin for the derate behind them (26.2 ps on this path) in the flow's constraints. This needs a rebuild of both levels.
 
 Electrical and DRC
 ------------------

@@ -43,7 +43,7 @@ Closed:
 - The hand-off views (make handoff) of the release run: GDS, netlists, SPEF from sign-off's extraction, LEF and Liberty of both levels in three corners, SDC of both modes, scan chains, the skew schedule and the pin order.
 
 Open, with the cause in runs/release-2 and every item in signoff/pending:
-- Flat timing through the tiles: setup -55.4 ps at SS on 112 word-buffer registers, on paths that leave a tile, cross the switch and return into the same tile. The top times the tile from its Liberty view, which reads the worst path at +1.5 ps: the view's setup arc takes no derate for what lies behind the tile input (26.2 ps), and even without derates its output and setup arcs are 9.4 and 20.5 ps under flat timing (runs/release-2). The views need both corrected, which takes a rebuild of both levels.
+- Flat timing through the tiles: setup -55.4 ps at SS on 112 word-buffer registers, on paths that leave a tile, cross the switch and return into the same tile. The top times the tile from its Liberty view, which reads the worst path at +1.5 ps: the view is characterized with no transition at the tile's pins, where the top delivers 170 ps at the input and 69 ps at the clock pin (30.7 ps on this path), and its setup arc takes no derate for what lies behind the input (26.2 ps, runs/release-2). The views need both corrected, which takes a rebuild of both levels.
 - clk_core skew of 105.9 ps against 80 ps, 11 sinks 1.1 ps over the plan's 335 ps, and the skew schedule's routed arrivals (delay-line macros up to 37.8 ps early, 93 of 280 accumulators more than 15 ps from plan).
 - At the top's sign-off, the slew of one net with 121 loads at FF, which the ECO's slew step, timing SS only, did not see, and one V1 corner-spacing marker that the ECO's via repair left where two vias share a point.
 - Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5.

@@ -123,6 +123,8 @@ Both readings were repeated without the derates. Flat timing then gives +2.0 ps 
 
 The view is characterized with no transition at the tile's pins, and its checks are scalars and its output arcs depend on load only (processing_tile_slow.lib, pins read_grant and read_request), so the top's slews at the pins never reach it. In the top, read_grant sees about 170 ps of transition after a long wire from rebuffer11474, and the clock about 69 ps at the tile pin. The tile alone, timed with those two transitions on sign-off's netlist and parasitics, gives 405.3 ps to read_request and 337.1 ps of data from read_grant against 140.3 ps of capture clock, which is the flat figure within 4 ps. With no transitions it gives the view's 395.0 ps and 206.4 ps, with either the flow's or sign-off's extraction. write_timing_model takes set_input_transition: a view written with 170 ps on the inputs and 69 ps on the clock has a setup arc of 225.2 ps at read_grant (206.3 ps before) and read_request 10.3 ps later.
 
+The top's own timing on the release database, with that view in place of the handed-over one and nothing else changed, reads the worst round trip at -28.2 ps (+1.5 ps before) and the same path in tiles[2] at -15.7 ps, so the view then sees the transitions' share. The other 27.2 ps to flat timing's -55.4 ps is the derate behind the input.
+
 write_timing_model leaves set_timing_derate out: the same view written with the sign-off derates set has the same arcs to the last digit. The derate behind a tile input must therefore come from the top's constraints.
 
 Next: write the tile's views with the transitions that the top may deliver at each pin, hold the top to them with a maximum transition on the tile's input pins in the flow's constraints, and give the tile's inputs a setup margin for the derate behind them (26.2 ps on this path) in the flow's constraints. This needs a rebuild of both levels.

@@ -16,8 +16,8 @@ All from run release-2 (commit 73f7bc5) on sign-off's netlists and extracted par
 | First update within 9 core cycles of the resampler output, eighth context by cycle 15 | held by the latency assertions in every bench run | release-2 bench, twelve runs | met in RTL simulation |
 | Setup at SS 0.63 V 100 C with 5% OCV and 3% uncertainty | tile +3.5 ps, top +0.29 ps at sign-off; -55.4 ps flat through the tiles on 112 endpoints | release-2 sign-off and flat timing | met at sign-off, missed flat |
 | Hold at SS and FF, 8 ps uncertainty | tile +5.9 ps, top +3.3 ps at FF in both modes at sign-off; +3.5 ps flat | release-2 | met |
-| Delay-line read in one cycle (218 ps access) | +129.1 ps at placement, no clock offset needed | placement-top-7, routed figure in doc/integration.rst | met |
-| Accumulator add and bypass in one cycle | +109.3 ps at placement, no clock offset needed | route-tile-3, routed figure in doc/integration.rst | met |
+| Delay-line read in one cycle (218 ps access) | +46.5 ps routed at SS, no clock offset (+129.1 ps at placement-top-7) | release-2 | met |
+| Accumulator add and bypass in one cycle | +89.3 ps into the accumulators and +209.1 ps on the bypass, routed at SS, no clock offset | release-2 | met |
 | Converter input 1.8 ns, baseband 0.69 ns in and out, ring 4 ns | timed at sign-off with setup and hold met, port registers within the skew that sign-off allows | release-2 | met |
 | Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | clk_core 230.2 to 336.1 ps flat, skew 105.9 ps, scheduled pins up to 37.8 ps from their 0 ps plan; clk_converter, clk_baseband and clk_ring 101.9 to 158.1 ps, skew at most 30.5 ps; clock slew at most 50.2 ps at TT | release-2 clock report and sign-off | missed on clk_core skew and the schedule |
 | Slew, capacitance and fanout | one net's 36 loads at 331.2 ps against 320 ps at FF | release-2 sign-off | missed on one net |

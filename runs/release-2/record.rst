@@ -141,6 +141,11 @@ The V1.S.2 marker is beside clknet_leaf_0_clk_converter at (97.677, 10.449) um. 
 
 The record check compared the run's wire length with the figure recorded from eco-top-4, a different tree and placement. The figures were recorded again from this build with ``signoff run signoff/stowage_dfe.toml --record``.
 
+Transitions at the tile pins
+----------------------------
+
+A probe of the release top at SS, on sign-off's netlist, parasitics and constraints with the tiles' slow views, read the transition at every tile input pin. 140 of the 720 data inputs are over 320 ps, the worst 640.4 ps at tiles[3] read_return_data[29], and 209 are over 170 ps. At FF 85 are over 320 ps, the worst 551.2 ps. The clock pins see at most 105.1 ps at SS. The tile's port buffers take these transitions, which are over the cells' own limit, and no check sees them: the tile's view gives its input pins no max_transition, sign-off's electrical check judges only pins that have a limit, and flat timing does not check transitions. The top's repair left these nets for the same reason. The next rebuild gives the top a maximum transition for the whole design in its constraints, which covers the tile's pins, and writes the tile's slow view at the transition that this allows.
+
 Not run
 -------
 

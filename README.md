@@ -46,6 +46,7 @@ Open, with the cause in runs/release-2 and every item in signoff/pending:
 - Flat timing through the tiles: setup -55.4 ps at SS on 112 word-buffer registers, on paths that leave a tile, cross the switch and return into the same tile. The top times the tile from its Liberty view, which reads the worst path at +1.5 ps: the view is characterized with no transition at the tile's pins, where the top delivers 170 ps at the input and 69 ps at the clock pin (30.7 ps on this path), and its setup arc takes no derate for what lies behind the input (26.2 ps, runs/release-2). The views need both corrected, which takes a rebuild of both levels.
 - clk_core skew of 105.9 ps against 80 ps, 11 sinks 1.1 ps over the plan's 335 ps, and the skew schedule's routed arrivals (delay-line macros up to 37.8 ps early, 93 of 280 accumulators more than 15 ps from plan).
 - At the top's sign-off, the slew of one net with 121 loads at FF, which the ECO's slew step, timing SS only, did not see, and one V1 corner-spacing marker that the ECO's via repair left where two vias share a point.
+- A probe of the release top found 140 of the 720 tile data inputs over 320 ps of transition at SS (worst 640.4 ps). No check sees them, because the tile's view gives its inputs no limit, so the top's repair left them (runs/release-2).
 - Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5.
 - The bench's twelve runs took 45 s against 40 s (mutants-5).
 - `signoff run --release` has not been run, because items are pending.

@@ -123,7 +123,10 @@ $(eval $(call level_rules,stowage_dfe,$(call synth_inputs,$(TOP_JSON)),\
 # several corners loaded the fast view gets the slow clock-to-output. Sign-off also reads a
 # typical view, which the flow itself never loads.
 TILE_RESULTS := $(call results,processing_tile)
+# The slow view is taken at the largest transitions that the top gave at a tile pin in release-2,
+# 69 ps on the clock and 170 ps on an input.
 abstract = $(call orfs,processing_tile) ABSTRACT_SOURCE=$(TILE_ABSTRACT_STAGE) CORNERS=$(1) \
+  ABSTRACT_CLOCK_SLEW=70 ABSTRACT_INPUT_SLEW=170 \
   RUN_SCRIPT=$(PROJECT_ROOT)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$(1) run
 $(TILE_VIEWS)/processing_tile.lef $(TILE_VIEWS)/processing_tile_slow.lib $(TILE_VIEWS)/processing_tile_fast.lib \
 $(TILE_VIEWS)/processing_tile_typical.lib &: $(TILE_RESULTS)/$(TILE_ABSTRACT_STAGE).odb flow/abstract.tcl \

@@ -157,4 +157,10 @@ if {$::sdc_mode eq "flow"} {
   set_max_delay $tile_bound -through $tile_outputs  ;# tile boundary margin
   set_min_delay 15 -through $tile_outputs           ;# tile boundary margin
   set_clock_uncertainty -hold 23 [get_pins -of_objects $tiles -filter "name == clk"]
+
+  # The tile's setup checks take no derate for the tile's logic and clock behind an input, 26.2 ps
+  # on the worst round trip (release-2), so the tile's clock pin gets 30 ps of setup uncertainty
+  # beyond the 3%.
+  set_clock_uncertainty -setup [expr {0.03 * [get_property [get_clocks clk_core] period] + 30}] \
+    [get_pins -of_objects $tiles -filter "name == clk"]
 }

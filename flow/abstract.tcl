@@ -41,5 +41,16 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   utl::error FLW 930 "abstract: one corner per session, got '$corner'"
 }
+
+# PIN TRANSITIONS
+# write_timing_model gives scalar checks and load-only arcs, taken at the transitions set here.
+# With sharp edges the tile's slow view read a round trip through the switch 30.7 ps better than
+# flat timing (release-2), so the slow view takes the transitions that the top may deliver. The
+# fast view keeps sharp edges, which is the pessimistic side for hold.
+if {[info exists ::env(ABSTRACT_INPUT_SLEW)] && $corner eq "slow"} {
+  set clock_ports [get_ports [lmap {name clock} $clocks {lindex $clock 1}]]
+  set_input_transition $::env(ABSTRACT_CLOCK_SLEW) $clock_ports
+  set_input_transition $::env(ABSTRACT_INPUT_SLEW) [all_inputs -no_clocks]
+}
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

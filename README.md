@@ -2,7 +2,7 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-The design is **not signed off**. Release 1.0 is the commit 73f7bc5, built by one `make signoff` from a fresh clone with an empty build folder and a pinned thread count (run release-2, 2 h 36 min). Every figure below comes from that run unless the table names another. The processing tile gives SIGNOFF PASS. The top gives SIGNOFF FAIL on two items, one DRC marker and the slew of one net at FF, and the project's flat timing and clock report still miss. Each miss is in signoff/pending with its figure and cause, and the hand-off views were built from the same run.
+The design is **not signed off**. Release 1.0 is the commit 73f7bc5, built by one `make signoff` from a fresh clone with an empty build folder and a pinned thread count (run release-2, 2 h 36 min). Every figure below comes from that run unless the table names another. The processing tile gives SIGNOFF PASS. The top gives SIGNOFF FAIL on two items, one DRC marker and the slew of one net at FF, and the project's flat timing and clock report still miss. Each miss is in signoff/pending with its figure and cause, and the hand-off views were built from the same run. Later commits change the tile's slow view and the top's flow constraints for the flat-timing miss (trial tile-views-1, run to global route only), so a build of the present head is not the release.
 
 ![Routed top, run release-2: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-2/final.png)
 
@@ -43,7 +43,7 @@ Closed:
 - The hand-off views (make handoff) of the release run: GDS, netlists, SPEF from sign-off's extraction, LEF and Liberty of both levels in three corners, SDC of both modes, scan chains, the skew schedule and the pin order.
 
 Open, with the cause in runs/release-2 and every item in signoff/pending:
-- Flat timing through the tiles: setup -55.4 ps at SS on 112 word-buffer registers, on paths that leave a tile, cross the switch and return into the same tile. The top times the tile from its Liberty view, which reads the worst path at +1.5 ps: the view is characterized with no transition at the tile's pins, where the top delivers 170 ps at the input and 69 ps at the clock pin (30.7 ps on this path), and its setup arc takes no derate for what lies behind the input (26.2 ps, runs/release-2). The views need both corrected, which takes a rebuild of both levels.
+- Flat timing through the tiles: setup -55.4 ps at SS on 112 word-buffer registers, on paths that leave a tile, cross the switch and return into the same tile. The top times the tile from its Liberty view, which reads the worst path at +1.5 ps: the view is characterized with no transition at the tile's pins, where the top delivers 170 ps at the input and 69 ps at the clock pin (30.7 ps on this path), and its setup arc takes no derate for what lies behind the input (26.2 ps, runs/release-2). Trial tile-views-1 writes the slow view at the top's transitions and gives the tile clock pins 30 ps more setup uncertainty in the flow, and the top still closes at global route (+0.18 ps). A routed run with flat timing is next.
 - clk_core skew of 105.9 ps against 80 ps, 11 sinks 1.1 ps over the plan's 335 ps, and the skew schedule's routed arrivals (delay-line macros up to 37.8 ps early, 93 of 280 accumulators more than 15 ps from plan).
 - At the top's sign-off, the slew of one net with 121 loads at FF, which the ECO's slew step, timing SS only, did not see, and one V1 corner-spacing marker that the ECO's via repair left where two vias share a point.
 - A probe of the release top found 140 of the 720 tile data inputs over 320 ps of transition at SS (worst 640.4 ps). No check sees them, because the tile's view gives its inputs no limit, so the top's repair left them (runs/release-2).

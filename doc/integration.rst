@@ -94,7 +94,7 @@ Core clock
 
 clk_core (1.125 GHz) comes from the chip PLL and enters on the west edge level with the middle of the tile column (see "Stowage-DFE plan", section Clock tree). One buffer at the port drives a trunk of equal branches to the four tile clock pins, and the top's register trees start behind the trunk.
 
-Flat through the routed tiles, the sinks are reached from 230.2 to 336.1 ps at SS (release-2). The latest sink is within the specification's 350 ps and 1.1 ps over the plan's 335 ps on 11 sinks. The skew is 105.9 ps against 80 ps, which is open. The early end is the top's own register trees and the late end is inside the tiles, whose tree adds about 165 ps from the tile's clock pin. The chip should balance the slices on the mean at the port registers, 258.1 ps at SS.
+Flat through the routed tiles, the sinks are reached from 230.2 to 336.1 ps at SS (release-2). The latest sink is within the specification's 350 ps and 1.1 ps over the plan's 335 ps on 11 sinks. The skew is 105.9 ps against 80 ps, which is open. The early end is the resampler's registers in the top at 230.2 ps, and the late end the peak detector of tiles[0] at 336.1 ps, behind the tile's own tree of about 165 ps from its clock pin. The chip should balance the slices on the mean at the port registers, 258.1 ps at SS.
 
 Resets
 ------

@@ -54,3 +54,4 @@ release-1,2026-12-22,both,sign-off (stopped),,,,,,,,26134bb,make signoff from a 
 release-2,2026-12-22,processing_tile,sign-off,3.5,0,5.9,0,0,4683,25857,73f7bc5,release 1.0: make signoff from a fresh clone with an empty build folder (8 flow threads; sign-off on 12); SIGNOFF PASS (26 passed); floorplan, cell shares and scan shift pass
 release-2,2026-12-22,stowage_dfe,sign-off,0.3,0,3.3,0,1,7827,49522,73f7bc5,release 1.0 in 2 h 36 min: SIGNOFF FAIL on one V1.S.2 marker and one net's slew at FF (331.2 ps against 320) and on the recorded wire length (recorded again); flat setup -55.4 ps on 112 tile round-trip endpoints; clk_core 230.2 to 336.1 ps flat with 105.9 ps skew (was 226.8 to 444.1 and 217.4)
 tile-views-1,2026-12-22,stowage_dfe,global route,0.2,0.0,met,0,,,,d99d21b,tile slow view at 70 ps clock and 170 ps input transitions (setup arc at read_grant 206.3 to 225.2 ps) and 30 ps more setup uncertainty at the tile clock pins in the flow; top closes at global route (+0.18 ps; release-2 +0.72 ps) with no overflow; not routed
+ci-8,2026-12-22,processing_tile,global placement,,,,,,,,10f33d7,.ci/run from a fresh clone with an empty HOME passes in 507 s on an otherwise idle machine

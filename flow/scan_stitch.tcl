@@ -284,7 +284,7 @@ foreach element $elements {
   incr index
 }
 
-set output_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
+set port_buffer [$db findMaster BUFx4f_ASAP7_75t_R]
 set core [$block getCoreArea]
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 set chain_count [llength $chain_clocks]
@@ -325,8 +325,18 @@ foreach clock [lsort -unique $chain_clocks] {
   set longest $low
   set position 0
   foreach chain $chains {
-    set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set previous $scan_in
+    # The scan input port had no load during port buffering, so it gets its buffer here, and the
+    # chain's first flop never meets the port straight (scan_in[5] did in trial clock-trunk-1).
+    set scan_in [$block findBTerm "scan_in\[$chain\]"]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+    set pin_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set pin_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect [$scan_in getNet]
+    set previous [odb::dbNet_create $block "scan_in_net_$chain"]
+    [$buffer findITerm Y] connect $previous
     set length 0
     set filled 0
     set limit [expr {round($per_chain * ([lsearch $chains $chain] + 1))}]
@@ -369,10 +379,10 @@ foreach clock [lsort -unique $chain_clocks] {
 
     # The port buffers of global placement are already in, and this port was tied then, so the
     # chain's last flop gets an output buffer of its own at the port.
-    set buffer [odb::dbInst_create $block $output_buffer "scan_out_buffer_$chain"]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
     set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
-    set pin_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$output_buffer getWidth])}]
-    set pin_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$output_buffer getHeight])}]
+    set pin_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+    set pin_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $previous

@@ -31,6 +31,10 @@ export PDN_TCL            = $(PROJECT_ROOT)/flow/power_grid.tcl
 export REMOVE_ABC_BUFFERS = 0
 
 # PLACEMENT
+# buffer_ports takes the weakest buffer in the library, which with the delay cells allowed is
+# HB3xp67. Every port of both levels then had a delay cell of 90 to 115 ps behind it, two of them
+# on the tile's round trip through the switch (release-2), so the port buffer is named.
+export BUFFER_PORTS_ARGS      = -buffer_cell BUFx2_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/place_post.tcl
 export CLOCK_GATE_CELL        = ICGx8DC_ASAP7_75t_SL
 export GATE_SINKS             = 24

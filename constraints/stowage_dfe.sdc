@@ -46,6 +46,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_*]
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+# The tile's view gives its pins no transition limit, and 140 of its 720 data inputs saw more
+# than 320 ps at SS (release-2). The cells' own limit is therefore set for the whole design.
+set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl
 
@@ -117,6 +120,13 @@ if {$::sdc_mode eq "shift"} {
 if {$::sdc_mode eq "flow"} {
   set_max_delay 6000 -from [get_ports scan_enable]   ;# shift cycle less the port budget
   set_false_path -hold -from [get_ports scan_enable] ;# static within a shift
+}
+
+# FANOUT
+# One net of 121 loads passed at SS in the flow and reached 331 ps at FF after routing
+# (release-2), which the routed database could not split. Repair splits such nets before routing.
+if {$::sdc_mode eq "flow"} {
+  set_max_fanout 64 [current_design]
 }
 
 # RESETS

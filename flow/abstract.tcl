@@ -52,5 +52,32 @@ if {[info exists ::env(ABSTRACT_INPUT_SLEW)] && $corner eq "slow"} {
   set_input_transition $::env(ABSTRACT_CLOCK_SLEW) $clock_ports
   set_input_transition $::env(ABSTRACT_INPUT_SLEW) [all_inputs -no_clocks]
 }
-write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model $view
+
+# INPUT TRANSITION LIMIT
+# The slow view holds only up to the transition that it was taken at, so every data input of it
+# gets that transition as its limit, which the top's repair and sign-off then hold.
+if {[info exists ::env(ABSTRACT_INPUT_SLEW)] && $corner eq "slow"} {
+  set clock_names [lmap {name clock} $clocks {lindex $clock 1}]
+  set file [open $view]
+  set lines [split [read $file] "\n"]
+  close $file
+  set limited 0
+  set output {}
+  foreach line $lines {
+    lappend output $line
+    if {[regexp {^\s*(?:pin|bus)\("?([^")]+)"?\)} $line - port]} {
+      set current $port
+    }
+    if {[regexp {^(\s*)direction : input;} $line - indent] && $current ni $clock_names} {
+      lappend output "${indent}max_transition : $::env(ABSTRACT_INPUT_SLEW);"
+      incr limited
+    }
+  }
+  set file [open $view w]
+  puts -nonewline $file [join $output "\n"]
+  close $file
+  puts "abstract: $limited input pins and buses limited to $::env(ABSTRACT_INPUT_SLEW) ps"
+}
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef

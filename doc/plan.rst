@@ -642,7 +642,7 @@ clk_core is built differently at the top, because a tile's registers sit 127 to 
 
 - clk_core and rst_core_n enter on the west edge level with the middle of the tile column. A BUFx16f sits at the first free site east of the port, beyond the burst buffer of column 0.
 - A trunk of three BUFx16f runs from the entry buffer to the four tile clock pins on equal branches: one buffer in the switch channel level with the middle of the column, and one level with the middle of each pair of tiles, each 8 um west of the pins. Every pin is 230 um of wire from the entry buffer. The tile pins face west, toward the trunk, in the middle of the tile's height.
-- The tree builder builds the register trees (clock gates, ungated registers and SRAM pins) from one BUFx16f beside the entry buffer. That stage delays every top register by about one buffer, to the tiles' level.
+- The tree builder builds the register trees (clock gates, ungated registers and SRAM pins) from three BUFx16f in a row beside the entry buffer. These stages delay every top register by about 55 ps, to the tiles' level.
 - The tree builder is run without obstruction-aware buffering. With it, the tree hung 24 registers of the south band on a branch point 200 um north of them, 45 ps behind the rest (run cts-top-2, trial t2).
 
 The tree builder's own latency balancing does not serve here. It compares the average arrival of its macro group, where the four tile pins sit among 376 clock gates, with that of the registers, and it inserted no buffer on clk_core.
@@ -689,7 +689,7 @@ Other choices were weighed with the same figures:
 - The trunk on M7 with a wider rule. The trunk's delay is mostly its three buffers, and the clock nets already route on M6 and M7.
 - The tile column's place within the outline. It stays centred in the core's height, so the entry can meet its middle, and a move north or south would lengthen one half of the trunk.
 - The tile's own tree. Its 116 to 154 ps (one gate level, gates at the centres of their sinks) fits the budget above, and a shorter tree would need a rebuild of the tile for a few picoseconds of margin.
-- Buffers at the tile pins (trial t3) moved the tile registers by less than 1 ps.
+- Buffers at the tile pins (trial t3) moved the tile registers by less than 1 ps at placement. After routing they did not balance the trunk either (clock-trunk-1, see "Latency budget").
 
 Skew schedule
 ~~~~~~~~~~~~~
@@ -714,7 +714,7 @@ Two groups are scheduled. Their direction and size come from placed timing.
 
 The schedule handed over lists each group or macro clock pin with its offset, the path that needs it, and its routed arrival at SS against plan. Every routed arrival must be within 15 ps of plan.
 
-Placed timing needs no offset on either group (constraints/skew_schedule.tsv), so both are planned at 0 ps and every member must arrive within 15 ps of the clk_core mean. The tree is built to that. The delay-line SRAM pins hang behind their own clock gates and came 29.5 ps early to 14.4 ps late in trial t8. After the trunk, the flow times each scheduled SRAM pin against a flat mean, in which each tile counts as 6,627 sinks 151 ps behind its clock pin, and puts a BUFx4f between the gate and any pin more than 8 ps early, up to three (flow/clock_schedule.tcl). One buffer adds about 26 ps. The accumulators are tile registers, and their place against the mean follows from the balance of the tiles and the top.
+Placed timing needs no offset on either group (constraints/skew_schedule.tsv), so both are planned at 0 ps and every member must arrive within 15 ps of the clk_core mean. The tree is built to that. The delay-line SRAM pins hang behind their own clock gates and came 29.5 ps early to 14.4 ps late in trial t8. After the trunk, the flow times each scheduled SRAM pin against a flat mean, in which each tile counts as 6,627 sinks 141 ps behind its clock pin (release-2), and puts a BUFx4f between the gate and any pin more than 13 ps early, up to three (flow/clock_schedule.tcl). One buffer adds about 26 ps. The accumulators are tile registers, and their place against the mean follows from the balance of the tiles and the top.
 
 An early macro clock shortens the setup of the macro's address and data inputs (50 ps in the kit's model). A late group needs hold delay on its short paths and on the scan paths into it. Hold buffers must stay under 10% of the standard-cell area, and SLVT cells at most 25% of the cells.
 

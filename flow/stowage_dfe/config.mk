@@ -62,25 +62,28 @@ export CTS_CLUSTER_SIZE     = 20
 export CTS_CLUSTER_DIAMETER = 40
 export CLOCK_WIRE_LAYER     = M6
 # clk_core enters through one buffer at its port and feeds a trunk of its own to the four tile
-# clock pins (flow/clock_entry.tcl, flow/clock_trunk.tcl). The register trees start two buffer
-# stages behind the trunk, so that the top's registers arrive level with the tiles' own, and a
+# clock pins (flow/clock_entry.tcl, flow/clock_trunk.tcl). The register trees start behind delay
+# stages beside the entry, so that the top's registers arrive level with the tiles' own, and a
 # leaf that the tree hung far from its branch is moved to a near one (flow/clock_leaves.tcl).
+# With two stages the top's sinks spanned 230.2 to 297.0 ps at SS and the tiles' 274.5 to
+# 336.1 ps (release-2). A third stage adds about 18.5 ps to every top sink, which leaves the
+# tile branches of the trunk to set the skew.
 export PRE_CTS_TCL             = $(PROJECT_ROOT)/flow/clock_entry.tcl
 export POST_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export CLOCK_ENTRY_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_OFFSET      = 8
-export CLOCK_TREE_DELAY_STAGES = 2
+export CLOCK_TREE_DELAY_STAGES = 3
 export LEAF_LATE_MARGIN        = 20
 # SRAM clock pins of the skew schedule are brought within SCHEDULE_TOLERANCE of their plan
-# against a flat mean, which counts each tile as 6,627 sinks 151 ps behind its clock pin (the
-# flat clock report on the placed top with the routed tile of route-tile-4, cts-top-2 t8).
+# against a flat mean, which counts each tile as 6,627 sinks 141 ps behind its clock pin (the
+# clock report of release-2 on sign-off's parasitics, 140.3 and 141.4 ps behind the two branches).
 # A BUFx4f adds about 26 ps (route-top-5), so the tolerance is half of it: a pin is buffered only
 # where the buffer leaves it nearer its plan than it was.
 export CLOCK_SCHEDULE_BUFFER   = BUFx4f_ASAP7_75t_SL
 export SCHEDULE_TOLERANCE      = 13
 export TILE_CLOCK_SINKS        = 6627
-export TILE_CLOCK_MEAN         = 151
+export TILE_CLOCK_MEAN         = 141
 
 # ECO
 # After the threshold swaps for slew and setup, the top swaps cells on paths through tile pins

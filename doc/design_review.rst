@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,28 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - none found
      - A probe with the shift constraints on the routed netlist of signoff-top-7 found a clock on all 9,737 register clock pins, gated ones included. No change.
      - the probe (OpenSTA, shift constraints, every register clock pin), and sign-off's timing in shift
+   * - T1
+     - One delay stage adds 15.6 ps (trial t9), so three stages on the figures of trial t8 put the top's sinks at 270.3 to 339.4 ps at placement, 4.4 ps over the plan's 335 ps, and route growth lands on the top's late end.
+     - high
+     - Three stages are kept, because the routed top of release-2 ended at 297.0 ps and one stage adds about 18.5 ps there. The routed figure decides. In clock-trunk-1 the top's bulk stayed under 310 ps, but 270 sinks behind one detoured net of the register tree came at 320 to 372 ps.
+     - flow/clock_report.tcl on the routed top with sign-off's parasitics (clock-trunk-1: 371.9 ps, open; release-3)
+   * - T2
+     - A buffer at each tile pin adds a stage of 20 to 25 ps, so tile registers arrive at 343.6 to 348.6 ps routed, over 335 ps.
+     - medium
+     - The pin buffers are not kept. Routed, they added about 10 ps at every tile pin (tiles up to 341.1 ps) and did not balance the trunk.
+     - clock-trunk-1 routed clock report
+   * - T3
+     - The delay-line SRAM pins spanned 29.5 ps early to 14.4 ps late, the flow corrects early pins only, and the added stages move the SRAM pins later than the mean, so the late ones leave the 15 ps window.
+     - medium
+     - Open. Routed, the pins came 27.2 ps early to 59.1 ps late in clock-trunk-1. A late pin needs an earlier leaf or a planned offset, which flow/clock_schedule.tcl does not do yet.
+     - flow/clock_report.tcl, group delay_line_read (clock-trunk-1, open; release-3)
+   * - T4
+     - The plan still said that one delay stage is used and gave the trunk's figures from before the pin buffers.
+     - low
+     - The latency budget now gives the routed figures of release-2 and clock-trunk-1 and the choice that followed.
+     - reading of doc/plan.rst
+   * - T5
+     - Without the delay cells at the ports, every path across a tile pin and every scan crossing between the top and a tile loses 90 to 115 ps of delay that used to cover hold at FF. No failing case could be computed from the plan's figures.
+     - not shown
+     - The top's hold repair sees the tile's fast view with 15 ps more hold uncertainty at the tile clock pins in the flow's mode, and flat timing checks hold at FF in both modes through the routed tiles.
+     - flow/flat_timing.tcl hold at FF in func and shift (release-3)

@@ -680,7 +680,12 @@ The figures are at SS, from the trials of run cts-top-2 on the placed top with p
      - 217.4 ps
      - 69.9 ps, 10 ps to spare
 
-The skew margin is what the route must keep, and it is small. The trunk's 230 um to each tile pin is mostly buffer delay, while the register tree's farthest leaves, at the east ends of the north and south bands, lie about 450 um of tree from the entry, so route growth lands on the top's late end. If the routed figure misses, it stays open with its figure, and the next step is separate register-tree roots for the north and south halves. A second delay stage (trial t9) gave 69.1 ps of skew at 323.8 ps of insertion, so one stage is used and the insertion margin is kept for the route.
+The skew margin is what the route must keep, and it is small. The routed figures, from sign-off's parasitics, are below.
+
+- release-2, two delay stages: clk_core 230.2 to 336.1 ps and 105.9 ps of skew. The top's sinks came at 230.2 to 297.0 ps. The two halves of the trunk differed by 22 ps at the tile pins (158.6 and 180.7 ps), because the global router routed the last trunk nets, which end on the tile pins, as signals (one on M2 and M3), and the net from the middle buffer took a detour on M6.
+- clock-trunk-1, three delay stages and a buffer at each tile pin: 244.1 to 371.9 ps and 127.8 ps of skew. The pin buffers kept the trunk on M6 and M7, but the net from the middle buffer detoured 37 um west into the switch channel, and the halves still differed by 21 to 25 ps (168.7 and 189.9 to 194.1 ps at the pins), 10 ps later than without them. One net of the register tree (clknet_3_2) spans 120 um with 14 leaf buffers, two of them hung on it by the late-leaf step, and its far leaves put 270 top sinks at 320 to 372 ps and two leaf inputs at 331 ps of transition at FF.
+
+The top therefore keeps release-2's trunk and takes three delay stages, about 18.5 ps each, so that its sinks move to about 248 to 315 ps. With release-2's trunk that leaves 336.1 - 248 = 88 ps of skew, set by the late half of the trunk. The balance of the routed trunk is the open item, and the next step is to route the trunk before the signal nets, or to place its middle buffer where the channel's M6 and M7 are free.
 
 Other choices were weighed with the same figures:
 

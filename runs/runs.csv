@@ -55,3 +55,6 @@ release-2,2026-12-22,processing_tile,sign-off,3.5,0,5.9,0,0,4683,25857,73f7bc5,r
 release-2,2026-12-22,stowage_dfe,sign-off,0.3,0,3.3,0,1,7827,49522,73f7bc5,release 1.0 in 2 h 36 min: SIGNOFF FAIL on one V1.S.2 marker and one net's slew at FF (331.2 ps against 320) and on the recorded wire length (recorded again); flat setup -55.4 ps on 112 tile round-trip endpoints; clk_core 230.2 to 336.1 ps flat with 105.9 ps skew (was 226.8 to 444.1 and 217.4)
 tile-views-1,2026-12-22,stowage_dfe,global route,0.2,0.0,met,0,,,,d99d21b,tile slow view at 70 ps clock and 170 ps input transitions (setup arc at read_grant 206.3 to 225.2 ps) and 30 ps more setup uncertainty at the tile clock pins in the flow; top closes at global route (+0.18 ps; release-2 +0.72 ps) with no overflow; not routed
 ci-8,2026-12-22,processing_tile,global placement,,,,,,,,10f33d7,.ci/run from a fresh clone with an empty HOME passes in 507 s on an otherwise idle machine
+clock-trunk-1,2026-12-22,stowage_dfe,sign-off,-14.9,,-4.9,0,,,,e39bc6a,trial on release-2's tile: a buffer at each tile clock pin and three delay stages before the register trees; clk_core 244.1 to 371.9 ps flat with 127.8 ps skew (trunk halves still 21 to 25 ps apart after a detour of the middle net); sign-off fails on HB3 port buffers (slew at baseband_data; scan_in[5] unbuffered with -1.2 ps hold) and two clock leaf inputs at 330.6 ps at FF; pin buffers dropped
+port-buffers-1,2026-12-22,processing_tile,final,5.9,0,met,0,,,,19fb503,trial: port buffers named BUFx2 instead of the HB3xp67 delay cell; tile hold buffers 72 and 49 (release-2 222 and 22)
+port-buffers-1,2026-12-22,stowage_dfe,global route,0.6,0.0,met,0,,,,19fb503,trial with the tile pin buffers of clock-trunk-1: clock stage ends at +1.4 ps (release-2 -25.6 ps on the tile round trip) and global route at +0.63 ps with no overflow; not routed

@@ -141,7 +141,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - One delay stage adds 15.6 ps (trial t9), so three stages on the figures of trial t8 put the top's sinks at 270.3 to 339.4 ps at placement, 4.4 ps over the plan's 335 ps, and route growth lands on the top's late end.
      - high
      - Three stages are kept, because the routed top of release-2 ended at 297.0 ps and one stage adds about 18.5 ps there. The routed figure decides. In clock-trunk-1 the top's bulk stayed under 310 ps, but 270 sinks behind one detoured net of the register tree came at 320 to 372 ps.
-     - flow/clock_report.tcl on the routed top with sign-off's parasitics (clock-trunk-1: 371.9 ps, open; release-3)
+     - flow/clock_report.tcl on the routed top with sign-off's parasitics (clock-trunk-1: 371.9 ps; release-3: top sinks 244.6 to 315.4 ps and the latest sink 329.4 ps, within 335 ps)
    * - T2
      - A buffer at each tile pin adds a stage of 20 to 25 ps, so tile registers arrive at 343.6 to 348.6 ps routed, over 335 ps.
      - medium
@@ -151,7 +151,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The delay-line SRAM pins spanned 29.5 ps early to 14.4 ps late, the flow corrects early pins only, and the added stages move the SRAM pins later than the mean, so the late ones leave the 15 ps window.
      - medium
      - Open. Routed, the pins came 27.2 ps early to 59.1 ps late in clock-trunk-1. A late pin needs an earlier leaf or a planned offset, which flow/clock_schedule.tcl does not do yet.
-     - flow/clock_report.tcl, group delay_line_read (clock-trunk-1, open; release-3)
+     - flow/clock_report.tcl, group delay_line_read (clock-trunk-1: -27.2 to +59.1 ps; release-3: -24.4 to +15.0 ps, 7 of 12 pins outside, open)
    * - T4
      - The plan still said that one delay stage is used and gave the trunk's figures from before the pin buffers.
      - low
@@ -159,6 +159,6 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - reading of doc/plan.rst
    * - T5
      - Without the delay cells at the ports, every path across a tile pin and every scan crossing between the top and a tile loses 90 to 115 ps of delay that used to cover hold at FF. No failing case could be computed from the plan's figures.
-     - not shown
+     - medium, shown by the run
      - The top's hold repair sees the tile's fast view with 15 ps more hold uncertainty at the tile clock pins in the flow's mode, and flat timing checks hold at FF in both modes through the routed tiles.
-     - flow/flat_timing.tcl hold at FF in func and shift (release-3)
+     - flow/flat_timing.tcl hold at FF in func and shift (release-3: +3.2 ps in func; -7.9 ps in shift on scan_in[10] into its chain's first flop, open) and sign-off's hold at the top (release-3: the same scan input, -10.4 ps at FF, open)

@@ -685,7 +685,7 @@ The skew margin is what the route must keep, and it is small. The routed figures
 - release-2, two delay stages: clk_core 230.2 to 336.1 ps and 105.9 ps of skew. The top's sinks came at 230.2 to 297.0 ps. The two halves of the trunk differed by 22 ps at the tile pins (158.6 and 180.7 ps), because the global router routed the last trunk nets, which end on the tile pins, as signals (one on M2 and M3), and the net from the middle buffer took a detour on M6.
 - clock-trunk-1, three delay stages and a buffer at each tile pin: 244.1 to 371.9 ps and 127.8 ps of skew. The pin buffers kept the trunk on M6 and M7, but the net from the middle buffer detoured 37 um west into the switch channel, and the halves still differed by 21 to 25 ps (168.7 and 189.9 to 194.1 ps at the pins), 10 ps later than without them. One net of the register tree (clknet_3_2) spans 120 um with 14 leaf buffers, two of them hung on it by the late-leaf step, and its far leaves put 270 top sinks at 320 to 372 ps and two leaf inputs at 331 ps of transition at FF.
 
-The top therefore keeps release-2's trunk and takes three delay stages, about 18.5 ps each, so that its sinks move to about 248 to 315 ps. With release-2's trunk that leaves 336.1 - 248 = 88 ps of skew, set by the late half of the trunk. The balance of the routed trunk is the open item, and the next step is to route the trunk before the signal nets, or to place its middle buffer where the channel's M6 and M7 are free.
+The top therefore keeps release-2's trunk and takes three delay stages, about 18.5 ps each, so that its sinks move to about 248 to 315 ps. With release-2's trunk that leaves 336.1 - 248 = 88 ps of skew, set by the late half of the trunk. The clean run of this choice, release-3, gave 244.6 to 329.4 ps and 84.8 ps of skew, with the top's sinks at 244.6 to 315.4 ps and the trunk's halves about 12 ps apart at the tiles, so the skew misses by 4.8 ps. The balance of the routed trunk is the open item, and the next step is to route the trunk before the signal nets, or to place its middle buffer where the channel's M6 and M7 are free.
 
 Other choices were weighed with the same figures:
 

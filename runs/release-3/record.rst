@@ -104,7 +104,11 @@ Six register clock pins of the ring-facing configuration registers see 79.3 ps o
 Sign-off with the updated pending list
 --------------------------------------
 
-(filled in below from the second run on the same databases)
+``signoff run signoff/stowage_dfe.toml -j 12`` on the release databases, in the release clone with only signoff/pending replaced by the list of commit 9130c71, with its own output folder. It ran from 02:36 to 03:02::
+
+   SIGNOFF OPEN stowage_dfe (not signed off): 27 passed; open: slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every failure of the release run is now on the pending list, and nothing else fails. The wording of the rows' reasons was revised after this run, with the same keys.
 
 Not run
 -------

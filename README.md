@@ -48,7 +48,7 @@ Open, with the cause in runs/release-3 and every item in signoff/pending:
 - clk_core skew of 84.8 ps against 80 ps. The trunk's halves still differ by about 12 ps at the tiles, because the global router detours the trunk's middle net around a crowded M7 column in the switch channel (runs/clock-trunk-1), and the skew schedule's routed arrivals (7 of 12 delay-line pins and 51 of 280 accumulators outside 15 ps).
 - One router V1 cut under the deck's corner rule at (81.59, 116.29) um, beside a clock gate on clknet_leaf_72_clk_core_entry, which the ECO's via repair leaves because two vias share the point. The deck did not run on its window, so sign-off has no row for it.
 - Six clock pins of the configuration registers at 79.3 ps of transition at TT against 60 ps. Their leaf has not been read.
-- The release run's sign-off also failed on three pending rows whose items it closed, because the commit still listed them. The list now matches the run's failures, and sign-off on the same databases with that list is recorded in runs/release-3.
+- The release run's sign-off also failed on three pending rows whose items it closed, because the commit still listed them. The list now matches the run's failures, and sign-off on the same databases with that list gives SIGNOFF OPEN (27 passed; open: slack, clocks), recorded in runs/release-3.
 - Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5.
 - The bench's twelve runs took 45 s against 40 s (mutants-5).
 - `signoff run --release` has not been run, because items are pending.

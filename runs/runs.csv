@@ -60,3 +60,4 @@ port-buffers-1,2026-12-22,processing_tile,final,5.9,0,met,0,,,,19fb503,trial: po
 port-buffers-1,2026-12-22,stowage_dfe,global route,0.6,0.0,met,0,,,,19fb503,trial with the tile pin buffers of clock-trunk-1: clock stage ends at +1.4 ps (release-2 -25.6 ps on the tile round trip) and global route at +0.63 ps with no overflow; not routed
 release-3,2026-12-23,processing_tile,sign-off,0.9,0,2.2,0,0,4672,25902,19fb503,release 1.1: make signoff from a fresh clone with an empty build folder (8 flow threads; sign-off on 12); SIGNOFF PASS (26 passed); floorplan, cell shares and scan shift pass
 release-3,2026-12-23,stowage_dfe,sign-off,7.5,0,-10.4,0,0,7811,49412,19fb503,release 1.1 in 2 h 21 min: SIGNOFF FAIL on scan_in[10] hold (-10.4 ps at FF) and 6 clock pins at 79.3 ps at TT, and on three pending rows whose items now pass; flat setup +7.5 ps (was -55.4), flat hold in shift -7.9 ps on the same scan input; clk_core 244.6 to 329.4 ps flat with 84.8 ps skew (was 105.9)
+ci-9,2026-12-23,processing_tile,global placement,,,,,,,,bf381b3,.ci/run from a fresh clone with an empty HOME passes in 8 min 7 s on an otherwise idle machine

@@ -103,10 +103,18 @@ if {$::sdc_mode eq "shift"} {
   set scan_input  0
   set scan_output 0
 }
+# A chain's first flop can be clocked well after the mean that its input counts from, and sign-off
+# read scan_in[10] 22.7 ps lower in hold than the flow did (release-3). In the flow's mode the scan
+# inputs therefore arrive 30 ps early, so that hold repair leaves that margin at the first flop.
+if {$::sdc_mode eq "flow"} {
+  set scan_input_min -30
+} else {
+  set scan_input_min 0
+}
 for {set chain 0} {$chain < 16} {incr chain} {
   set outside [at_mean_arrival [lindex $scan_chain_clocks $chain]]
   set_input_delay {*}$outside -max $scan_input [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min $scan_input_min [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max $scan_output [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }

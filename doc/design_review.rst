@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
 
 .. list-table::
    :header-rows: 1
@@ -162,3 +162,19 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium, shown by the run
      - The top's hold repair sees the tile's fast view with 15 ps more hold uncertainty at the tile clock pins in the flow's mode, and flat timing checks hold at FF in both modes through the routed tiles.
      - flow/flat_timing.tcl hold at FF in func and shift (release-3: +3.2 ps in func; -7.9 ps in shift on scan_in[10] into its chain's first flop, open) and sign-off's hold at the top (release-3: the same scan input, -10.4 ps at FF, open)
+   * - T6
+     - The fourth stage moves every top sink 18.5 ps later but the flat mean only about 4.5 ps, because the tiles hold 26,508 of the 35,062 sinks. The delay-line SRAM pins, planned at 0 ps, then come about 14 ps later against the mean, and the flow corrects only early pins, so a pin that was more than 1 ps late leaves the 15 ps window.
+     - high
+     - Open for one pin. The flow read the 12 pins at +19.0 to +43.3 ps at the tree (+7.2 to +31.4 ps with three stages), and routed they came -12.7 to +31.5 ps, with 1 of 12 outside 15 ps (7 of 12 in release-3). The late pin, lines[3].line.banks[1], is behind its line's clock gate on one of the latest gated leaves. Moving the line gates to a tap after the third stage would move their registers too and was not taken.
+     - flow/clock_report.tcl, group delay_line_read (clock-stages-1: 1 of 12 outside, open)
+   * - T7
+     - Moving a far register to another leaf whose input arrives up to 10 ps later can put the latest top sink 10 ps later, beyond the 9 ps of skew margin that the fourth stage leaves, and the same move can delay a clock gate that carries a scheduled SRAM pin.
+     - medium
+     - Far registers no longer move to other leaves. Each group of them within 30 um of each other gets a leaf buffer of its own on the same input net as its old leaf, and clock gates are never moved.
+     - flow/clock_report.tcl skew (clock-stages-1: 72.5 ps against 80 ps)
+   * - T8
+     - Nothing limited the leaf that received moved registers, and its neighbours each hold the full 20 sinks, so it could grow to 26 sinks up to 60 um across, the size that gave 82.3 ps of clock slew at TT in route-top-3.
+     - medium
+     - The same change as T7: moved registers drive no other leaf. The 25 far registers of the placed top got 12 leaf buffers of their own.
+     - sign-off's clock slew at TT (clock-stages-1: 58.9 ps at most, against 60 ps, over 9,717 pins)
+

@@ -636,13 +636,13 @@ The routed arrival of a scheduled sink may differ from its plan by up to 15 ps, 
 Tree structure
 ~~~~~~~~~~~~~~
 
-Each level builds one tree per clock port, down to the clock gates, the ungated registers and any SRAM clock pin on an ungated net. No tree is built under a gate, since every gate drives its registers straight (see "Clock gating"). The top's trees use BUFx16f and BUFx12f, 100 um apart, with leaves of up to 20 sinks within 40 um, and its clocks route on M6 and M7. Leaves of 30 sinks within 60 um gave a shorter tree in the trials, but a leaf of that size spread over 86 um after legalization and left nine registers at up to 82.3 ps of clock slew at TT against 60 ps (route-top-3). Inside the tile one gate level without a tree under it brought the slowest register from 339 to 235 ps (cts-tile-2), and the routed tile's view gives 164 to 166 ps from its clock pin (route-tile-4).
+Each level builds one tree per clock port, down to the clock gates, the ungated registers and any SRAM clock pin on an ungated net. No tree is built under a gate, since every gate drives its registers straight (see "Clock gating"). The top's trees use BUFx16f and BUFx12f, 100 um apart, with leaves of up to 20 sinks within 40 um, and its clocks route on M6 and M7. Leaves of 30 sinks within 60 um gave a shorter tree in the trials, but a leaf of that size spread over 86 um after legalization and left nine registers at up to 82.3 ps of clock slew at TT against 60 ps (route-top-3). Registers more than 30 um from their leaf buffer get a leaf buffer of their own, one for each group within 30 um of each other, on the same input net as the old leaf, so that they keep about the same arrival, because one leaf of nine registers spread over 97 um put six of them at up to 79.3 ps of clock slew at TT (release-3). Inside the tile one gate level without a tree under it brought the slowest register from 339 to 235 ps (cts-tile-2), and the routed tile's view gives 164 to 166 ps from its clock pin (route-tile-4).
 
 clk_core is built differently at the top, because a tile's registers sit 127 to 165 ps behind its clock pin (flat, route-tile-4 with the parasitics of signoff-tile-3, the tree builder's six latency-balancing buffers inside the tile included) and a top register sits behind nothing:
 
 - clk_core and rst_core_n enter on the west edge level with the middle of the tile column. A BUFx16f sits at the first free site east of the port, beyond the burst buffer of column 0.
 - A trunk of three BUFx16f runs from the entry buffer to the four tile clock pins on equal branches: one buffer in the switch channel level with the middle of the column, and one level with the middle of each pair of tiles, each 8 um west of the pins. Every pin is 230 um of wire from the entry buffer. The tile pins face west, toward the trunk, in the middle of the tile's height.
-- The tree builder builds the register trees (clock gates, ungated registers and SRAM pins) from three BUFx16f in a row beside the entry buffer. These stages delay every top register by about 55 ps, to the tiles' level.
+- The tree builder builds the register trees (clock gates, ungated registers and SRAM pins) from four BUFx16f in a row beside the entry buffer. These stages delay every top register by about 74 ps, to the tiles' level.
 - The tree builder is run without obstruction-aware buffering. With it, the tree hung 24 registers of the south band on a branch point 200 um north of them, 45 ps behind the rest (run cts-top-2, trial t2).
 
 The tree builder's own latency balancing does not serve here. It compares the average arrival of its macro group, where the four tile pins sit among 376 clock gates, with that of the registers, and it inserted no buffer on clk_core.
@@ -685,7 +685,9 @@ The skew margin is what the route must keep, and it is small. The routed figures
 - release-2, two delay stages: clk_core 230.2 to 336.1 ps and 105.9 ps of skew. The top's sinks came at 230.2 to 297.0 ps. The two halves of the trunk differed by 22 ps at the tile pins (158.6 and 180.7 ps), because the global router routed the last trunk nets, which end on the tile pins, as signals (one on M2 and M3), and the net from the middle buffer took a detour on M6.
 - clock-trunk-1, three delay stages and a buffer at each tile pin: 244.1 to 371.9 ps and 127.8 ps of skew. The pin buffers kept the trunk on M6 and M7, but the net from the middle buffer detoured 37 um west into the switch channel, and the halves still differed by 21 to 25 ps (168.7 and 189.9 to 194.1 ps at the pins), 10 ps later than without them. One net of the register tree (clknet_3_2) spans 120 um with 14 leaf buffers, two of them hung on it by the late-leaf step, and its far leaves put 270 top sinks at 320 to 372 ps and two leaf inputs at 331 ps of transition at FF.
 
-The top therefore keeps release-2's trunk and takes three delay stages, about 18.5 ps each, so that its sinks move to about 248 to 315 ps. With release-2's trunk that leaves 336.1 - 248 = 88 ps of skew, set by the late half of the trunk. The clean run of this choice, release-3, gave 244.6 to 329.4 ps and 84.8 ps of skew, with the top's sinks at 244.6 to 315.4 ps and the trunk's halves about 12 ps apart at the tiles, so the skew misses by 4.8 ps. The balance of the routed trunk is the open item, and the next step is to route the trunk before the signal nets, or to place its middle buffer where the channel's M6 and M7 are free.
+The top then kept release-2's trunk and took three delay stages, about 18.5 ps each, so that its sinks would move to about 248 to 315 ps. With release-2's trunk that left 336.1 - 248 = 88 ps of skew, set by the late half of the trunk. The clean run of this choice, release-3, gave 244.6 to 329.4 ps and 84.8 ps of skew, with the top's sinks at 244.6 to 315.4 ps and the trunk's halves about 12 ps apart at the tiles, so the skew misses by 4.8 ps. In release-3 the net from the middle buffer to the south pair was routed in 147 um, on M6 and M7 with a detour, against 96 um on M4 and M5 to the north pair, so the south pins came 7 to 11 ps late (173.5 and 177.2 ps against 166.2 and 168.4 ps, late values). The top's bulk lay at 250 to 290 ps, about 30 ps ahead of the tiles' 295 to 325 ps, and the top's earliest sinks (the resampler's datapath beside the entry) set the low end.
+
+A fourth delay stage therefore moves every top sink by about 18.5 ps, to about 263 to 334 ps. With release-3's trunk that gives 334 - 263 = 71 ps of skew, 9 ps to spare, and 334 ps of insertion, 16 ps to spare. The top's own spread (70.8 ps in release-3) now sets the skew, so it no longer rests on the trunk's balance. The trunk's balance stays open as a source of margin: routing the trunk before the signal nets, or placing its middle buffer where the channel's M6 and M7 are free, would take up to 11 ps off the latest tile.
 
 Other choices were weighed with the same figures:
 
@@ -759,7 +761,7 @@ The last fixes are made on the detailed route before fill, with parasitics extra
 - At the top every cell on a path through a tile pin with less than 10 ps of setup slack then takes its SLVT twin (flow/eco_hold.tcl). The top times a tile from its Liberty view, and flat timing through the routed tile reads such paths lower. The margin is too small for the path from tiles[3] into switch.line_second_valid[3], which the flow read at 10 ps or more and flat timing at -0.1 ps (eco-top-4). The tile launches it behind about 200 ps of its own clock, six delay buffers of the tree builder's latency balancing among them, and 5% of that alone is 10 ps. The flow's constraints now give every path out of a tile 15 ps of setup and hold margin, and every tile input 15 ps more hold uncertainty, in the flow's own mode only.
 - At the top a cell on a path with less than 8 ps of hold slack at the fast corner then takes the next slower threshold. The margin covers sign-off's own extraction, which reads some clock leaves up to 10 ps later than the flow does. The cells of the path are tried in order of their setup slack, above 25 ps only, and a flop only while its data inputs keep 10 ps of hold slack, because a slower flop needs a longer hold time. The capturing flop is tried last at its other thresholds. A swap is kept only when its path gains and neither the worst nor the total negative hold slack nor the worst setup slack falls, and the rounds end when the count of paths under the margin stops falling.
 
-Swaps cannot add delay where every cell of a short path is already RVT, for example a scan input fed from its port through the hold buffers of the earlier repair. Such a path must get its margin from the hold repair before routing. Tile inputs need more margin at the top than the top's figure shows. The input read_return_data[59] of tiles[0] had 10.8 ps at the top and -0.4 ps flat through the routed tile (route-top-4). Inside the tile that path has 115 ps of clock and 62 ps of data, and 5% of them is 8.9 ps, so the derate that flat timing puts on the tile's own paths, and the tile's Liberty view most likely does not, accounts for most of the difference. That was not checked arc by arc.
+Swaps cannot add delay where every cell of a short path is already RVT, for example a scan input fed from its port through the hold buffers of the earlier repair. Such a path must get its margin from the hold repair before routing. In release-3 the path from scan_in[10] to its chain's first flop held only the port buffer, and sign-off read -10.4 ps at FF where the flow read +12.3 ps, because the flop's gated clock arrives 38 ps after the register at the mean that the input counts from. In the flow's own mode every scan input therefore arrives 30 ps early for hold. Tile inputs need more margin at the top than the top's figure shows. The input read_return_data[59] of tiles[0] had 10.8 ps at the top and -0.4 ps flat through the routed tile (route-top-4). Inside the tile that path has 115 ps of clock and 62 ps of data, and 5% of them is 8.9 ps, so the derate that flat timing puts on the tile's own paths, and the tile's Liberty view most likely does not, accounts for most of the difference. That was not checked arc by arc.
 
 A last step repairs one class of marker that the router cannot see (flow/eco_route.tcl). The deck spaces V1 cuts 23 nm apart corner to corner, and the kit's technology LEF has no such rule, so the router can set a V1 diagonal to a V1 inside a cell. In route-top-4 this happened once, on the CLK pin of an ICGx8DC clock gate. Every router V1 within the rule of a cell's own V1 is moved along its own M2 wire, away from the cell's cut, until the two are 23 nm apart across. The move is made only where the via's M1 stays on the pin and no other M2 or V1 comes within the spacing rules, and the net's wire is encoded again with the one point changed, so nothing is routed. A route of the net with the cut blocked was tried first, and it took an hour for one via and left a port net open (eco-top-3).
 

@@ -85,3 +85,66 @@ foreach leaf $late {
   puts [format "clock: leaf %s at %.1f ps moved from %s to %s, %.0f um away" [$inst getName] $arrival $old_name [$best getName] [expr {$best_distance / 1000.0}]]
 }
 puts [format "clock: %d late leaves moved, median leaf inputs %s" $moved $medians]
+
+# FAR SINKS
+# The tree builder can give a leaf a few scattered sinks, and one leaf that spanned 97 um drove six
+# registers over the 60 ps clock slew limit at TT (release-3). Its neighbours each hold the full
+# CTS_CLUSTER_SIZE, so the registers further than LEAF_SINK_REACH from their leaf buffer get a leaf
+# buffer of their own instead, one for each group within that reach of each other. The new buffer
+# is a sibling of the old leaf on the same input net, so the registers keep about the same arrival.
+# Clock gates stay where they are, because a gate can carry an SRAM clock pin of the skew schedule.
+set reach [expr {round($::env(LEAF_SINK_REACH) * [$block getDbUnitsPerMicron])}]
+set far 0
+set split 0
+foreach leaf $leaves {
+  lassign $leaf inst tree arrival x y
+  if {$leaf in $late} {
+    continue
+  }
+  set far_sinks {}
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$sink getInst] getMaster]
+    if {![$sink isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [$sink getAvgXY] - sink_x sink_y
+    if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
+      lappend far_sinks [list $sink $sink_x $sink_y]
+    }
+  }
+  incr far [llength $far_sinks]
+  while {[llength $far_sinks] > 0} {
+    lassign [lindex $far_sinks 0] - seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $far_sinks {
+      lassign $entry sink sink_x sink_y
+      if {abs($sink_x - $seed_x) + abs($sink_y - $seed_y) <= $reach} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far_sinks $rest
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      incr sum_x [lindex $entry 1]
+      incr sum_y [lindex $entry 2]
+    }
+    set buffer [odb::dbInst_create $block [$inst getMaster] clock_leaf_split_$split]
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_leaf_split_${split}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach entry $group {
+      set sink [lindex $entry 0]
+      $sink disconnect
+      $sink connect $net
+    }
+    incr split
+  }
+}
+puts "clock: $far registers beyond $::env(LEAF_SINK_REACH) um of their leaf buffer, given $split leaf buffers of their own"

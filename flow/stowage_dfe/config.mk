@@ -66,15 +66,17 @@ export CLOCK_WIRE_LAYER     = M6
 # stages beside the entry, so that the top's registers arrive level with the tiles' own, and a
 # leaf that the tree hung far from its branch is moved to a near one (flow/clock_leaves.tcl).
 # With two stages the top's sinks spanned 230.2 to 297.0 ps at SS and the tiles' 274.5 to
-# 336.1 ps (release-2). A third stage adds about 18.5 ps to every top sink, which leaves the
-# tile branches of the trunk to set the skew.
+# 336.1 ps (release-2). With three the top spanned 244.6 to 315.4 ps and the tiles 278.4 to
+# 329.4 ps, 84.8 ps of skew between the top's earliest sinks and the latest tile (release-3). A
+# fourth stage adds about 18.5 ps more, so that the top's sinks lie within the tiles' span.
 export PRE_CTS_TCL             = $(PROJECT_ROOT)/flow/clock_entry.tcl
 export POST_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export CLOCK_ENTRY_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_OFFSET      = 8
-export CLOCK_TREE_DELAY_STAGES = 3
+export CLOCK_TREE_DELAY_STAGES = 4
 export LEAF_LATE_MARGIN        = 20
+export LEAF_SINK_REACH         = 30
 # SRAM clock pins of the skew schedule are brought within SCHEDULE_TOLERANCE of their plan
 # against a flat mean, which counts each tile as 6,627 sinks 141 ps behind its clock pin (the
 # clock report of release-2 on sign-off's parasitics, 140.3 and 141.4 ps behind the two branches).

@@ -8,7 +8,7 @@ ci-flow-1,2026-12-20,processing_tile,global placement,,,,,,,,uncommitted,make ci
 placement-top-2,2026-12-20,stowage_dfe,detailed placement,-248.9,-66722.9,-182.3,0,,7302,51397,uncommitted,same floorplan with GPL_ROUTABILITY_DRIVEN = 0; global placement 349 s instead of 824 s but every miss 30 to 80 ps worse; routability kept on
 placement-tile-3,2026-12-20,processing_tile,detailed placement,-77.8,-550.6,-2.1,0,,4368,25095,uncommitted,committed tile RTL; config_address and sample_valid misses gone; report_ready and stream_restart pass logic before their registers; one internal miss of -8.2 ps; early checks pass (partial) with lock
 placement-tile-4,2026-12-20,processing_tile,detailed placement,-33.9,-137.7,-1.4,,,4355,24921,652c359,report offer precomputed; misses only on stream_restart into the speculative run start (-33.9 ps) and one internal -2.5 ps; accumulator +58.5 ps
-ci-2,2026-12-20,processing_tile,global placement,,,,,,,,652c359,.ci/run from a fresh clone: model, bench, coverage, mutants, tile flow checks, early sign-off, scan shift and cell shares all pass in about 32 min
+ci-2,2026-12-20,processing_tile,global placement,,,,,,,,652c359,".ci/run from a fresh clone: model, bench, coverage, mutants, tile flow checks, early sign-off, scan shift and cell shares all pass in about 32 min"
 placement-top-3,2026-12-20,stowage_dfe,detailed placement,-51.4,-847.2,-175.7,,,7442,51118,652c359,RTL fixes of b76800e placed; misses only in the resampler's partial-product add (-51.4 ps) and multiply (-41 ps); delay-line read +125.3 ps
 placement-top-4,2026-12-20,stowage_dfe,detailed placement,-133.0,-9937.8,-178.1,,,7537,52582,643b6c5,shortened resampler partial-product add; final multiply add mapped as a majority ripple (-106 ps) and stream select -99 ps; reverted in e5fecb6
 placement-top-5,2026-12-20,stowage_dfe,detailed placement,-81.7,-3952.7,15.2,,,7573,51721,uncommitted,resampler sums split (e088b31 without its arbiter change); misses now in the delay-line arbiter (-81.7 ps) and the first mu multiply (-70.7 ps)
@@ -24,20 +24,20 @@ signoff-tile-grt,2026-12-21,processing_tile,global route,,,,,,5242,,75df93d,sign
 route-tile-2,2026-12-21,processing_tile,final,-17.1,-17.1,2 violations,0,0,5242,31922,421d8eb,detailed route to zero markers in six passes (2 h 53 min); hold buffers 10.03%; GDS written
 placement-top-6,2026-12-21,stowage_dfe,detailed placement,-158.7,-5249.7,-21.1,,,7529,51227,75df93d,mu copies split and kept; the first multiply itself (24 levels with a MAJ carry chain) still misses
 signoff-tile-1,2026-12-21,processing_tile,sign-off,-20.3,-20.3,6.4,0,0,5242,31922,75df93d,first complete sign-off run; open only slack (one endpoint) port-register skew and scan-output buffers once the pending rows that now pass are removed; IR 0.40%; 5.21 mW
-placement-top-7,2026-12-21,stowage_dfe,detailed placement,-30.5,-623.8,-35.5,,,7210,46674,a7863e5,carry-save products by mu, kept mu copies and ungated datapath stages; worst path now the phase accumulator from the word split's select (fanout 27)
+placement-top-7,2026-12-21,stowage_dfe,detailed placement,-30.5,-623.8,-35.5,,,7210,46674,a7863e5,"carry-save products by mu, kept mu copies and ungated datapath stages; worst path now the phase accumulator from the word split's select (fanout 27)"
 mutants-3,2026-12-21,stowage_dfe,RTL,,,,,,,,375efa1,tile mutants 30 of 30 and 19 of 20 (was 28 and 15); top 28 of 30 and 15 of 20; eight survivors with reasons
 route-top-2,2026-12-21,stowage_dfe,final,-26.7,-131.3,3 violations,0,0,8118,53004,a7863e5,first top GDS; detailed route to zero markers in seven passes (2 h 22 min); misses after routing are long nets from weak cells (94 slew misses); clk_core 473 to 866 ps at the tree
 route-tile-3,2026-12-21,processing_tile,final,0.0,0.0,1 violation,0,0,4775,27099,75df93d,scan order by clock gate and gate sizing: hold buffers 0.85% (was 10.03%) and setup met; detailed route to zero markers in ten passes (3 h 45 min); tree still 314 to 374 ps at SS
-signoff-top-1,2026-12-21,stowage_dfe,sign-off,-219.2,-1036,-13.2,0,,8118,53004,a7863e5,first top sign-off on route-top-2 with the tile of route-tile-2; open slack (scan chains into tiles), clocks, electrical (94 slew), ir (VSS 3.18%), rtl (datapath register matching); flat func SS -252.2 ps, clk_core 480 to 738 ps flat
+signoff-top-1,2026-12-21,stowage_dfe,sign-off,-219.2,-1036,-13.2,0,,8118,53004,a7863e5,"first top sign-off on route-top-2 with the tile of route-tile-2; open slack (scan chains into tiles), clocks, electrical (94 slew), ir (VSS 3.18%), rtl (datapath register matching); flat func SS -252.2 ps, clk_core 480 to 738 ps flat"
 signoff-tile-2,2026-12-21,processing_tile,sign-off,7.5,0,7.8,0,0,4775,27099,75df93d,SIGNOFF PASS on route-tile-3 (flow a4740dd); recorded in runs/signoff.csv
 cts-tile-2,2026-12-21,processing_tile,clock tree trials,,,,,,,,3707679,one gate level with gates cloned to 24 registers and no tree under them: slowest register 339 to 235 ps at SS (placement parasitics)
 eco-top-1,2026-12-21,stowage_dfe,ECO trial,2.5,,-8.5,,,,52987,3707679,SLVT swaps on a copy of route-top-2's detailed route: setup -26.7 to +2.5 ps and 94 to 22 slew misses
 route-tile-4,2026-12-21,processing_tile,final,2.9,0.0,met,0,0,4683,25857,1280702,one-level local clock gates: tile tree 164 to 166 ps from its pin (was 368 to 391); detailed route in 32 min (was 3 h 45 min); hold buffers 0.53%
 signoff-tile-3,2026-12-21,processing_tile,sign-off,3.5,0,5.9,0,0,4683,25857,1280702,SIGNOFF PASS on route-tile-4; power 6.53 mW (was 5.11) from the larger clock gates
 cts-top-1,2026-12-21,stowage_dfe,clock tree trials,,,,,,,,1280702,best clk_core tree reaches the tile pins at 274 to 285 ps and registers at 271 to 356 ps (placement parasitics); about 440 to 450 ps flat through the tiles against 350
-route-top-3,2026-12-21,stowage_dfe,final,8.7,0.0,7 violations,0,0,7905,50331,305b502,top by make on the tile of route-tile-4; detailed route in 1 h 24 min (was 2 h 30 min); ECO -14.1 to +8.7 ps and 15 to 0 slew misses; clk_core 225.5 to 441.5 ps flat, skew 216 ps
-signoff-top-2,2026-12-21,stowage_dfe,sign-off,met,0,-8.0,0,,7905,50331,305b502,on route-top-3 with the tile of route-tile-4: setup, electrical and IR drop pass (VDD 2.08%, VSS 1.67%); open hold -8.0 ps at FF on 5 scan links and 9 clock pins at up to 82.3 ps of slew at TT; flat func SS setup +5.1 ps
-route-top-4,2026-12-21,stowage_dfe,final,1.2,0.0,-3.2,0,0,7957,50682,df0a2f4,from the placement of route-top-3 with leaves of 20 sinks within 40 um and hold swaps in the ECO: clock pins at most 54.5 ps at TT (flow parasitics); hold -3.3 to -3.2 ps with 14 swaps, the rest scan_in port paths through RVT buffers; detailed route 1 h 14 min
+route-top-3,2026-12-21,stowage_dfe,final,8.7,0.0,7 violations,0,0,7905,50331,305b502,"top by make on the tile of route-tile-4; detailed route in 1 h 24 min (was 2 h 30 min); ECO -14.1 to +8.7 ps and 15 to 0 slew misses; clk_core 225.5 to 441.5 ps flat, skew 216 ps"
+signoff-top-2,2026-12-21,stowage_dfe,sign-off,met,0,-8.0,0,,7905,50331,305b502,"on route-top-3 with the tile of route-tile-4: setup, electrical and IR drop pass (VDD 2.08%, VSS 1.67%); open hold -8.0 ps at FF on 5 scan links and 9 clock pins at up to 82.3 ps of slew at TT; flat func SS setup +5.1 ps"
+route-top-4,2026-12-21,stowage_dfe,final,1.2,0.0,-3.2,0,0,7957,50682,df0a2f4,"from the placement of route-top-3 with leaves of 20 sinks within 40 um and hold swaps in the ECO: clock pins at most 54.5 ps at TT (flow parasitics); hold -3.3 to -3.2 ps with 14 swaps, the rest scan_in port paths through RVT buffers; detailed route 1 h 14 min"
 signoff-top-3,2026-12-21,stowage_dfe,sign-off,1.2,0,-0.8,0,1,7957,50682,df0a2f4,on route-top-4: clocks pass (worst clock pin 54.5 ps at TT); hold -0.8 ps at FF on 2 endpoints; one V1.S.2 DRC marker at the CLK pin of clock gate _79164__clone5; IR VDD 2.08% VSS 1.74%; 113.2 mW
 signoff-top-4,2026-12-21,stowage_dfe,sign-off (stopped),1.2,0,-0.7,0,,7957,50682,b60bee2,on route-top-4 after its second ECO: hold -0.7 ps on 1 scan link whose launching flop the ECO had turned down; stopped after 23 checks
 signoff-top-5,2026-12-21,stowage_dfe,sign-off,1.2,0,0.4,0,1,7957,50682,2e0e142,on route-top-4 after its third ECO: setup +1.2 ps and hold +0.4 ps at FF in both modes; clocks pass (54.5 ps at TT); one V1.S.2 DRC marker left open; IR VDD 2.08% VSS 1.74%; 113.2 mW; flat setup -0.1 ps and hold -0.4 ps across the tile boundary
@@ -51,13 +51,14 @@ cts-top-2,2026-12-22,stowage_dfe,clock tree trials,,,,,,,,1dc6eac,clk_core level
 mutants-5,2026-12-22,stowage_dfe,RTL,,,,,,,,b7cddd1,restart sweep in the load run catches top mutant 92; top 30 of 30 and 17 of 20 (was 16); survivors 90 93 105 and tile 91 with arguments
 ci-7,2026-12-22,processing_tile,global placement,,,,,,,,38f9922,.ci/run from a fresh clone with an empty HOME passes in 976 s at low priority beside the top's global and detailed route
 release-1,2026-12-22,both,sign-off (stopped),,,,,,,,26134bb,make signoff from a fresh clone with an empty build folder: tile SIGNOFF PASS (26 passed); top routed to zero markers in 31 min with flow setup +0.29 ps and hold +5.7 ps; stopped during the top's sign-off by the end of the working session; project checks not run
-release-2,2026-12-22,processing_tile,sign-off,3.5,0,5.9,0,0,4683,25857,73f7bc5,release 1.0: make signoff from a fresh clone with an empty build folder (8 flow threads; sign-off on 12); SIGNOFF PASS (26 passed); floorplan, cell shares and scan shift pass
+release-2,2026-12-22,processing_tile,sign-off,3.5,0,5.9,0,0,4683,25857,73f7bc5,"release 1.0: make signoff from a fresh clone with an empty build folder (8 flow threads; sign-off on 12); SIGNOFF PASS (26 passed); floorplan, cell shares and scan shift pass"
 release-2,2026-12-22,stowage_dfe,sign-off,0.3,0,3.3,0,1,7827,49522,73f7bc5,release 1.0 in 2 h 36 min: SIGNOFF FAIL on one V1.S.2 marker and one net's slew at FF (331.2 ps against 320) and on the recorded wire length (recorded again); flat setup -55.4 ps on 112 tile round-trip endpoints; clk_core 230.2 to 336.1 ps flat with 105.9 ps skew (was 226.8 to 444.1 and 217.4)
 tile-views-1,2026-12-22,stowage_dfe,global route,0.2,0.0,met,0,,,,d99d21b,tile slow view at 70 ps clock and 170 ps input transitions (setup arc at read_grant 206.3 to 225.2 ps) and 30 ps more setup uncertainty at the tile clock pins in the flow; top closes at global route (+0.18 ps; release-2 +0.72 ps) with no overflow; not routed
 ci-8,2026-12-22,processing_tile,global placement,,,,,,,,10f33d7,.ci/run from a fresh clone with an empty HOME passes in 507 s on an otherwise idle machine
 clock-trunk-1,2026-12-22,stowage_dfe,sign-off,-14.9,,-4.9,0,,,,e39bc6a,trial on release-2's tile: a buffer at each tile clock pin and three delay stages before the register trees; clk_core 244.1 to 371.9 ps flat with 127.8 ps skew (trunk halves still 21 to 25 ps apart after a detour of the middle net); sign-off fails on HB3 port buffers (slew at baseband_data; scan_in[5] unbuffered with -1.2 ps hold) and two clock leaf inputs at 330.6 ps at FF; pin buffers dropped
 port-buffers-1,2026-12-22,processing_tile,final,5.9,0,met,0,,,,19fb503,trial: port buffers named BUFx2 instead of the HB3xp67 delay cell; tile hold buffers 72 and 49 (release-2 222 and 22)
 port-buffers-1,2026-12-22,stowage_dfe,global route,0.6,0.0,met,0,,,,19fb503,trial with the tile pin buffers of clock-trunk-1: clock stage ends at +1.4 ps (release-2 -25.6 ps on the tile round trip) and global route at +0.63 ps with no overflow; not routed
-release-3,2026-12-23,processing_tile,sign-off,0.9,0,2.2,0,0,4672,25902,19fb503,release 1.1: make signoff from a fresh clone with an empty build folder (8 flow threads; sign-off on 12); SIGNOFF PASS (26 passed); floorplan, cell shares and scan shift pass
-release-3,2026-12-23,stowage_dfe,sign-off,7.5,0,-10.4,0,0,7811,49412,19fb503,release 1.1 in 2 h 21 min: SIGNOFF FAIL on scan_in[10] hold (-10.4 ps at FF) and 6 clock pins at 79.3 ps at TT, and on three pending rows whose items now pass; flat setup +7.5 ps (was -55.4), flat hold in shift -7.9 ps on the same scan input; clk_core 244.6 to 329.4 ps flat with 84.8 ps skew (was 105.9)
+release-3,2026-12-23,processing_tile,sign-off,0.9,0,2.2,0,0,4672,25902,19fb503,"release 1.1: make signoff from a fresh clone with an empty build folder (8 flow threads; sign-off on 12); SIGNOFF PASS (26 passed); floorplan, cell shares and scan shift pass"
+release-3,2026-12-23,stowage_dfe,sign-off,7.5,0,-10.4,0,0,7811,49412,19fb503,"release 1.1 in 2 h 21 min: SIGNOFF FAIL on scan_in[10] hold (-10.4 ps at FF) and 6 clock pins at 79.3 ps at TT, and on three pending rows whose items now pass; flat setup +7.5 ps (was -55.4), flat hold in shift -7.9 ps on the same scan input; clk_core 244.6 to 329.4 ps flat with 84.8 ps skew (was 105.9)"
 ci-9,2026-12-23,processing_tile,global placement,,,,,,,,bf381b3,.ci/run from a fresh clone with an empty HOME passes in 8 min 7 s on an otherwise idle machine
+clock-stages-1,2026-12-23,stowage_dfe,sign-off (partial),16.7,0,5.4,0,,7823,49486,b192ac7,"trial on release-3's tile: four delay stages, own leaf buffers for 25 far registers, scan inputs 30 ps early for hold in the flow; sign-off without DRC, LVS and the bench: hold and clock slew pass (58.9 ps at TT); FLAT PASS (setup +14.6, hold +5.4 ps); clk_core 261.6 to 335.3 ps, skew 72.5 ps (was 84.8)"

@@ -141,7 +141,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - One delay stage adds 15.6 ps (trial t9), so three stages on the figures of trial t8 put the top's sinks at 270.3 to 339.4 ps at placement, 4.4 ps over the plan's 335 ps, and route growth lands on the top's late end.
      - high
      - Three stages are kept, because the routed top of release-2 ended at 297.0 ps and one stage adds about 18.5 ps there. The routed figure decides. In clock-trunk-1 the top's bulk stayed under 310 ps, but 270 sinks behind one detoured net of the register tree came at 320 to 372 ps.
-     - flow/clock_report.tcl on the routed top with sign-off's parasitics (clock-trunk-1: 371.9 ps; release-3: top sinks 244.6 to 315.4 ps and the latest sink 329.4 ps, within 335 ps)
+     - flow/clock_report.tcl on the routed top with sign-off's parasitics (clock-trunk-1: 371.9 ps; release-3: top sinks 244.6 to 315.4 ps and the latest sink 329.4 ps, within 335 ps; release-4 with four stages: top sinks 261.6 to 335.3 ps, one SRAM pin 0.3 ps over 335 ps, open)
    * - T2
      - A buffer at each tile pin adds a stage of 20 to 25 ps, so tile registers arrive at 343.6 to 348.6 ps routed, over 335 ps.
      - medium
@@ -151,7 +151,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The delay-line SRAM pins spanned 29.5 ps early to 14.4 ps late, the flow corrects early pins only, and the added stages move the SRAM pins later than the mean, so the late ones leave the 15 ps window.
      - medium
      - Open. Routed, the pins came 27.2 ps early to 59.1 ps late in clock-trunk-1. A late pin needs an earlier leaf or a planned offset, which flow/clock_schedule.tcl does not do yet.
-     - flow/clock_report.tcl, group delay_line_read (clock-trunk-1: -27.2 to +59.1 ps; release-3: -24.4 to +15.0 ps, 7 of 12 pins outside, open)
+     - flow/clock_report.tcl, group delay_line_read (clock-trunk-1: -27.2 to +59.1 ps; release-3: -24.4 to +15.0 ps, 7 of 12 pins outside; release-4: -12.7 to +31.5 ps, 1 of 12 outside, open)
    * - T4
      - The plan still said that one delay stage is used and gave the trunk's figures from before the pin buffers.
      - low
@@ -161,20 +161,20 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Without the delay cells at the ports, every path across a tile pin and every scan crossing between the top and a tile loses 90 to 115 ps of delay that used to cover hold at FF. No failing case could be computed from the plan's figures.
      - medium, shown by the run
      - The top's hold repair sees the tile's fast view with 15 ps more hold uncertainty at the tile clock pins in the flow's mode, and flat timing checks hold at FF in both modes through the routed tiles.
-     - flow/flat_timing.tcl hold at FF in func and shift (release-3: +3.2 ps in func; -7.9 ps in shift on scan_in[10] into its chain's first flop, open) and sign-off's hold at the top (release-3: the same scan input, -10.4 ps at FF, open)
+     - flow/flat_timing.tcl hold at FF in func and shift (release-3: +3.2 ps in func; -7.9 ps in shift on scan_in[10] into its chain's first flop, open) and sign-off's hold at the top (release-3: the same scan input, -10.4 ps at FF; release-4, with the scan inputs 30 ps early in the flow's mode: +5.4 ps at FF flat in both modes and at sign-off, closed)
    * - T6
      - The fourth stage moves every top sink 18.5 ps later but the flat mean only about 4.5 ps, because the tiles hold 26,508 of the 35,062 sinks. The delay-line SRAM pins, planned at 0 ps, then come about 14 ps later against the mean, and the flow corrects only early pins, so a pin that was more than 1 ps late leaves the 15 ps window.
      - high
      - Open for one pin. The flow read the 12 pins at +19.0 to +43.3 ps at the tree (+7.2 to +31.4 ps with three stages), and routed they came -12.7 to +31.5 ps, with 1 of 12 outside 15 ps (7 of 12 in release-3). The late pin, lines[3].line.banks[1], is behind its line's clock gate on one of the latest gated leaves. Moving the line gates to a tap after the third stage would move their registers too and was not taken.
-     - flow/clock_report.tcl, group delay_line_read (clock-stages-1: 1 of 12 outside, open)
+     - flow/clock_report.tcl, group delay_line_read (clock-stages-1 and release-4: 1 of 12 outside, open)
    * - T7
      - Moving a far register to another leaf whose input arrives up to 10 ps later can put the latest top sink 10 ps later, beyond the 9 ps of skew margin that the fourth stage leaves, and the same move can delay a clock gate that carries a scheduled SRAM pin.
      - medium
      - Far registers no longer move to other leaves. Each group of them within 30 um of each other gets a leaf buffer of its own on the same input net as its old leaf, and clock gates are never moved.
-     - flow/clock_report.tcl skew (clock-stages-1: 72.5 ps against 80 ps)
+     - flow/clock_report.tcl skew (clock-stages-1 and release-4: 72.5 ps against 80 ps)
    * - T8
      - Nothing limited the leaf that received moved registers, and its neighbours each hold the full 20 sinks, so it could grow to 26 sinks up to 60 um across, the size that gave 82.3 ps of clock slew at TT in route-top-3.
      - medium
      - The same change as T7: moved registers drive no other leaf. The 25 far registers of the placed top got 12 leaf buffers of their own.
-     - sign-off's clock slew at TT (clock-stages-1: 58.9 ps at most, against 60 ps, over 9,717 pins)
+     - sign-off's clock slew at TT (clock-stages-1 and release-4: 58.9 ps at most, against 60 ps, over 9,717 pins)
 

@@ -3,7 +3,7 @@ Integration notes
 
 Stowage-DFE is one hard block, placed twice on the chip, one slice for each antenna pair. Both slices are the same GDS and differ only in their ring_node_id strap. Each slice holds its top level (stowage_dfe) with 16 SRAM macros and four copies of the hardened processing tile. The ports, the register map and the behaviour at the ports are given in "Stowage-DFE interface", and these notes cover what the chip needs beyond that.
 
-The figures below come from release 1.1, run release-3: one ``make signoff`` from a fresh clone of commit 19fb503 with an empty build folder. The tile gives SIGNOFF PASS. The top gives SIGNOFF FAIL on the hold of one scan input (scan_in[10], -10.4 ps at FF) and on the clock transition of six configuration registers at TT, and the slice is not signed off. Flat timing through the routed tiles passes setup and misses hold in shift on the same scan input, and the core clock's skew misses its limit by 4.8 ps (see Core clock). Each figure names the run that made it.
+The figures below come from release 1.2, run release-4: one ``make signoff`` from a fresh clone of commit b192ac7 with an empty build folder. The tile and the top both give SIGNOFF PASS, and flat timing through the routed tiles passes in both modes. The slice is not signed off, because the project's clock report misses the skew schedule's 15 ps window on 34 of 292 scheduled pins and puts one SRAM clock pin 0.3 ps over the plan's 335 ps (see Core clock and Skew schedule). Each figure names the run that made it.
 
 Placement on the chip
 ---------------------
@@ -16,7 +16,7 @@ Each slice is 238.14 x 471.96 um. It needs these from the chip:
 - a place on the register ring and a ring_node_id strap,
 - supply bumps over its M9 straps (see Power), and the scan ports on the chip's test access.
 
-The keep-out holds a placement blockage and an obstruction on every routing and cut layer, power grid included, and the rows stop at its east edge. flow/check_floorplan.tcl finds it empty of cells, routing and grid in the final database of release-3. The PLL and its wiring may therefore use the whole square. The slice's LEF, however, obstructs all layers over the whole outline, keep-out included, so the chip's placer and router must be told that the square is free.
+The keep-out holds a placement blockage and an obstruction on every routing and cut layer, power grid included, and the rows stop at its east edge. flow/check_floorplan.tcl finds it empty of cells, routing and grid in the final database of release-4. The PLL and its wiring may therefore use the whole square. The slice's LEF, however, obstructs all layers over the whole outline, keep-out included, so the chip's placer and router must be told that the square is free.
 
 Signal routing inside the slice stays on M1 to M7, and the tiles are fed by M7 straps inside the slice. The supply pins are the M9 straps. Both slices should be placed unrotated (R0). A mirrored copy would put the keep-out at the south-east corner and reverse both buses along their edges.
 
@@ -43,7 +43,7 @@ The four clocks are asynchronous to each other. All crossings between them are s
 
 Both slices are the same layout, so each clock's insertion inside them is the same. The chip's tree balances the two entry pins of a clock, and the slice's insertion adds to that. The port budgets count from the mean arrival at the slice's port registers, so that mean is the figure to balance the interfaces with. The slice's Liberty views time each port from its clock pin and so include it.
 
-.. list-table:: Clock entry and insertion. Flat figures at SS from the clock report of release-3 on sign-off's netlists and parasitics. Means at the port registers from the sign-off of release-3.
+.. list-table:: Clock entry and insertion. Flat figures at SS from the clock report of release-4 on sign-off's netlists and parasitics. Means at the port registers from the sign-off of release-4.
    :header-rows: 1
 
    * - Clock
@@ -59,42 +59,42 @@ Both slices are the same layout, so each clock's insertion inside them is the sa
      - chip PLL
      - west edge, M4, y 235.404 um
      - 34,718
-     - 244.6 to 329.4 ps (300.5 ps)
-     - 84.8 ps
-     - 272.0, 215.2, 186.9 ps
+     - 261.6 to 335.3 ps (303.7 ps)
+     - 72.5 ps
+     - 289.9, 229.0, 198.8 ps
    * - clk_converter
      - 245.76 MHz
      - converter PLL
      - south edge, M5, between converter_data[62] and [63]
      - 1,177
-     - 118.8 to 132.6 ps (125.9 ps)
-     - 13.8 ps
-     - 125.9, 94.7, 78.7 ps
+     - 118.8 to 131.5 ps (126.0 ps)
+     - 12.7 ps
+     - 126.0, 94.8, 78.7 ps
    * - clk_baseband
      - 800 MHz
      - baseband fabric
      - north edge, M5, between baseband_data[27] and [28]
      - 169
-     - 151.5 to 159.2 ps (155.3 ps)
-     - 7.7 ps
-     - 155.3, 110.9, 88.9 ps
+     - 151.7 to 159.2 ps (155.5 ps)
+     - 7.5 ps
+     - 155.5, 111.0, 89.0 ps
    * - clk_ring
      - 100 MHz
      - register ring
      - west edge, M4, y 419.724 um
      - 177
-     - 137.7 to 154.2 ps (147.7 ps)
-     - 16.5 ps
-     - 147.7, 109.5, 90.3 ps
+     - 138.1 to 154.5 ps (147.6 ps)
+     - 16.4 ps
+     - 147.6, 109.5, 90.3 ps
 
-At FF sign-off measures only the mean at the port registers, and the port registers lie within 7.6 ps of it on clk_core, 8.8 ps on clk_converter, 3.0 ps on clk_baseband and 10.7 ps on clk_ring (release-3). Insertion over all sinks and skew at FF have not been measured on any clock, because the clock report times SS only.
+At FF sign-off measures only the mean at the port registers, and the port registers lie within 9.2 ps of it on clk_core, 9.1 ps on clk_converter, 3.0 ps on clk_baseband and 10.3 ps on clk_ring (release-4). Insertion over all sinks and skew at FF have not been measured on any clock, because the clock report times SS only.
 
 Core clock
 ~~~~~~~~~~
 
-clk_core (1.125 GHz) comes from the chip PLL and enters on the west edge level with the middle of the tile column (see "Stowage-DFE plan", section Clock tree). One buffer at the port drives a trunk of equal branches to the four tile clock pins, and the top's register trees start behind three delay stages beside it.
+clk_core (1.125 GHz) comes from the chip PLL and enters on the west edge level with the middle of the tile column (see "Stowage-DFE plan", section Clock tree). One buffer at the port drives a trunk of equal branches to the four tile clock pins, and the top's register trees start behind four delay stages beside it.
 
-Flat through the routed tiles, the sinks are reached from 244.6 to 329.4 ps at SS (release-3), all within the plan's 335 ps. The skew is 84.8 ps against 80 ps, which is open. The early end is the top's register trees at 244.6 ps, and the late end the tile registers of tiles[0] at 329.4 ps, behind the tile's own tree of about 150 ps from its clock pin. tiles[0] and tiles[1] arrive about 12 ps after tiles[2] and tiles[3], because the trunk's middle net is routed around a crowded column of the switch channel. The chip should balance the slices on the mean at the port registers, 272.0 ps at SS.
+Flat through the routed tiles, the sinks are reached from 261.6 to 335.3 ps at SS (release-4), within the specification's 350 ps, and the skew is 72.5 ps against 80 ps. The top's sinks come at 261.6 to 335.3 ps and the tiles' at 277.2 to 328.0 ps, behind the tile's own tree of about 150 ps from its clock pin. The latest sink, 0.3 ps over the plan's 335 ps, is the clock pin of the delay-line SRAM lines[3].line.banks[1]. tiles[0] and tiles[1] arrive 7 to 11 ps after tiles[2] and tiles[3] at their clock pins, because the trunk's south branch is routed around a crowded column of the switch channel. The chip should balance the slices on the mean at the port registers, 289.9 ps at SS.
 
 Resets
 ------
@@ -172,7 +172,7 @@ The slices sit on the chip's register ring in series. The ring master keeps one 
 Scan
 ----
 
-The slice has 16 scan chains, each inside one clock domain. The tiles' four chains each are linked into the core chains, so the tile flops count in the lengths below. Chain k runs from scan_in[k] to scan_out[k]. ASAP7's scan flops have only an inverting output, so a chain of odd length returns its data inverted at scan_out. The reset synchronizers' flops keep their asynchronous clear and are on no chain. The lengths are those that the scan shift simulation measures from scan_in to scan_out through all 16 chains of release-3 with the routed tiles in place. The chain lists are handed over with the flops of each chain in order.
+The slice has 16 scan chains, each inside one clock domain. The tiles' four chains each are linked into the core chains, so the tile flops count in the lengths below. Chain k runs from scan_in[k] to scan_out[k]. ASAP7's scan flops have only an inverting output, so a chain of odd length returns its data inverted at scan_out. The reset synchronizers' flops keep their asynchronous clear and are on no chain. The lengths are those that the scan shift simulation measures from scan_in to scan_out through all 16 chains of release-4 with the routed tiles in place. The chain lists are handed over with the flops of each chain in order.
 
 .. list-table::
    :header-rows: 1
@@ -267,19 +267,19 @@ The static IR-drop limit is 3% of 0.7 V per rail at TT, shared between the level
      - 0.5% (3.5 mV)
      - 0.31% (2.17 mV)
      - 0.33% (2.28 mV)
-     - release-3
+     - release-4
    * - stowage_dfe
      - 2.5% (17.5 mV)
      - 2.09% (14.6 mV)
-     - 1.77% (12.4 mV)
-     - release-3
+     - 1.83% (12.8 mV)
+     - release-4
    * - Slice
      - 3.0% (21 mV)
      - at most 2.40%
-     - at most 2.10%
+     - at most 2.16%
      - sum of the two
 
-The worst VDD drop is at the delay-line macro of bank 0 in column 0, beside the keep-out, which takes away its nearest bump. A slice draws 112.4 mW at TT on the bench's workload (release-3), so the two draw 224.9 mW. Of a slice's power, the top's own cells take 16.9 mW, the four tiles 26.1 mW (6.53 mW each) and the 16 SRAMs 69.4 mW. Sign-off counts each SRAM at its Liberty figure plus the 2.5 mW for a 256x64 and 4 mW for a 256x128 that the plan states. The activity comes from a simulation without cell delays, so glitch power is left out.
+The worst VDD drop is at the delay-line macro of bank 0 in column 0, beside the keep-out, which takes away its nearest bump. A slice draws 112.8 mW at TT on the bench's workload (release-4), so the two draw 225.5 mW. Of a slice's power, the top's own cells take 17.2 mW, the four tiles 26.1 mW (6.53 mW each) and the 16 SRAMs 69.4 mW. Sign-off counts each SRAM at its Liberty figure plus the 2.5 mW for a 256x64 and 4 mW for a 256x128 that the plan states. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 What rests on the SRAM model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +316,7 @@ The skew schedule (skew_schedule.tsv) lists each scheduled group or macro clock 
      - add into the accumulator register and bypass into the issue register
      - placed slack of +58 ps needs no late accumulator clock
 
-The routed figures below are timed in func mode on the group's paths alone, on sign-off's netlists, parasitics and constraints of release-3, the delay-line read at the top and the accumulators in the tile. With both offsets at 0 ps, the slack with the offset equals the slack without it. The arrivals are from the clock report of release-3 at SS, against the clk_core mean of 300.5 ps.
+The routed figures below are timed in func mode on the group's paths alone, on sign-off's netlists, parasitics and constraints of release-4, the delay-line read at the top and the accumulators in the tile. With both offsets at 0 ps, the slack with the offset equals the slack without it. The arrivals are from the clock report of release-4 at SS, against the clk_core mean of 303.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -326,13 +326,13 @@ The routed figures below are timed in func mode on the group's paths alone, on s
      - Hold margin at FF that the offset leaves
      - Routed arrival at SS against plan
    * - delay_line_read
-     - +66.9 ps on the read, +238.7 ps into the SRAM inputs
-     - +210.0 ps on the read, +3.2 ps into the SRAM inputs
-     - -24.4 to +15.0 ps, 7 of 12 pins outside 15 ps
+     - +68.0 ps on the read, +240.6 ps into the SRAM inputs
+     - +199.3 ps on the read, +9.5 ps into the SRAM inputs
+     - -12.7 to +31.5 ps, 1 of 12 pins outside 15 ps
    * - accumulator
      - +87.3 ps into the accumulator registers, +236.3 ps on the bypass, +28.3 ps from the accumulators into the metric
      - +9.6 ps into the accumulators, +10.0 ps on a scan link into them
-     - -10.1 to +26.8 ps, 51 of 280 registers outside 15 ps
+     - -14.5 to +22.2 ps, 33 of 280 registers outside 15 ps
 
 The schedule's routed arrivals are open, and every path of both groups passes at SS and FF.
 

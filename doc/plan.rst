@@ -687,7 +687,7 @@ The skew margin is what the route must keep, and it is small. The routed figures
 
 The top then kept release-2's trunk and took three delay stages, about 18.5 ps each, so that its sinks would move to about 248 to 315 ps. With release-2's trunk that left 336.1 - 248 = 88 ps of skew, set by the late half of the trunk. The clean run of this choice, release-3, gave 244.6 to 329.4 ps and 84.8 ps of skew, with the top's sinks at 244.6 to 315.4 ps and the trunk's halves about 12 ps apart at the tiles, so the skew misses by 4.8 ps. In release-3 the net from the middle buffer to the south pair was routed in 147 um, on M6 and M7 with a detour, against 96 um on M4 and M5 to the north pair, so the south pins came 7 to 11 ps late (173.5 and 177.2 ps against 166.2 and 168.4 ps, late values). The top's bulk lay at 250 to 290 ps, about 30 ps ahead of the tiles' 295 to 325 ps, and the top's earliest sinks (the resampler's datapath beside the entry) set the low end.
 
-A fourth delay stage therefore moves every top sink by about 18.5 ps, to about 263 to 334 ps. With release-3's trunk that gives 334 - 263 = 71 ps of skew, 9 ps to spare, and 334 ps of insertion, 16 ps to spare. The top's own spread (70.8 ps in release-3) now sets the skew, so it no longer rests on the trunk's balance. The trunk's balance stays open as a source of margin: routing the trunk before the signal nets, or placing its middle buffer where the channel's M6 and M7 are free, would take up to 11 ps off the latest tile.
+A fourth delay stage therefore moves every top sink by about 18.5 ps, to about 263 to 334 ps. With release-3's trunk that gives 334 - 263 = 71 ps of skew, 9 ps to spare, and 334 ps of insertion, 16 ps to spare. The top's own spread (70.8 ps in release-3) now sets the skew, so it no longer rests on the trunk's balance. The trunk's balance stays open as a source of margin: routing the trunk before the signal nets, or placing its middle buffer where the channel's M6 and M7 are free, would take up to 11 ps off the latest tile. The clean run of this choice, release-4, gave 261.6 to 335.3 ps and 72.5 ps of skew, with the top's sinks at 261.6 to 335.3 ps and the tiles' at 277.2 to 328.0 ps. Its latest sink is one delay-line SRAM clock pin, 0.3 ps over the 335 ps planned for every sink, behind a clock gate on a late gated leaf fed across the switch channel.
 
 Other choices were weighed with the same figures:
 

@@ -64,3 +64,4 @@ ci-9,2026-12-23,processing_tile,global placement,,,,,,,,bf381b3,.ci/run from a f
 clock-stages-1,2026-12-23,stowage_dfe,sign-off (partial),16.7,0,5.4,0,,7823,49486,b192ac7,"trial on release-3's tile: four delay stages, own leaf buffers for 25 far registers, scan inputs 30 ps early for hold in the flow; sign-off without DRC, LVS and the bench: hold and clock slew pass (58.9 ps at TT); FLAT PASS (setup +14.6, hold +5.4 ps); clk_core 261.6 to 335.3 ps, skew 72.5 ps (was 84.8)"
 release-4,2026-12-23,processing_tile,sign-off,0.9,0,2.2,0,0,4672,25902,b192ac7,"release 1.2: make signoff from a fresh clone with an empty build folder (8 flow threads; sign-off on 12); SIGNOFF PASS (26 passed); floorplan, cell shares and scan shift pass"
 release-4,2026-12-23,stowage_dfe,sign-off,16.7,0,5.4,0,0,7823,49503,b192ac7,"release 1.2 in 2 h 38 min: SIGNOFF PASS (29 passed); FLAT PASS (setup +14.6 ps, hold +5.4 ps); clk_core 261.6 to 335.3 ps flat with 72.5 ps skew (was 84.8); the clock report fails on one SRAM pin 0.3 ps over the plan's 335 ps and on the schedule window (1 of 12 delay-line pins, 33 of 280 accumulators)"
+ci-10,2026-12-23,processing_tile,global placement,,,,,,,,18b4522,.ci/run from a fresh clone with an empty HOME passes in 8 min 32 s on an otherwise idle machine

@@ -85,7 +85,7 @@ The top's final DEF is the same file as that of the trial clock-stages-1, which 
 What stays open
 ---------------
 
-The clock report fails on one sink and on the schedule's window. The sink is the clock pin of lines[3].line.banks[1] at 335.3 ps, 0.3 ps over the plan's 335 ps for every sink and within the specification's 350 ps. It is behind its line's clock gate, which hangs on clknet_leaf_72_clk_core_entry, one of five gated leaves beside tiles[0] whose inputs arrive about 30 ps after the other gated leaves. All five are fed from clknet_3_2__leaf_clk_core_entry, whose driver stands 25 to 35 um from them. That net carries 15 leaf buffers over 160 um of half-perimeter and is routed in 235 um, 97 um on M6 and 133 um on M7, across the switch channel. It is the net that clock-trunk-1 found detoured. The same pin is the delay-line group's one pin outside the window, at +31.5 ps.
+The clock report fails on one sink and on the schedule's window. The sink is the clock pin of lines[3].line.banks[1] at 335.3 ps, 0.3 ps over the plan's 335 ps for every sink and within the specification's 350 ps. It is behind its line's clock gate, which hangs on clknet_leaf_72_clk_core_entry, one of five gated leaves beside tiles[0] whose inputs arrive about 30 ps after the other gated leaves. All five are fed from clknet_3_2__leaf_clk_core_entry, whose driver stands 25 to 35 um from them. That net carries 15 leaf buffers over 160 um of half-perimeter and is routed in 235 um, 97 um on M6 and 133 um on M7, across the switch channel. It is the net that clock-trunk-1 found detoured. At the tree the flow read the five leaf inputs at 282.6 to 282.8 ps against a median of 269.3 ps over the 87 gated leaves (late values, placement parasitics, read again on the clock stage's database), 13.3 ps late and so under LEAF_LATE_MARGIN of 20 ps, and routed they came about 30 ps after the median. A margin of 10 ps would have moved them, together with one more leaf at 17 ps, and is the next trial. The same pin is the delay-line group's one pin outside the window, at +31.5 ps.
 
 The accumulators spread over 24.5 ps inside each tile, and the trunk still brings tiles[0] and tiles[1] 7 to 11 ps after tiles[2] and tiles[3] at their pins, so 33 of 280 accumulators remain outside 15 ps. The two nets from the pair buffers to the tile pins are now both routed in 98 um, so the difference lies on the middle buffer's net, whose south branch reaches its pair buffer about 8 ps later than the north one (clock-stages-1, the same layout). Both clock items are in signoff/pending under clock_report. ``signoff run --release`` was not run, because that row is pending.
 

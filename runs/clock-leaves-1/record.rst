@@ -18,7 +18,7 @@ The clock stage moved 26 leaves where release-4 moved two::
      - clock-leaves-1 (margin 10 ps)
    * - Late leaves moved
      - 2
-     - 26, four of the five gated leaves among them, and 21 register leaves through a delay buffer each
+     - 26, four of the five gated leaves and 22 register leaves, each register leaf through a delay buffer
    * - Farthest donor
      - 44 um
      - 106 um
@@ -32,6 +32,6 @@ The clock stage moved 26 leaves where release-4 moved two::
      - 1,654
      - 1,744
 
-The four gated leaves moved as intended, and the late SRAM pin came 7.9 ps nearer its plan. But the lower margin also caught 21 register leaves 10 to 13 ps late, each now fed through one more buffer from an earlier net, and the two leaves that the step had always moved went to donors over 100 um away, since the donor search has no distance bound. The other SRAM pins moved later, and hold repair added 90 buffers. The trial was stopped after its clock stage, and nothing of it is kept.
+The four gated leaves moved as intended, and the late SRAM pin came 7.9 ps nearer its plan. But the lower margin also caught 20 more register leaves 10 to 15 ps late, each now fed through one more buffer from an earlier net, and the two leaves that the step had always moved went to donors over 100 um away, since the donor search has no distance bound. The other SRAM pins moved later, and hold repair added 90 buffers. The trial was stopped after its clock stage, and nothing of it is kept.
 
 The next attempt should act on the gated leaves of clknet_3_2 alone, or bound the donor distance, rather than lower the margin for every leaf.

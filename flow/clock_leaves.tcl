@@ -4,13 +4,6 @@
 # whose input arrives more than LEAF_LATE_MARGIN after the median of its tree takes its input
 # from the nearest leaf net that is on time, of either tree, and the repeaters it leaves behind
 # are removed.
-#
-# Leaves that drive clock gates carry the SRAM clock pins of the skew schedule, and five of them
-# came 30 ps after their tree's median routed while the flow read them 13.3 ps after it
-# (release-4). They take GATED_LEAF_LATE_MARGIN instead, with donors within LEAF_DONOR_REACH,
-# because a 10 ps margin for every leaf took donors over 100 um away and made those leaves later
-# than before (clock-leaves-1). Register leaves keep the nearest donor at any distance, since two
-# of them stayed 50 ps late when the reach applied to them too (release-5, stopped).
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -23,48 +16,39 @@ foreach inst [$block getInsts] {
   lappend leaves [list $inst $tree [clock_arrival $input] $x $y]
 }
 set margin $::env(LEAF_LATE_MARGIN)
-set gated_margin $::env(GATED_LEAF_LATE_MARGIN)
-set donor_reach [expr {$::env(LEAF_DONOR_REACH) * [$block getDbUnitsPerMicron]}]
 set medians [dict map {tree times} $arrivals {
   lindex [lsort -real $times] [expr {[llength $times] / 2}]
 }]
 
 # Late leaves, and the nets of the others as donors
 set late {}
+set late_nets {}
 foreach leaf $leaves {
   lassign $leaf inst tree arrival x y
-  set leaf_margin $margin
-  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$sink isInputSignal] && [string match ICG* [[[$sink getInst] getMaster] getName]]} {
-      set leaf_margin $gated_margin
-    }
-  }
-  if {$arrival - [dict get $medians $tree] > $leaf_margin} {
-    lappend late [linsert $leaf end $leaf_margin]
+  if {$arrival - [dict get $medians $tree] > $margin} {
+    lappend late $leaf
+    lappend late_nets [[$inst findITerm A] getNet]
   }
 }
 set moved 0
-set late_insts [lmap leaf $late {lindex $leaf 0}]
 foreach leaf $late {
-  lassign $leaf inst tree arrival x y leaf_margin
+  lassign $leaf inst tree arrival x y
   set best ""
   set best_distance inf
   foreach donor $leaves {
     lassign $donor donor_inst - donor_arrival donor_x donor_y
     set net [[$donor_inst findITerm A] getNet]
-    if {$donor_inst in $late_insts || $net eq [[$inst findITerm A] getNet] \
-        || $donor_arrival > [dict get $medians $tree] + $leaf_margin / 2.0} {
+    if {$net in $late_nets || $donor_arrival > [dict get $medians $tree] + $margin / 2.0} {
       continue
     }
     set distance [expr {abs($donor_x - $x) + abs($donor_y - $y)}]
-    if {($leaf_margin == $margin || $distance <= $donor_reach) && $distance < $best_distance} {
+    if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
       set best_arrival $donor_arrival
     }
   }
   if {$best eq ""} {
-    puts [format "clock: leaf %s at %.1f ps has no on-time donor within %s um" [$inst getName] $arrival $::env(LEAF_DONOR_REACH)]
     continue
   }
   set input [$inst findITerm A]
@@ -73,7 +57,7 @@ foreach leaf $late {
   $input disconnect
 
   # A donor on an earlier tree feeds the leaf through one buffer beside it.
-  if {$best_arrival < [dict get $medians $tree] - $leaf_margin / 2.0} {
+  if {$best_arrival < [dict get $medians $tree] - $margin / 2.0} {
     set buffer [odb::dbInst_create $block [$inst getMaster] clock_leaf_delay_$moved]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -114,7 +98,7 @@ set far 0
 set split 0
 foreach leaf $leaves {
   lassign $leaf inst tree arrival x y
-  if {$inst in $late_insts} {
+  if {$leaf in $late} {
     continue
   }
   set far_sinks {}

@@ -15,12 +15,6 @@ set trunk_pins [lsort -integer -index 1 $trunk_pins]
 set ::trunk_x [expr {[tcl::mathfunc::min {*}$trunk_x] - round($::env(CLOCK_TRUNK_OFFSET) * $dbu)}]
 set ::trunk_count 0
 
-# Coupling made up 26 of the 43.5 fF on the net from the middle buffer to the two branch buffers,
-# and more of it on the south branch, which reached its tiles 8 ps after the north one
-# (release-4). The trunk nets take twice the minimum spacing on every layer, as the tree roots do.
-create_ndr -name clock_trunk -spacing {M1:M9 *2} -width {M1:M9 *1}
-set ::trunk_rule [$block findNonDefaultRule clock_trunk]
-
 proc trunk_branch {pins driver_net} {
   set block [ord::get_db_block]
   set trunk_master $::trunk_master
@@ -41,7 +35,6 @@ proc trunk_branch {pins driver_net} {
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  $net setNonDefaultRule $::trunk_rule
   [$buffer findITerm A] connect $driver_net
   [$buffer findITerm Y] connect $net
   set half [expr {[llength $pins] / 2}]

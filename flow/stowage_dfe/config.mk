@@ -76,8 +76,6 @@ export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_OFFSET      = 8
 export CLOCK_TREE_DELAY_STAGES = 4
 export LEAF_LATE_MARGIN        = 20
-export GATED_LEAF_LATE_MARGIN  = 10
-export LEAF_DONOR_REACH        = 50
 export LEAF_SINK_REACH         = 30
 # SRAM clock pins of the skew schedule are brought within SCHEDULE_TOLERANCE of their plan
 # against a flat mean, which counts each tile as 6,627 sinks 141 ps behind its clock pin (the
@@ -86,11 +84,6 @@ export LEAF_SINK_REACH         = 30
 # where the buffer leaves it nearer its plan than it was.
 export CLOCK_SCHEDULE_BUFFER   = BUFx4f_ASAP7_75t_SL
 export SCHEDULE_TOLERANCE      = 13
-# A pin more than SCHEDULE_LATE_MARGIN after its group's median at the tree has its clock gate
-# moved to an earlier leaf within SCHEDULE_GATE_REACH. Routed, the pins spread about twice as far
-# about the median as the flow reads them (release-4), so 8 ps read is about 16 ps routed.
-export SCHEDULE_LATE_MARGIN    = 8
-export SCHEDULE_GATE_REACH     = 30
 export TILE_CLOCK_SINKS        = 6627
 export TILE_CLOCK_MEAN         = 141
 

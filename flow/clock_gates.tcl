@@ -159,6 +159,8 @@ foreach gate $gates {
   }
   set groups 1
   set assignment [lrepeat $count 0]
+  set members [list $count]
+  set centres [list [lindex $points 0]]
   if {$count > $split_above} {
     set groups [expr {int(ceil($count / double($group_size)))}]
     lassign [share_sinks $points $groups] assignment centres members
@@ -166,6 +168,54 @@ foreach gate $gates {
   while {$spread_limit > 0 && $groups < $count && [widest_group $points $assignment] > $spread_limit} {
     incr groups
     lassign [share_sinks $points $groups] assignment centres members
+  }
+
+  # K-means can leave one group far over the others (a tile gate of 55 sinks among groups of 16
+  # to 30 came 33 ps after its CLK against 20 ps for the rest, release-4), so every group over
+  # GATE_SINKS_MAX is shared out again on its own.
+  set split 1
+  while {$split} {
+    set split 0
+    for {set group 0} {$group < $groups} {incr group} {
+      set size [lindex $members $group]
+      if {$size <= $split_above} {
+        continue
+      }
+      set indices {}
+      set subset {}
+      for {set index 0} {$index < $count} {incr index} {
+        if {[lindex $assignment $index] == $group} {
+          lappend indices $index
+          lappend subset [lindex $points $index]
+        }
+      }
+      set parts [expr {int(ceil($size / double($group_size)))}]
+      lassign [share_sinks $subset $parts] sub_assignment sub_centres sub_members
+      if {[llength [lsearch -all -exact $sub_members 0]] == $parts - 1} {
+        continue
+      }
+      set first [lsearch -not -exact $sub_members 0]
+      if {$first > 0} {
+        set sub_assignment [lmap part $sub_assignment {expr {$part == 0 ? $first : ($part == $first ? 0 : $part)}}]
+        set swap [lindex $sub_centres 0]
+        lset sub_centres 0 [lindex $sub_centres $first]
+        lset sub_centres $first $swap
+        set swap [lindex $sub_members 0]
+        lset sub_members 0 [lindex $sub_members $first]
+        lset sub_members $first $swap
+      }
+      foreach index $indices part $sub_assignment {
+        if {$part > 0} {
+          lset assignment $index [expr {$groups + $part - 1}]
+        }
+      }
+      lset centres $group [lindex $sub_centres 0]
+      lset members $group [lindex $sub_members 0]
+      lappend centres {*}[lrange $sub_centres 1 end]
+      lappend members {*}[lrange $sub_members 1 end]
+      incr groups [expr {$parts - 1}]
+      set split 1
+    }
   }
   if {$groups == 1} {
     continue

@@ -4,6 +4,14 @@
 # whose input arrives more than LEAF_LATE_MARGIN after the median of its tree takes its input
 # from the nearest leaf net that is on time, of either tree, and the repeaters it leaves behind
 # are removed.
+#
+# Leaves that drive clock gates take GATED_LEAF_LATE_MARGIN instead, with donors within
+# LEAF_DONOR_REACH. A gate's registers come one gate delay after the leaf, and 16 registers behind
+# one gate of the converter receive came at 335 to 340 ps routed, on a gated leaf that the flow read
+# 12.7 ps after the median (sram-tree-1). A 10 ps margin for every leaf took donors over 100 um
+# away and made those leaves later than before (clock-leaves-1), and register leaves keep the
+# nearest donor at any distance, since two of them stayed 50 ps late when the reach applied to them
+# too (release-5, stopped).
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -16,39 +24,48 @@ foreach inst [$block getInsts] {
   lappend leaves [list $inst $tree [clock_arrival $input] $x $y]
 }
 set margin $::env(LEAF_LATE_MARGIN)
+set gated_margin $::env(GATED_LEAF_LATE_MARGIN)
+set donor_reach [expr {$::env(LEAF_DONOR_REACH) * [$block getDbUnitsPerMicron]}]
 set medians [dict map {tree times} $arrivals {
   lindex [lsort -real $times] [expr {[llength $times] / 2}]
 }]
 
 # Late leaves, and the nets of the others as donors
 set late {}
-set late_nets {}
 foreach leaf $leaves {
   lassign $leaf inst tree arrival x y
-  if {$arrival - [dict get $medians $tree] > $margin} {
-    lappend late $leaf
-    lappend late_nets [[$inst findITerm A] getNet]
+  set leaf_margin $margin
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$sink isInputSignal] && [string match ICG* [[[$sink getInst] getMaster] getName]]} {
+      set leaf_margin $gated_margin
+    }
+  }
+  if {$arrival - [dict get $medians $tree] > $leaf_margin} {
+    lappend late [linsert $leaf end $leaf_margin]
   }
 }
 set moved 0
+set late_insts [lmap leaf $late {lindex $leaf 0}]
 foreach leaf $late {
-  lassign $leaf inst tree arrival x y
+  lassign $leaf inst tree arrival x y leaf_margin
   set best ""
   set best_distance inf
   foreach donor $leaves {
     lassign $donor donor_inst - donor_arrival donor_x donor_y
     set net [[$donor_inst findITerm A] getNet]
-    if {$net in $late_nets || $donor_arrival > [dict get $medians $tree] + $margin / 2.0} {
+    if {$donor_inst in $late_insts || $net eq [[$inst findITerm A] getNet] \
+        || $donor_arrival > [dict get $medians $tree] + $leaf_margin / 2.0} {
       continue
     }
     set distance [expr {abs($donor_x - $x) + abs($donor_y - $y)}]
-    if {$distance < $best_distance} {
+    if {($leaf_margin == $margin || $distance <= $donor_reach) && $distance < $best_distance} {
       set best $net
       set best_distance $distance
       set best_arrival $donor_arrival
     }
   }
   if {$best eq ""} {
+    puts [format "clock: leaf %s at %.1f ps has no on-time donor within %s um" [$inst getName] $arrival $::env(LEAF_DONOR_REACH)]
     continue
   }
   set input [$inst findITerm A]
@@ -57,7 +74,7 @@ foreach leaf $late {
   $input disconnect
 
   # A donor on an earlier tree feeds the leaf through one buffer beside it.
-  if {$best_arrival < [dict get $medians $tree] - $margin / 2.0} {
+  if {$best_arrival < [dict get $medians $tree] - $leaf_margin / 2.0} {
     set buffer [odb::dbInst_create $block [$inst getMaster] clock_leaf_delay_$moved]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -91,14 +108,15 @@ puts [format "clock: %d late leaves moved, median leaf inputs %s" $moved $median
 # registers over the 60 ps clock slew limit at TT (release-3). Its neighbours each hold the full
 # CTS_CLUSTER_SIZE, so the registers further than LEAF_SINK_REACH from their leaf buffer get a leaf
 # buffer of their own instead, one for each group within that reach of each other. The new buffer
-# is a sibling of the old leaf on the same input net, so the registers keep about the same arrival.
-# Clock gates stay where they are, because a gate can carry an SRAM clock pin of the skew schedule.
+# is a sibling of the on-time leaf nearest to the group, on that leaf's input net, because a
+# sibling of the old leaf put one register 97 um from its buffer's input net and 6 ps over the
+# 335 ps planned for every sink (sram-tree-1). Clock gates stay where they are.
 set reach [expr {round($::env(LEAF_SINK_REACH) * [$block getDbUnitsPerMicron])}]
 set far 0
 set split 0
 foreach leaf $leaves {
   lassign $leaf inst tree arrival x y
-  if {$leaf in $late} {
+  if {$inst in $late_insts} {
     continue
   }
   set far_sinks {}
@@ -132,12 +150,27 @@ foreach leaf $leaves {
       incr sum_x [lindex $entry 1]
       incr sum_y [lindex $entry 2]
     }
+    set centre_x [expr {$sum_x / [llength $group]}]
+    set centre_y [expr {$sum_y / [llength $group]}]
+    set sibling $inst
+    set sibling_distance inf
+    foreach other $leaves {
+      lassign $other other_inst other_tree - other_x other_y
+      if {$other_tree ne $tree || $other_inst in $late_insts} {
+        continue
+      }
+      set distance [expr {abs($other_x - $centre_x) + abs($other_y - $centre_y)}]
+      if {$distance < $sibling_distance} {
+        set sibling $other_inst
+        set sibling_distance $distance
+      }
+    }
     set buffer [odb::dbInst_create $block [$inst getMaster] clock_leaf_split_$split]
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clock_leaf_split_${split}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm A] connect [[$sibling findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     foreach entry $group {
       set sink [lindex $entry 0]

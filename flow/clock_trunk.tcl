@@ -15,10 +15,29 @@ set trunk_pins [lsort -integer -index 1 $trunk_pins]
 set ::trunk_x [expr {[tcl::mathfunc::min {*}$trunk_x] - round($::env(CLOCK_TRUNK_OFFSET) * $dbu)}]
 set ::trunk_count 0
 
-proc trunk_branch {pins driver_net} {
+# Coupling made up 26 of the 43.5 fF on the net from the middle buffer to the two branch buffers,
+# and more of it on the south branch, which reached its tiles 8 ps after the north one
+# (release-4). The trunk nets take twice the minimum spacing on every layer, as the tree roots do.
+create_ndr -name clock_trunk -spacing {M1:M9 *2} -width {M1:M9 *1}
+set ::trunk_rule [$block findNonDefaultRule clock_trunk]
+
+# A trunk buffer at (x, y) on the net input, with its output net under the trunk's rule
+proc clock_buffer {name x y input {rule 1}} {
   set block [ord::get_db_block]
-  set trunk_master $::trunk_master
-  set trunk_x $::trunk_x
+  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  if {$rule} {
+    $net setNonDefaultRule $::trunk_rule
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+proc trunk_branch {pins driver_net} {
   if {[llength $pins] == 1} {
     [lindex $pins 0 0] connect $driver_net
     return
@@ -27,28 +46,30 @@ proc trunk_branch {pins driver_net} {
   foreach entry $pins {
     incr sum [lindex $entry 1]
   }
-  set y [expr {$sum / [llength $pins]}]
-  set name clock_trunk_$::trunk_count
+  set y [expr {$sum / [llength $pins] - [$::trunk_master getHeight] / 2}]
+  set net [clock_buffer clock_trunk_$::trunk_count $::trunk_x $y $driver_net]
   incr ::trunk_count
-  set buffer [odb::dbInst_create $block $trunk_master $name]
-  $buffer setLocation $trunk_x [expr {$y - [$trunk_master getHeight] / 2}]
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm Y] connect $net
   set half [expr {[llength $pins] / 2}]
   trunk_branch [lrange $pins 0 [expr {$half - 1}]] $net
   trunk_branch [lrange $pins $half end] $net
 }
 
-trunk_branch $trunk_pins [$block findNet clk_core_entry]
-puts "clock: trunk of $::trunk_count buffers to [llength $trunk_pins] tile clock pins at x [expr {$::trunk_x / double($dbu)}]"
+# With the spacing rule the trunk reached the tile pins 16 to 25 ps sooner (trunk-spacing-1), and
+# the tiles' accumulators then sat about 9 ps early against the flat mean (clock-schedule-1).
+# CLOCK_TRUNK_DELAY_STAGES buffers in the row above the entry buffer give that time back.
+set entry_net [$block findNet clk_core_entry]
+lassign [[$block findInst clock_entry_buffer] getLocation] entry_x entry_y
+set driver_net $entry_net
+for {set stage 0} {$stage < $::env(CLOCK_TRUNK_DELAY_STAGES)} {incr stage} {
+  set x [expr {$entry_x + ($stage + 1) * [$::trunk_master getWidth]}]
+  set driver_net [clock_buffer clock_trunk_delay_$stage $x [expr {$entry_y + [$::trunk_master getHeight]}] $driver_net]
+}
+trunk_branch $trunk_pins $driver_net
+puts "clock: trunk of $::trunk_count buffers to [llength $trunk_pins] tile clock pins at x [expr {$::trunk_x / double($dbu)}], $::env(CLOCK_TRUNK_DELAY_STAGES) delay stages"
 
 # REGISTER TREE DELAY
 # The tiles' registers arrive about 115 to 155 ps after their clock pins, so the top's own trees
 # start CLOCK_TREE_DELAY_STAGES buffers behind the trunk, beside the entry buffer.
-set entry_net [$block findNet clk_core_entry]
 set roots {}
 foreach iterm [$entry_net getITerms] {
   if {[$iterm isInputSignal] && ![string match clock_trunk_* [[$iterm getInst] getName]]} {
@@ -56,21 +77,15 @@ foreach iterm [$entry_net getITerms] {
   }
 }
 set driver_net $entry_net
-lassign [[$block findInst clock_entry_buffer] getLocation] entry_x entry_y
 for {set stage 0} {$stage < $::env(CLOCK_TREE_DELAY_STAGES)} {incr stage} {
-  set buffer [odb::dbInst_create $block $::trunk_master clock_tree_delay_$stage]
-  $buffer setLocation [expr {$entry_x + ($stage + 1) * [$::trunk_master getWidth]}] $entry_y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block clock_tree_delay_${stage}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $driver_net
-  [$buffer findITerm Y] connect $net
-  set driver_net $net
+  set x [expr {$entry_x + ($stage + 1) * [$::trunk_master getWidth]}]
+  set driver_net [clock_buffer clock_tree_delay_$stage $x $entry_y $driver_net 0]
 }
 foreach iterm $roots {
   $iterm disconnect
   $iterm connect $driver_net
 }
+set ::tree_root_net $driver_net
 puts "clock: [llength $roots] tree roots behind $::env(CLOCK_TREE_DELAY_STAGES) delay stages"
 global_connect
 

@@ -74,18 +74,30 @@ export POST_CTS_TCL            = $(PROJECT_ROOT)/flow/clock_trunk.tcl
 export CLOCK_ENTRY_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_BUFFER      = BUFx16f_ASAP7_75t_SL
 export CLOCK_TRUNK_OFFSET      = 8
+export CLOCK_TRUNK_DELAY_STAGES = 2
 export CLOCK_TREE_DELAY_STAGES = 4
 export LEAF_LATE_MARGIN        = 20
+export GATED_LEAF_LATE_MARGIN  = 10
+export LEAF_DONOR_REACH        = 50
 export LEAF_SINK_REACH         = 30
 # SRAM clock pins of the skew schedule are brought within SCHEDULE_TOLERANCE of their plan
-# against a flat mean, which counts each tile as 6,627 sinks 141 ps behind its clock pin (the
-# clock report of release-2 on sign-off's parasitics, 140.3 and 141.4 ps behind the two branches).
-# A BUFx4f adds about 26 ps (route-top-5), so the tolerance is half of it: a pin is buffered only
-# where the buffer leaves it nearer its plan than it was.
+# against a flat mean, which counts each tile as 6,627 sinks 150 ps behind its clock pin. Arrivals
+# read at the tree are taken earlier by what the route took off them in sram-tree-1 (sign-off's
+# parasitics against placement estimates): 18 ps at the tile pins on the spaced trunk, 12 ps on
+# the top's own sinks and 22 ps at the SRAM pins on their own tree. That run's SRAM pins spread
+# over 11.2 ps routed. The SRAM tree's chain has at most SRAM_CHAIN_MAX stages, and its middle
+# buffer is trimmed to one of SRAM_TRIM_BUFFERS. A BUFx4f adds about 26 ps (route-top-5), so the
+# tolerance is half of it: a pin is buffered only where the buffer leaves it nearer its plan.
 export CLOCK_SCHEDULE_BUFFER   = BUFx4f_ASAP7_75t_SL
 export SCHEDULE_TOLERANCE      = 13
+export TRUNK_ROUTE_BIAS        = 18
+export TOP_CLOCK_ROUTE_BIAS    = 12
+export SRAM_TREE_ROUTE_BIAS    = 22
+export SRAM_CHAIN_MAX          = 16
+export SRAM_TRIM_BUFFERS       = BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL \
+                                 BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export TILE_CLOCK_SINKS        = 6627
-export TILE_CLOCK_MEAN         = 141
+export TILE_CLOCK_MEAN         = 150
 
 # ECO
 # After the threshold swaps for slew and setup, the top swaps cells on paths through tile pins

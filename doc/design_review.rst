@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Rows T9 to T14 come from the same kind of review of three more changes: clock gate clones split again when over 30 registers, twice the minimum spacing on the trunk nets, and a 10 ps late-leaf margin with donors within 50 um for leaves that drive clock gates. It found no fault in the first two. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Rows T9 to T14 come from the same kind of review of three more changes: clock gate clones split again when over 30 registers, twice the minimum spacing on the trunk nets, and a 10 ps late-leaf margin with donors within 50 um for leaves that drive clock gates. It found no fault in the first two. Rows T15 to T19 come from the same kind of review of the sixth attempt: clock gates of their own on a tree of fixed shape for the 12 delay-line SRAM pins, a delay stage in front of the spaced trunk and the flat mean read with a route bias. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +180,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T9
      - The gated-leaf margin is read at the tree, but the window it protects is routed. Gated leaves read 13.3 ps late came 30 ps late routed, so a leaf read 9.9 ps late stays put and can come about 22 ps late, which would put an SRAM pin behind it about 9 ps outside 15 ps.
      - high
-     - Open. In release-5's placement no gated leaf was read over 10 ps late, while four SRAM pins behind one gated net were read 17 to 18 ps after their group's median, so the margin alone misses the case. The schedule step now also judges each SRAM pin against its group's median at the tree, which carries the same bias, and moves the gate of a pin more than 8 ps late to an earlier leaf within 30 um, undoing any move that does not help (commit bbc854a). Two of the four gates moved. The tree's reading is still not corrected for the route.
+     - Open. In release-5's placement no gated leaf was read over 10 ps late, while four SRAM pins behind one gated net were read 17 to 18 ps after their group's median, so the margin alone misses the case. The schedule step now also judges each SRAM pin against its group's median at the tree, which carries the same bias, and moves the gate of a pin more than 8 ps late to an earlier leaf within 30 um, undoing any move that does not help (commit bbc854a). Two of the four gates moved. The tree's reading is still not corrected for the route. In the sixth attempt the gate moves were taken out, and the SRAM pins hang on a tree of their own (T15, T16).
      - flow/clock_report.tcl, group delay_line_read (clock-schedule-1: +3.8 to +51.9 ps, 5 of 12 outside, open)
    * - T10
      - Five gated leaves of clknet_3_2 were late, and the step moves four.
@@ -190,7 +190,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T11
      - Nothing limits the load that moved leaves add to a donor net. Two gated leaves move onto clknet_3_1, which also carries the gate of lines[2].line.banks[1], and put that pin 8.2 ps and lines[2].line.banks[2] 5.6 ps later at the tree.
      - medium
-     - Open. One moved leaf per donor net was tried at the clock stage and sent the SRAM's leaf 49 um away and left two late leaves unmoved, so it was not taken (clock-leaves-2). In release-4 those two pins came at +6.8 and +2.7 ps routed.
+     - Open. One moved leaf per donor net was tried at the clock stage and sent the SRAM's leaf 49 um away and left two late leaves unmoved, so it was not taken (clock-leaves-2). In release-4 those two pins came at +6.8 and +2.7 ps routed. In the sixth attempt no SRAM pin hangs on a leaf.
      - flow/clock_report.tcl, group delay_line_read (clock-schedule-1, a different placement: the pins spread over 48.1 ps, open)
    * - T12
      - The extra buffer on an early donor is added once the donor is half the margin early. For a gated leaf that is 5 ps, and a BUFx16f of 20 to 25 ps then leaves the leaf 15 to 20 ps late.
@@ -200,10 +200,35 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T13
      - The plan said that a common change in the trunk moves the accumulator window with it. It moves the pins against the window by 0.24 ps per ps, and after the gate split tiles[2] has 0.6 ps of early margin, so a trunk faster by more than 2.5 ps at every pin puts its earliest accumulators outside 15 ps. The spacing rule speeds the shared nets.
      - medium
-     - Open. The plan now says so. Routed, the trunk came 16 to 25 ps faster, the mean fell 20.1 ps, and the accumulators sat at -20.3 to +2.0 ps, 22.3 ps apart but 9 ps early. More trunk delay is the next change.
+     - Open. The plan now says so. Routed, the trunk came 16 to 25 ps faster, the mean fell 20.1 ps, and the accumulators sat at -20.3 to +2.0 ps, 22.3 ps apart but 9 ps early. The sixth attempt puts two BUFx16f in front of the trunk, and in sram-tree-1 one of them added 19.5 ps at the pins.
      - flow/clock_report.tcl, group accumulator (clock-schedule-1: 60 of 280 outside, open); trunk arrivals of trunk-spacing-1
    * - T14
      - The skew schedule in the plan counted the accumulator group as 472 flops a tile, and the window was derived over 70.
      - medium
      - The plan now gives the 70 flops a tile that constraints/skew_schedule.tsv selects, the accumulate stage's sums, context, lane and control registers.
      - flow/clock_report.tcl, group accumulator, 280 pins (release-4 and clock-schedule-1, 280 pins each)
+   * - T15
+     - The SRAM chain only adds delay and stops when the median pin is within half a stage of plan, so the median can end half a stage late, and no step corrects a late pin. With a 22 ps stage and the pins within 5 ps of a median left at +10.5 ps, the latest pin lands at +15.5 ps.
+     - high
+     - The chain is now judged on the middle of the pins' span rather than the median, and the middle buffer is then trimmed among six sizes to bring that middle nearest its plan, a few picoseconds a size. At the tree of the clean run the middle came at +0.1 ps with a BUFx10.
+     - flow/clock_report.tcl, group delay_line_read (sram-tree-1, before the trim: +3.3 to +14.5 ps, 0 of 12 outside; release-7)
+   * - T16
+     - The 16 ps route bias came from the register trees and was never measured on the SRAM tree. If the SRAM tree routes as read, as the spaced trunk did, every pin lands 16 ps late.
+     - high
+     - Measured in sram-tree-1: the SRAM pins came 22 ps sooner than read, the tile pins 18 ps and the top's sinks 12 ps. The flow now applies each of the three.
+     - sram-tree-1 against its clock stage's reading; flow/clock_report.tcl in release-7
+   * - T17
+     - The SRAM pins share only the register trees' root with the registers that feed their inputs, so 5% OCV on the unshared paths costs about 19.8 ps of hold on at least 888 macro inputs, in both modes.
+     - medium
+     - The flow's hold repair sees the same OCV. The clock stage of sram-tree-1 added 1,811 hold buffers against 1,502 in clock-schedule-1 on the same placement, and hold passed at sign-off (+5.5 ps at FF) and flat.
+     - sign-off's hold at FF and flow/flat_timing.tcl (sram-tree-1: both pass; release-7); hold buffer share in flow/check_cells.tcl (release-7)
+   * - T18
+     - The late-leaf step lost the 50 um bound of the fifth attempt, and in clock-trunk-1 an unbounded move hung leaves on a 120 um net and put 270 sinks at up to 372 ps.
+     - medium
+     - Leaves that drive clock gates take the 10 ps margin with the 50 um bound again. Register leaves keep an unbounded reach, as in release-4, because two of them stayed 50 ps late under the bound (release-5, stopped). Sign-off's clock slew at TT checks every net that receives a leaf.
+     - sign-off's electrical check at TT (sram-tree-1: pass; release-7)
+   * - T19
+     - The plan said that a half's buffer is at most about 34 um from its gates, and that the late SRAM pin of release-4 was 20 ps beyond the other eleven. The bank pitch is 46.15 um, and the pin was 24.6 ps beyond.
+     - low
+     - The plan now gives 46 um and 24.6 ps.
+     - reading of the plan against release-4's clock report

@@ -636,14 +636,15 @@ The routed arrival of a scheduled sink may differ from its plan by up to 15 ps, 
 Tree structure
 ~~~~~~~~~~~~~~
 
-Each level builds one tree per clock port, down to the clock gates, the ungated registers and any SRAM clock pin on an ungated net. No tree is built under a gate, since every gate drives its registers straight (see "Clock gating"). The top's trees use BUFx16f and BUFx12f, 100 um apart, with leaves of up to 20 sinks within 40 um, and its clocks route on M6 and M7. Leaves of 30 sinks within 60 um gave a shorter tree in the trials, but a leaf of that size spread over 86 um after legalization and left nine registers at up to 82.3 ps of clock slew at TT against 60 ps (route-top-3). Registers more than 30 um from their leaf buffer get a leaf buffer of their own, one for each group within 30 um of each other, on the same input net as the old leaf, so that they keep about the same arrival, because one leaf of nine registers spread over 97 um put six of them at up to 79.3 ps of clock slew at TT (release-3). Inside the tile one gate level without a tree under it brought the slowest register from 339 to 235 ps (cts-tile-2), and the routed tile's view gives 164 to 166 ps from its clock pin (route-tile-4).
+Each level builds one tree per clock port, down to the clock gates, the ungated registers and any SRAM clock pin on an ungated net. No tree is built under a gate, since every gate drives its registers straight (see "Clock gating"). The top's trees use BUFx16f and BUFx12f, 100 um apart, with leaves of up to 20 sinks within 40 um, and its clocks route on M6 and M7. Leaves of 30 sinks within 60 um gave a shorter tree in the trials, but a leaf of that size spread over 86 um after legalization and left nine registers at up to 82.3 ps of clock slew at TT against 60 ps (route-top-3). Registers more than 30 um from their leaf buffer get a leaf buffer of their own, one for each group within 30 um of each other, because one leaf of nine registers spread over 97 um put six of them at up to 79.3 ps of clock slew at TT (release-3). The new buffer hangs on the input net of the on-time leaf nearest to the group, because a sibling of the old leaf put one register 110 um from its buffer's input net and at 341.0 ps (sram-tree-1). Inside the tile one gate level without a tree under it brought the slowest register from 339 to 235 ps (cts-tile-2), and the routed tile's view gives 164 to 166 ps from its clock pin (route-tile-4).
 
 clk_core is built differently at the top, because a tile's registers sit 127 to 165 ps behind its clock pin (flat, route-tile-4 with the parasitics of signoff-tile-3, the tree builder's six latency-balancing buffers inside the tile included) and a top register sits behind nothing:
 
 - clk_core and rst_core_n enter on the west edge level with the middle of the tile column. A BUFx16f sits at the first free site east of the port, beyond the burst buffer of column 0.
-- A trunk of three BUFx16f runs from the entry buffer to the four tile clock pins on equal branches: one buffer in the switch channel level with the middle of the column, and one level with the middle of each pair of tiles, each 8 um west of the pins. Every pin is 230 um of wire from the entry buffer. The tile pins face west, toward the trunk, in the middle of the tile's height. The trunk nets take twice the minimum spacing on every layer, the rule that the tree builder gives the tree roots, because coupling made up 26 of the 43.5 fF on the middle net in release-4, more of it on the south branch, which reached tiles[0] and tiles[1] 7 to 11 ps after the north pair.
-- The tree builder builds the register trees (clock gates, ungated registers and SRAM pins) from four BUFx16f in a row beside the entry buffer. These stages delay every top register by about 74 ps, to the tiles' level.
-- A leaf buffer whose input comes more than 20 ps after the median leaf of its tree is moved to the nearest on-time leaf net within 50 um, through one more buffer where that net is early. A leaf that drives clock gates takes 10 ps instead, because those leaves carry the delay-line SRAM pins. In release-4 five gated leaves on one net were read 13.3 ps late at the tree and came 30 ps late routed, and one SRAM pin behind them was the latest sink. With a 10 ps margin for every leaf, 22 register leaves moved as well, two of them to nets over 100 um away (clock-leaves-1).
+- A trunk of three BUFx16f runs from the entry buffer to the four tile clock pins on equal branches: one buffer in the switch channel level with the middle of the column, and one level with the middle of each pair of tiles, each 8 um west of the pins. Every pin is 230 um of wire from the entry buffer. The tile pins face west, toward the trunk, in the middle of the tile's height. The trunk nets take twice the minimum spacing on every layer, the rule that the tree builder gives the tree roots, because coupling made up 26 of the 43.5 fF on the middle net in release-4, more of it on the south branch, which reached tiles[0] and tiles[1] 7 to 11 ps after the north pair. Two more BUFx16f, in the row above the entry buffer, sit between the entry and the trunk, because the spaced trunk is faster and the accumulators would otherwise arrive early against the flat mean (see "Latency budget").
+- The tree builder builds the register trees (clock gates, ungated registers and the burst buffers' SRAM pins) from four BUFx16f in a row beside the entry buffer. These stages delay every top register by about 74 ps, to the tiles' level.
+- A leaf buffer whose input comes more than 20 ps after the median leaf of its tree is moved to the nearest on-time leaf net, through one more buffer where that net is early. A leaf that drives clock gates takes 10 ps instead, with its new net within 50 um, because a gate's registers come one gate delay after the leaf. A 10 ps margin for every leaf took donors over 100 um away (clock-leaves-1).
+- The 12 delay-line SRAM clock pins leave the register trees. Each pin gets a clock gate of its own beside it, the line's gate itself where it drives nothing else, or a copy on the same enables. The 12 gates hang on a tree of fixed shape from the register trees' root: one BUFx16f beside the root drives the wire to the middle of the array, a chain of BUFx16f there sets the level, and one BUFx16f for the west pair of columns and one for the east pair drive six gates each. Its nets take the trunk's spacing rule. The chain's length is chosen at the tree (see "Skew schedule").
 - The tree builder is run without obstruction-aware buffering. With it, the tree hung 24 registers of the south band on a branch point 200 um north of them, 45 ps behind the rest (run cts-top-2, trial t2).
 
 The tree builder's own latency balancing does not serve here. It compares the average arrival of its macro group, where the four tile pins sit among 376 clock gates, with that of the registers, and it inserted no buffer on clk_core.
@@ -698,7 +699,24 @@ Release-4 misses only on the skew schedule's window and on that one SRAM pin. Bo
 - Between the tiles, the south branch of the trunk's middle net has 5.4 ps more Elmore delay than the north branch, 2.4 ps of it without coupling, and each pair net reaches its north tile 2.7 to 4.1 ps after its south tile. The 2x spacing rule cuts the coupling on the trunk nets.
 - The SRAM pin of lines[3].line.banks[1] came 31.5 ps late because its leaf hung on clknet_3_2 30 ps after the gated median. At the tree, the 10 ps margin for gated leaves moves the four gated leaves of that net to clknet_3_1 and clknet_3_3, 17 to 23 um away, and nothing else (a trial of the clock stage on release-4's placed top).
 
-The clean run of these changes, release-5, was stopped in the top's global route. Its tile's accumulators spread over 17.1 ps, so the split did what the window needed. Its top placement differed from release-4's, no gated leaf was read over 10 ps late, and yet four SRAM pins behind one gated net were read 17 to 18 ps after their group's median. The schedule step therefore also moves the clock gate of any SRAM pin read more than 8 ps after its group's median to an earlier leaf within 30 um, and keeps the move only where the pin comes earlier (flow/clock_schedule.tcl). On release-4's placement the spacing rule brought the trunk's two branches within 0.2 ps of each other, three tile pins within 1.1 ps, and every pin 16 to 25 ps earlier (trunk-spacing-1). By the 0.24 ps per ps above, that moves the pins about 5 ps early against the window, which the 12.9 ps window of the split tile cannot take at its early end. One more BUFx16f on the trunk, about 20 ps, would centre them, and it is the next change. The routed trial of the moved SRAM gates and the new tile, clock-schedule-1, bore this out. Its accumulators spread over 22.3 ps in all four tiles, against 36.7 ps in release-4, but sat at -20.3 to +2.0 ps against a mean 20.1 ps earlier, so 60 of 280 were outside 15 ps. The delay-line SRAM pins spread over 48.1 ps, which no mean can fit in 30 ps, and the latest was the one whose gate had no earlier leaf in reach. Release 1.2's figures come from release-4's flow, at commit b192ac7.
+The clean run of these changes, release-5, was stopped in the top's global route. Its tile's accumulators spread over 17.1 ps, so the split did what the window needed. Its top placement differed from release-4's, no gated leaf was read over 10 ps late, and yet four SRAM pins behind one gated net were read 17 to 18 ps after their group's median. The schedule step therefore also moves the clock gate of any SRAM pin read more than 8 ps after its group's median to an earlier leaf within 30 um, and keeps the move only where the pin comes earlier (flow/clock_schedule.tcl). On release-4's placement the spacing rule brought the trunk's two branches within 0.2 ps of each other, three tile pins within 1.1 ps, and every pin 16 to 25 ps earlier (trunk-spacing-1). By the 0.24 ps per ps above, that moves the pins about 5 ps early against the window, which the 12.9 ps window of the split tile cannot take at its early end. One more BUFx16f on the trunk, about 20 ps, would centre them, and it is the next change. The routed trial of the moved SRAM gates and the new tile, clock-schedule-1, bore this out. Its accumulators spread over 22.3 ps in all four tiles, against 36.7 ps in release-4, but sat at -20.3 to +2.0 ps against a mean 20.1 ps earlier, so 60 of 280 were outside 15 ps. The delay-line SRAM pins spread over 48.1 ps, which no mean can fit in 30 ps, and the latest was the one whose gate had no earlier leaf in reach.
+
+The fifth attempt's flow was taken out again. The sixth keeps what its trial showed to work, the split tile and the spaced trunk, and changes the rest as follows.
+
+- Accumulators. In the split tile the accumulators arrive 134.8 to 151.9 ps after the tile's pin, and the tile's sinks 147.9 ps after it on average. On release-4's placement the spaced trunk brought the pins to 138.5 to 144.9 ps (trunk-spacing-1, midway values), and the top's sinks averaged 289.9 ps. That gives M = 288.7 ps and puts the accumulators at -15.4 to +8.1 ps. A delay D in front of the trunk moves them by 0.24 D, so one BUFx16f of about 18.5 ps puts them at about -11.0 to +12.5 ps, 4.0 and 2.5 ps inside the window, with M at about 302.8 ps.
+- Delay-line SRAM pins. The flow read release-4's pins at +18.9 to +43.4 ps against its mean at the tree, and routed they came at -12.7 to +31.5 ps, 11 of them within 19.6 ps and one 24.6 ps beyond, behind the late leaf. A pin fed from a leaf of the register trees depends on the route of that leaf's net, which the tree cannot read. On a tree of their own the 12 gates sit 46 um apart in each column, and the outer rows are 46 um from their half's buffer, so the middle row comes about 10 ps before the outer two at the tree. The chain sets their level against the flat mean.
+- Insertion and skew. The top's registers stay about where release-4 had them, 261.6 to 334.1 ps, and the latest tile register moves to about 325 ps, so the skew stays near 72.5 ps and the latest sink near 334 ps.
+
+The routed trial of these changes on release-5's placement, sram-tree-1, gave the following at SS on sign-off's parasitics.
+
+- The 12 SRAM pins came at +3.3 to +14.5 ps from the mean, all inside 15 ps, over 11.2 ps. They came 22 ps sooner than read at the tree.
+- The tile pins came at 138.8 to 147.1 ps, 18 ps sooner than read, with tiles[2] last and 77.7 ps of slew at its pin. M fell to 291.3 ps, and the accumulators sat at -18.0 to +9.5 ps, 32 of 280 outside.
+- 17 top sinks came over 335 ps. 16 registers of the converter receive, behind one gate whose leaf hangs on clknet_3_2 and was read 12.7 ps late, came at up to 339.5 ps, and tile_resets[1].copy came at 341.0 ps on a far-register buffer 110 um from its input net. The skew was 80.0 ps.
+- Setup (+12.5 ps) and hold (+5.5 ps) passed at sign-off, and flat timing passed.
+
+The clean run of the sixth attempt therefore takes a second trunk stage, which added 19.5 ps at the pins in sram-tree-1 and moves the accumulators by 4.6 ps against the window, to about -13.4 to +14.1 ps. It also takes the tree's reading corrected by that run's differences, the trim of the SRAM tree's middle buffer, the 10 ps margin for gated leaves and far registers on the nearest on-time leaf's net. At the tree of that run the receive gate's leaf read under 10 ps late, so those 16 registers can stay over 335 ps.
+
+Release 1.2's figures come from release-4's flow, at commit b192ac7.
 
 Other choices were weighed with the same figures:
 
@@ -732,7 +750,7 @@ Two groups are scheduled. Their direction and size come from placed timing.
 
 The schedule handed over lists each group or macro clock pin with its offset, the path that needs it, and its routed arrival at SS against plan. Every routed arrival must be within 15 ps of plan.
 
-Placed timing needs no offset on either group (constraints/skew_schedule.tsv), so both are planned at 0 ps and every member must arrive within 15 ps of the clk_core mean. The tree is built to that. The delay-line SRAM pins hang behind their own clock gates and came 29.5 ps early to 14.4 ps late in trial t8. After the trunk, the flow times each scheduled SRAM pin against a flat mean, in which each tile counts as 6,627 sinks 141 ps behind its clock pin (release-2), and puts a BUFx4f between the gate and any pin more than 13 ps early, up to three (flow/clock_schedule.tcl). Before that, the clock gate of a pin read more than 8 ps after its group's median moves to an earlier leaf within 30 um. One buffer adds about 26 ps. The accumulators are tile registers, and their place against the mean follows from the balance of the tiles and the top.
+Placed timing needs no offset on either group (constraints/skew_schedule.tsv), so both are planned at 0 ps and every member must arrive within 15 ps of the clk_core mean. The tree is built to that. The delay-line SRAM pins hang behind their own clock gates and came 29.5 ps early to 14.4 ps late in trial t8. After the trunk, the flow times each scheduled SRAM pin against a flat mean, in which each tile counts as 6,627 sinks 150 ps behind its clock pin. Each arrival read at the tree is taken earlier by what the route took off it in sram-tree-1, where sign-off's parasitics were compared with the tree's own reading: 18 ps at the tile pins, 12 ps on the top's own sinks and 22 ps at the SRAM pins. The SRAM tree's chain gets one BUFx16f at a time until the middle of the pins' span is within half a stage of its plan. The middle buffer then takes whichever of six sizes, BUFx16f down to BUFx4f, brings the middle of the span nearest its plan, a few picoseconds a size, and a BUFx4f goes between the gate and any pin still more than 13 ps early, up to three (flow/clock_schedule.tcl). One BUFx4f adds about 26 ps. The accumulators are tile registers, and their place against the mean follows from the balance of the tiles and the top.
 
 An early macro clock shortens the setup of the macro's address and data inputs (50 ps in the kit's model). A late group needs hold delay on its short paths and on the scan paths into it. Hold buffers must stay under 10% of the standard-cell area, and SLVT cells at most 25% of the cells.
 

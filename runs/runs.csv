@@ -71,3 +71,5 @@ release-5,2026-12-23,stowage_dfe,global route,,,,,,,,f862666,"make signoff from 
 trunk-spacing-1,2026-12-23,stowage_dfe,detailed route,,,,,,,,f862666,"release-4's placed top with the trunk nets at twice the minimum spacing, extracted with the kit's RCX rules: the trunk's branches 0.2 ps apart (6.8 before), tile pins 147.7 to 154.5 ps late values (164.8 to 177.1 before); no sign-off"
 clock-schedule-1,2026-12-23,stowage_dfe,sign-off (partial),3.2,0,-0.4,0,,7857,,bbc854a,"release-5's placement, bbc854a's clock stage, routed; sign-off's timing checks only: hold -0.4 ps at FF on converter_data[102]; clk_core 261.8 to 335.5 ps, skew 63.0 ps, mean 283.6 ps (303.7 before); accumulators -20.3 to +2.0 ps (60 of 280 outside), 22.3 ps apart (36.7 before); SRAM pins +3.8 to +51.9 ps (5 of 12 outside); flat hold -0.8 ps func, -2.8 ps shift"
 ci-11,2026-12-23,processing_tile,global placement,,,,,,,,a3c9726,".ci/run from a fresh clone with an empty HOME passes in 8 min 9 s, the flow through global placement with the gate clones capped at 30 registers"
+release-6,2026-12-23,stowage_dfe,detailed route,,,,,,,,8fae9d3,"make signoff from a fresh clone of the release-4 flow, stopped by the kernel out of memory in the top's detailed route (30 GB) while a trial's sign-off ran beside it; no figure used"
+sram-tree-1,2026-12-23,stowage_dfe,sign-off (partial),12.5,0,5.5,0,,7895.5,,19d7bd2,"release-5's placement with the SRAM pins on clock gates of their own and one trunk stage (working tree before 19d7bd2); sign-off's timing checks only: clk_core 261.1 to 341.0 ps, skew 80.0 ps, mean 291.3 ps; SRAM pins +3.3 to +14.5 ps (0 of 12 outside); accumulators -18.0 to +9.5 ps (32 of 280 outside); 17 sinks over 335 ps; flat setup +10.6 ps, hold +2.2 ps"

@@ -7,7 +7,7 @@ processing_tile,excepted_endpoints,0
 processing_tile,exceptions,2
 processing_tile,hold_slack_ns,0.005921
 processing_tile,period_ns,0.8889
-processing_tile,power_mw,6.52887
+processing_tile,power_mw,6.68003
 processing_tile,setup_slack_ns,0.003539
 processing_tile,synth_cells,25263
 processing_tile,timed_endpoints,27686

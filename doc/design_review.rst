@@ -211,22 +211,22 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The SRAM chain only adds delay and stops when the median pin is within half a stage of plan, so the median can end half a stage late, and no step corrects a late pin. With a 22 ps stage and the pins within 5 ps of a median left at +10.5 ps, the latest pin lands at +15.5 ps.
      - high
      - The chain is now judged on the middle of the pins' span rather than the median, and the middle buffer is then trimmed among six sizes to bring that middle nearest its plan, a few picoseconds a size. At the tree of the clean run the middle came at +0.1 ps with a BUFx10.
-     - flow/clock_report.tcl, group delay_line_read (sram-tree-1, before the trim: +3.3 to +14.5 ps, 0 of 12 outside; release-7)
+     - flow/clock_report.tcl, group delay_line_read (sram-tree-1, before the trim: +3.3 to +14.5 ps, 0 of 12 outside; release-7: -4.9 to +8.8 ps, none outside)
    * - T16
      - The 16 ps route bias came from the register trees and was never measured on the SRAM tree. If the SRAM tree routes as read, as the spaced trunk did, every pin lands 16 ps late.
      - high
      - Measured in sram-tree-1: the SRAM pins came 22 ps sooner than read, the tile pins 18 ps and the top's sinks 12 ps. The flow now applies each of the three.
-     - sram-tree-1 against its clock stage's reading; flow/clock_report.tcl in release-7
+     - sram-tree-1 against its clock stage's reading; flow/clock_report.tcl (release-7: CLOCKS PASS, accumulators -15.0 to +12.5 ps)
    * - T17
      - The SRAM pins share only the register trees' root with the registers that feed their inputs, so 5% OCV on the unshared paths costs about 19.8 ps of hold on at least 888 macro inputs, in both modes.
      - medium
      - The flow's hold repair sees the same OCV. The clock stage of sram-tree-1 added 1,811 hold buffers against 1,502 in clock-schedule-1 on the same placement, and hold passed at sign-off (+5.5 ps at FF) and flat.
-     - sign-off's hold at FF and flow/flat_timing.tcl (sram-tree-1: both pass; release-7); hold buffer share in flow/check_cells.tcl (release-7)
+     - sign-off's hold at FF and flow/flat_timing.tcl (sram-tree-1: both pass; release-7: +0.25 ps at FF at sign-off, and -2.2 ps flat in shift on converter_data[102], a port path outside the SRAMs, open); hold buffer share in flow/check_cells.tcl (release-7: 2.58%)
    * - T18
      - The late-leaf step lost the 50 um bound of the fifth attempt, and in clock-trunk-1 an unbounded move hung leaves on a 120 um net and put 270 sinks at up to 372 ps.
      - medium
      - Leaves that drive clock gates take the 10 ps margin with the 50 um bound again. Register leaves keep an unbounded reach, as in release-4, because two of them stayed 50 ps late under the bound (release-5, stopped). Sign-off's clock slew at TT checks every net that receives a leaf.
-     - sign-off's electrical check at TT (sram-tree-1: pass; release-7)
+     - sign-off's electrical check at TT (sram-tree-1 and release-7: pass)
    * - T19
      - The plan said that a half's buffer is at most about 34 um from its gates, and that the late SRAM pin of release-4 was 20 ps beyond the other eleven. The bank pitch is 46.15 um, and the pin was 24.6 ps beyond.
      - low

@@ -3,7 +3,7 @@ Integration notes
 
 Stowage-DFE is one hard block, placed twice on the chip, one slice for each antenna pair. Both slices are the same GDS and differ only in their ring_node_id strap. Each slice holds its top level (stowage_dfe) with 16 SRAM macros and four copies of the hardened processing tile. The ports, the register map and the behaviour at the ports are given in "Stowage-DFE interface", and these notes cover what the chip needs beyond that.
 
-The figures below come from release 1.2, run release-4: one ``make signoff`` from a fresh clone of commit b192ac7 with an empty build folder. The tile and the top both give SIGNOFF PASS, and flat timing through the routed tiles passes in both modes. The slice is not signed off, because the project's clock report misses the skew schedule's 15 ps window on 34 of 292 scheduled pins and puts one SRAM clock pin 0.3 ps over the plan's 335 ps (see Core clock and Skew schedule). Each figure names the run that made it.
+The hand-off is release 1.3, run release-7: one ``make signoff`` from a fresh clone of commit 19d7bd2 with an empty build folder, whose sign-off steps were run again on the same build at commit eb4eb4c after the tile's recorded power was renewed. The tile and the top both give SIGNOFF PASS, and the project's clock report passes. The slice is not signed off, because flat timing through the routed tiles misses hold at FF in shift mode by 2.2 ps on one converter input (signoff/pending). The clock entry, insertion and skew schedule arrivals below are release-7's. The scan chain lengths, the means at the port registers, the power split, the IR figures by bump and the schedule's path slacks are still those of release-4 (commit b192ac7), whose clock tree differs in the SRAM pins and the trunk, and they have not been measured again. Each figure names the run that made it.
 
 Placement on the chip
 ---------------------
@@ -43,7 +43,7 @@ The four clocks are asynchronous to each other. All crossings between them are s
 
 Both slices are the same layout, so each clock's insertion inside them is the same. The chip's tree balances the two entry pins of a clock, and the slice's insertion adds to that. The port budgets count from the mean arrival at the slice's port registers, so that mean is the figure to balance the interfaces with. The slice's Liberty views time each port from its clock pin and so include it.
 
-.. list-table:: Clock entry and insertion. Flat figures at SS from the clock report of release-4 on sign-off's netlists and parasitics. Means at the port registers from the sign-off of release-4.
+.. list-table:: Clock entry and insertion. Flat figures at SS from the clock report of release-7 on sign-off's netlists and parasitics. Means at the port registers from the sign-off of release-4, not measured again.
    :header-rows: 1
 
    * - Clock
@@ -59,32 +59,32 @@ Both slices are the same layout, so each clock's insertion inside them is the sa
      - chip PLL
      - west edge, M4, y 235.404 um
      - 34,718
-     - 261.6 to 335.3 ps (303.7 ps)
-     - 72.5 ps
+     - 264.0 to 325.7 ps (303.4 ps)
+     - 61.8 ps
      - 289.9, 229.0, 198.8 ps
    * - clk_converter
      - 245.76 MHz
      - converter PLL
      - south edge, M5, between converter_data[62] and [63]
      - 1,177
-     - 118.8 to 131.5 ps (126.0 ps)
-     - 12.7 ps
+     - 108.4 to 131.1 ps (124.9 ps)
+     - 22.7 ps
      - 126.0, 94.8, 78.7 ps
    * - clk_baseband
      - 800 MHz
      - baseband fabric
      - north edge, M5, between baseband_data[27] and [28]
      - 169
-     - 151.7 to 159.2 ps (155.5 ps)
-     - 7.5 ps
+     - 156.4 to 165.9 ps (161.6 ps)
+     - 9.5 ps
      - 155.5, 111.0, 89.0 ps
    * - clk_ring
      - 100 MHz
      - register ring
      - west edge, M4, y 419.724 um
      - 177
-     - 138.1 to 154.5 ps (147.6 ps)
-     - 16.4 ps
+     - 135.3 to 155.4 ps (147.7 ps)
+     - 20.1 ps
      - 147.6, 109.5, 90.3 ps
 
 At FF sign-off measures only the mean at the port registers, and the port registers lie within 9.2 ps of it on clk_core, 9.1 ps on clk_converter, 3.0 ps on clk_baseband and 10.3 ps on clk_ring (release-4). Insertion over all sinks and skew at FF have not been measured on any clock, because the clock report times SS only.
@@ -92,9 +92,9 @@ At FF sign-off measures only the mean at the port registers, and the port regist
 Core clock
 ~~~~~~~~~~
 
-clk_core (1.125 GHz) comes from the chip PLL and enters on the west edge level with the middle of the tile column (see "Stowage-DFE plan", section Clock tree). One buffer at the port drives a trunk of equal branches to the four tile clock pins, and the top's register trees start behind four delay stages beside it.
+clk_core (1.125 GHz) comes from the chip PLL and enters on the west edge level with the middle of the tile column (see "Stowage-DFE plan", section Clock tree). One buffer at the port drives two delay stages and a trunk of equal branches to the four tile clock pins, and the top's register trees start behind four delay stages beside it. The 12 delay-line SRAM clock pins have clock gates of their own on a tree of fixed shape from the register trees' root.
 
-Flat through the routed tiles, the sinks are reached from 261.6 to 335.3 ps at SS (release-4), within the specification's 350 ps, and the skew is 72.5 ps against 80 ps. The top's sinks come at 261.6 to 335.3 ps and the tiles' at 277.2 to 328.0 ps, behind the tile's own tree of about 150 ps from its clock pin. The latest sink, 0.3 ps over the plan's 335 ps, is the clock pin of the delay-line SRAM lines[3].line.banks[1]. tiles[0] and tiles[1] arrive 7 to 11 ps after tiles[2] and tiles[3] at their clock pins, because the trunk's south branch is routed around a crowded column of the switch channel. The chip should balance the slices on the mean at the port registers, 289.9 ps at SS.
+Flat through the routed tiles, the sinks are reached from 264.0 to 325.7 ps at SS (release-7), within the specification's 350 ps and the plan's 335 ps, and the skew is 61.8 ps against 80 ps. The chip should balance the slices on the mean at the port registers, 289.9 ps at SS in release-4.
 
 Resets
 ------
@@ -316,7 +316,7 @@ The skew schedule (skew_schedule.tsv) lists each scheduled group or macro clock 
      - add into the accumulator register and bypass into the issue register
      - placed slack of +58 ps needs no late accumulator clock
 
-The routed figures below are timed in func mode on the group's paths alone, on sign-off's netlists, parasitics and constraints of release-4, the delay-line read at the top and the accumulators in the tile. With both offsets at 0 ps, the slack with the offset equals the slack without it. The arrivals are from the clock report of release-4 at SS, against the clk_core mean of 303.7 ps.
+The routed figures below are timed in func mode on the group's paths alone, on sign-off's netlists, parasitics and constraints of release-4, the delay-line read at the top and the accumulators in the tile. With both offsets at 0 ps, the slack with the offset equals the slack without it. The slacks are release-4's and were not timed again in release-7. The arrivals are from the clock report of release-7 at SS, against the clk_core mean of 303.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -328,13 +328,13 @@ The routed figures below are timed in func mode on the group's paths alone, on s
    * - delay_line_read
      - +68.0 ps on the read, +240.6 ps into the SRAM inputs
      - +199.3 ps on the read, +9.5 ps into the SRAM inputs
-     - -12.7 to +31.5 ps, 1 of 12 pins outside 15 ps
+     - -4.9 to +8.8 ps, none of 12 pins outside 15 ps (release-7)
    * - accumulator
      - +87.3 ps into the accumulator registers, +236.3 ps on the bypass, +28.3 ps from the accumulators into the metric
      - +9.6 ps into the accumulators, +10.0 ps on a scan link into them
-     - -14.5 to +22.2 ps, 33 of 280 registers outside 15 ps
+     - -15.0 to +12.5 ps, none of 280 registers outside 15 ps (release-7)
 
-The schedule's routed arrivals are open, and every path of both groups passes at SS and FF.
+Every routed arrival is within 15 ps of its plan in release-7, and every path of both groups passes at SS and FF at sign-off there.
 
 An early SRAM clock takes from the setup of the SRAM inputs and the hold of the read, and a late accumulator clock from the setup out of the accumulators and the hold into them.
 

@@ -3,7 +3,7 @@ Integration notes
 
 Stowage-DFE is one hard block, placed twice on the chip, one slice for each antenna pair. Both slices are the same GDS and differ only in their ring_node_id strap. Each slice holds its top level (stowage_dfe) with 16 SRAM macros and four copies of the hardened processing tile. The ports, the register map and the behaviour at the ports are given in "Stowage-DFE interface", and these notes cover what the chip needs beyond that.
 
-The hand-off is release 1.3, run release-7: one ``make signoff`` from a fresh clone of commit 19d7bd2 with an empty build folder, whose sign-off steps were run again on the same build at commit eb4eb4c after the tile's recorded power was renewed. The tile and the top both give SIGNOFF PASS, and the project's clock report passes. The slice is not signed off, because flat timing through the routed tiles misses hold at FF in shift mode by 2.2 ps on one converter input (signoff/pending). The clock entry, insertion and skew schedule arrivals below are release-7's. The scan chain lengths, the means at the port registers, the power split, the IR figures by bump and the schedule's path slacks are still those of release-4 (commit b192ac7), whose clock tree differs in the SRAM pins and the trunk, and they have not been measured again. Each figure names the run that made it.
+The hand-off is release 1.3, run release-7: one ``make signoff`` from a fresh clone of commit 19d7bd2 with an empty build folder, whose sign-off steps were run again on the same build at commit eb4eb4c after the tile's recorded power was renewed. The tile and the top both give SIGNOFF PASS, and the project's clock report passes. The slice is not signed off, because flat timing through the routed tiles misses hold at FF in shift mode by 2.2 ps on one converter input (signoff/pending). The clock entry, insertion and skew schedule arrivals below are release-7's. The scan chain lengths are release-7's too. The means at the port registers, the power split, the IR figures by bump and the schedule's path slacks are still those of release-4 (commit b192ac7), whose clock tree differs in the SRAM pins and the trunk, and they have not been measured again. Each figure names the run that made it.
 
 Placement on the chip
 ---------------------
@@ -172,7 +172,7 @@ The slices sit on the chip's register ring in series. The ring master keeps one 
 Scan
 ----
 
-The slice has 16 scan chains, each inside one clock domain. The tiles' four chains each are linked into the core chains, so the tile flops count in the lengths below. Chain k runs from scan_in[k] to scan_out[k]. ASAP7's scan flops have only an inverting output, so a chain of odd length returns its data inverted at scan_out. The reset synchronizers' flops keep their asynchronous clear and are on no chain. The lengths are those that the scan shift simulation measures from scan_in to scan_out through all 16 chains of release-4 with the routed tiles in place. The chain lists are handed over with the flops of each chain in order.
+The slice has 16 scan chains, each inside one clock domain. The tiles' four chains each are linked into the core chains, so the tile flops count in the lengths below. Chain k runs from scan_in[k] to scan_out[k]. ASAP7's scan flops have only an inverting output, so a chain of odd length returns its data inverted at scan_out. The reset synchronizers' flops keep their asynchronous clear and are on no chain. The lengths are those that the scan shift simulation measures from scan_in to scan_out through all 16 chains of release-7 with the routed tiles in place. The chain lists are handed over with the flops of each chain in order.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +183,7 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      - Tile chains inside
    * - 0
      - clk_core
-     - 1,858
+     - 1,767
      - tiles[0] chain 0
    * - 1
      - clk_core
@@ -191,7 +191,7 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      - tiles[0] chains 1 and 2
    * - 2
      - clk_core
-     - 2,877
+     - 2,946
      - tiles[0] chain 3
    * - 3
      - clk_core
@@ -203,7 +203,7 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      - tiles[1] chains 2 and 3
    * - 5
      - clk_core
-     - 2,599
+     - 2,614
      - tiles[2] chain 0
    * - 6
      - clk_core
@@ -215,7 +215,7 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      - tiles[2] chain 3
    * - 8
      - clk_core
-     - 3,117
+     - 3,055
      -
    * - 9
      - clk_core
@@ -227,7 +227,7 @@ The slice has 16 scan chains, each inside one clock domain. The tiles' four chai
      - tiles[3] chains 2 and 3
    * - 11
      - clk_core
-     - 1,039
+     - 1,108
      -
    * - 12
      - clk_converter

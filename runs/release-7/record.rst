@@ -96,4 +96,4 @@ Flat timing misses hold at FF in shift mode by 2.2 ps on one converter input, co
 
 The accumulators' earliest register sits at -15.0 ps, on the edge of the window, and the top's hold at FF has 0.25 ps of margin. The result rests on the placement reproducing, which it did here at eight threads.
 
-What was not checked again: the integration notes' scan lengths, port-register means at FF, power split and the schedule's path slacks were not measured again in release-7 (see doc/integration.rst).
+What was not checked again: the integration notes' port-register means, power split, IR figures by bump and the schedule's path slacks were not measured again in release-7 (see doc/integration.rst).

@@ -45,7 +45,7 @@ Closed:
 Open, with the cause in runs/release-7 and the item in signoff/pending:
 - Flat timing. Hold at FF in shift mode is -2.2 ps flat on converter_data[102] into its port register, and +0.2 ps in func mode, while sign-off's own hold at the top passes at +0.25 ps. The same input was the worst hold on this placement in clock-schedule-1. The ECO's hold step works in the flow's mode and did not lift it in shift.
 - The accumulators' earliest register is at -15.0 ps, on the edge of the window, and the top's hold at FF has 0.25 ps of margin. Neither leaves room for a change of placement.
-- The integration notes give release-4's figures for the scan chain lengths, the port-register means at FF, power, IR and the skew schedule's path slacks, which release-7 has not measured again in the same form. The clock entry, insertion and schedule arrivals there are release-7's.
+- The integration notes give release-4's figures for the port-register means, the power split, the IR figures by bump and the skew schedule's path slacks, which release-7 has not measured again in the same form. The clock entry, insertion, schedule arrivals and scan chain lengths there are release-7's.
 - Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5.
 - The bench's twelve runs took 45 s against 40 s (mutants-5).
 - `signoff run --release` has not been run, because the flat timing row is pending.

@@ -26,7 +26,7 @@ The checkout was moved to eb4eb4c, which changes runs/signoff.csv and documents 
    SIGNOFF PASS processing_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS stowage_dfe: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The lock check is not applicable in the clone, which has no locked limits beside it. The make target ended with one failed step, flat timing. The floorplan checks, cell shares, scan shift simulations through all 20 chains of both levels, the four-state simulation, the clock report and the hand-off passed.
+The lock check is not applicable in the clone, which has no locked limits beside it. ``signoff run --only lock`` on both configurations in the working checkout passes (2 of 2 items each), so the limits that the run used are the locked ones. The make target ended with one failed step, flat timing. The floorplan checks, cell shares, scan shift simulations through all 20 chains of both levels, the four-state simulation, the clock report and the hand-off passed.
 
 The clock report at SS, on sign-off's parasitics::
 

@@ -323,23 +323,36 @@ set sdc $::env(FLAT_SDC_[string toupper $mode])
 if {!$estimate} {
   set ::clock_tree_built 1
 }
-if {[catch {source $sdc} message]} {
-  fail "constraints: $sdc: $message"
-  session_end
-}
-
-# The fakeram views are typical only, so they carry 10% whatever the constraints set.
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which leaves every gated
 # register unclocked in shift mode. SE is held at 0 for the timer instead, which keeps the same
-# CLK to GCLK arcs, and the enable checks go because SE overrides ENA while shifting.
+# CLK to GCLK arcs, and the enable checks go because SE overrides ENA while shifting. This comes
+# before the constraints, because their port delays count from the mean arrival over every
+# register of a clock, and with the gated ones unclocked the mean in shift left out every register
+# behind a clock gate, such as the input FIFO's storage.
 set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *]
 if {$mode eq "shift" && [llength $clock_gates]} {
   set_case_analysis 0 [get_pins -of_objects $clock_gates -filter "lib_pin_name == SE"]
   set_disable_timing -from CLK -to ENA $clock_gates
 }
+
+if {[catch {source $sdc} message]} {
+  fail "constraints: $sdc: $message"
+  session_end
+}
+
+# Reference registers of the port delays
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    regexp {^([^,]+),(.*)$} $key -> clock label
+    set arrival [mean_clock_arrival $clock]
+    puts [format "constraints: %s port delays count from %s, mean arrival %.1f ps" $clock $label $arrival]
+  }
+}
+
+# The fakeram views are typical only, so they carry 10% whatever the constraints set.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_*]
 
 if {$estimate} {
   puts "constraints: $sdc, ideal clocks"

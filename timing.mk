@@ -114,3 +114,24 @@ clock-report-bad: $(TIMING_INPUT_FILES)
 	grep -q "^group accumulator: planned offset +150.0 ps is over the limit of 120 ps FAIL$$" $(TIMING_RUNS)/clocks_bad.log
 	grep -q "^group ring_lockup: .* matches no clock sink FAIL$$" $(TIMING_RUNS)/clocks_bad.log
 	grep -qx "CLOCKS FAIL" $(TIMING_RUNS)/clocks_bad.log
+
+# INTEGRATION FIGURES
+# Clock means, port-register spread and the scheduled groups' worst paths for the integration
+# notes, flat on sign-off's netlists and parasitics: func at SS and FF, shift at FF, side by side.
+INTEGRATION_SESSIONS := func:slow func:fast shift:fast
+integration_timing = $(call timing_inputs,$(TIMING_RUNS)/integration) \
+  INTEGRATION_SDC=constraints/stowage_dfe_$(1).sdc INTEGRATION_MODE=$(1) INTEGRATION_CORNER=$(2) \
+  sta -no_init -no_splash -exit flow/integration_timing.tcl > $(TIMING_RUNS)/integration/$(1)_$(2).log 2>&1
+
+.PHONY: integration-timing
+integration-timing: $(TIMING_INPUT_FILES)
+	mkdir -p $(TIMING_RUNS)/integration
+	rm -f $(TIMING_RUNS)/integration.log
+	$(foreach session,$(INTEGRATION_SESSIONS),$(call integration_timing,$(word 1,$(subst :, ,$(session))),$(word 2,$(subst :, ,$(session)))) & ) wait
+	failed=0; \
+	for session in $(subst :,_,$(INTEGRATION_SESSIONS)); do \
+	  log=$(TIMING_RUNS)/integration/$$session.log; \
+	  grep -E "^(inputs|clock|group) |FAIL$$" $$log | tee -a $(TIMING_RUNS)/integration.log; \
+	  tail -n 1 $$log | grep -qx "INTEGRATION DONE" || { echo "$$session: no result FAIL" | tee -a $(TIMING_RUNS)/integration.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0

@@ -38,12 +38,8 @@ set_cmd_units -time ps -capacitance fF
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set files {}
 foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_2*.lib*]
-    if {[llength $found] != 1} {
-      fail "inputs: [llength $found] Liberty files for $group ${vt}VT $process"
-    }
-    lappend files {*}$found
+  foreach {group date suffix} {AO 211120 lib.gz INVBUF 220122 lib.gz OA 211120 lib.gz SEQ 220123 lib SIMPLE 211120 lib.gz} {
+    lappend files $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_$date.$suffix
   }
 }
 lappend files $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib

@@ -221,7 +221,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The SRAM pins share only the register trees' root with the registers that feed their inputs, so 5% OCV on the unshared paths costs about 19.8 ps of hold on at least 888 macro inputs, in both modes.
      - medium
      - The flow's hold repair sees the same OCV. The clock stage of sram-tree-1 added 1,811 hold buffers against 1,502 in clock-schedule-1 on the same placement, and hold passed at sign-off (+5.5 ps at FF) and flat.
-     - sign-off's hold at FF and flow/flat_timing.tcl (sram-tree-1: both pass; release-7: +0.25 ps at FF at sign-off, and -2.2 ps flat in shift on converter_data[102], a port path outside the SRAMs, open); hold buffer share in flow/check_cells.tcl (release-7: 2.58%)
+     - sign-off's hold at FF and flow/flat_timing.tcl (sram-tree-1: both pass; release-8: +0.27 ps at FF at sign-off and +0.3 ps flat in both modes, on converter_data[102], a port path outside the SRAMs; the SRAM inputs +12.3 ps at FF flat); hold buffer share in flow/check_cells.tcl (release-8: 2.58%)
    * - T18
      - The late-leaf step lost the 50 um bound of the fifth attempt, and in clock-trunk-1 an unbounded move hung leaves on a 120 um net and put 270 sinks at up to 372 ps.
      - medium

@@ -131,7 +131,7 @@ integration-timing: $(TIMING_INPUT_FILES)
 	failed=0; \
 	for session in $(subst :,_,$(INTEGRATION_SESSIONS)); do \
 	  log=$(TIMING_RUNS)/integration/$$session.log; \
-	  grep -E "^(inputs|clock|group) |FAIL$$" $$log | tee -a $(TIMING_RUNS)/integration.log; \
+	  grep -E "^(inputs|clock|insertion|group) |FAIL$$" $$log | tee -a $(TIMING_RUNS)/integration.log; \
 	  tail -n 1 $$log | grep -qx "INTEGRATION DONE" || { echo "$$session: no result FAIL" | tee -a $(TIMING_RUNS)/integration.log; failed=1; }; \
 	done; \
 	test $$failed -eq 0

@@ -87,7 +87,26 @@ Both slices are the same layout, so each clock's insertion inside them is the sa
      - 20.1 ps
      - 147.7, 109.4, 90.2 ps
 
-At FF sign-off measures only the mean at the port registers, and the port registers lie within 8.5 ps of it on clk_core, 12.0 ps on clk_converter, 2.9 ps on clk_baseband and 12.8 ps on clk_ring (release-8). Insertion over all sinks and skew at FF have not been measured on any clock, because the clock report times SS only.
+At FF the port registers lie within 8.5 ps of the mean on clk_core, 12.0 ps on clk_converter, 2.9 ps on clk_baseband and 12.8 ps on clk_ring at sign-off (release-8). Insertion and spread at FF over every sink, flat through the routed tiles, come from ``make integration-timing`` on the same netlists and parasitics. Its SS figures equal the clock report's.
+
+.. list-table:: Insertion at FF over every sink, flat through the routed tiles (release-8)
+   :header-rows: 1
+
+   * - Clock
+     - Insertion at FF, min to max (mean)
+     - Spread at FF
+   * - clk_core
+     - 179.1 to 228.9 ps (206.5 ps)
+     - 49.8 ps
+   * - clk_converter
+     - 65.1 to 82.3 ps (77.1 ps)
+     - 17.2 ps
+   * - clk_baseband
+     - 90.2 to 95.8 ps (93.1 ps)
+     - 5.6 ps
+   * - clk_ring
+     - 77.4 to 96.0 ps (90.2 ps)
+     - 18.6 ps
 
 Core clock
 ~~~~~~~~~~

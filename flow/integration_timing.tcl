@@ -101,16 +101,22 @@ foreach clock {clk_core clk_converter clk_baseband clk_ring} {
   set mean [sta::time_sta_ui [lindex [dict values $means] 0]]
   set low 1e9
   set high -1e9
+  set first 1e9
+  set last -1e9
   set count 0
   dict for {pin corners} $pins {
+    set arrival [sta::time_sta_ui [lindex [dict values $corners] 0]]
+    set first [expr {min($first, $arrival)}]
+    set last [expr {max($last, $arrival)}]
     if {![dict exists $port_registers [sta::get_full_name [$pin instance]]]} {
       continue
     }
-    set arrival [sta::time_sta_ui [lindex [dict values $corners] 0]]
     set low [expr {min($low, $arrival - $mean)}]
     set high [expr {max($high, $arrival - $mean)}]
     incr count
   }
+  puts [format "insertion %s %s %s: %.1f to %.1f ps over every sink, spread %.1f ps" \
+    $clock $mode $process $first $last [expr {$last - $first}]]
   if {$count == 0} {
     puts [format "clock %s %s %s: mean %.1f ps over %d registers, no interface port register" \
       $clock $mode $process $mean [dict size $pins]]

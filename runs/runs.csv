@@ -76,5 +76,5 @@ sram-tree-1,2026-12-23,stowage_dfe,sign-off (partial),12.5,0,5.5,0,,7895.5,,19d7
 release-7,2026-12-23,stowage_dfe,sign-off,2.7,0,0.25,0,0,7898.8,49797,19d7bd2,"make signoff from a fresh clone of 19d7bd2, sign-off steps again at eb4eb4c after the tile power record (first pass: tile record fail 6.68 against 6.53 mW); SIGNOFF PASS both levels; CLOCKS PASS: clk_core 264.0 to 325.7 ps, skew 61.8 ps, SRAM pins -4.9 to +8.8 ps, accumulators -15.0 to +12.5 ps; FLAT FAIL hold -2.2 ps at FF in shift on converter_data[102]; release 1.3"
 ci-12,2026-12-23,processing_tile,global placement,,,,,,,,f6ef40b,".ci/run from a fresh clone with an empty HOME passes in 8 min 14 s, with the sixth clock attempt's flow"
 release-8,2026-12-23,stowage_dfe,sign-off,2.7,0,0.27,0,0,7898.8,49797,d316ffd,"make signoff from a fresh clone of d316ffd (flat timing counts every register in the shift mean), 2 h 59 min at eight flow threads; SIGNOFF PASS both levels, also with --release; FLAT PASS: hold +0.3 ps at FF in both modes on converter_data[102]; CLOCKS PASS: clk_core 264.0 to 325.7 ps, skew 61.8 ps; every project step passed; release 1.4"
-integration-8,2026-12-23,stowage_dfe,flat timing,,,,,,,,eed050f,"make integration-timing on release-8 sign-off netlists and parasitics; first run failed in the FF sessions (two SIMPLE RVT FF Liberty files matched a pattern), run again with named files: delay-line read +17.1 ps at SS, SRAM inputs +12.3 ps hold at FF, accumulators +119.8 ps setup and +11.6 ps hold"
+integration-8,2026-12-23,stowage_dfe,flat timing,,,,,,,,eed050f,"make integration-timing on release-8 sign-off netlists and parasitics; first run failed in the FF sessions (two SIMPLE RVT FF Liberty files matched a pattern), run again with named files: delay-line read +17.1 ps at SS, SRAM inputs +12.3 ps hold at FF, accumulators +119.8 ps setup and +11.6 ps hold; run again with the insertion lines: clk_core 179.1 to 228.9 ps at FF, SS figures equal to the clock report"
 ci-13,2026-12-23,processing_tile,global placement,,,,,,,,490a0af,".ci/run from a fresh clone with an empty HOME passes in 9 min 4 s, after release-8 (flat timing change, integration-timing target, empty pending list)"

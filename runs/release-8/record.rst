@@ -111,7 +111,7 @@ Integration figures
    group delay_line_read setup func SS, read from the SRAMs: slack +17.1 ps
    group accumulator setup func SS, out of the accumulators: slack +30.6 ps
 
-The full output is quoted in doc/integration.rst.
+A later version of the script also prints each clock's insertion over every sink. It was run again on the same inputs, and its SS figures equal the clock report's (clk_core 264.0 to 325.7 ps), and at FF clk_core spans 179.1 to 228.9 ps. The figures are in doc/integration.rst.
 
 What stays thin
 ---------------

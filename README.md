@@ -19,7 +19,7 @@ All from run release-8 (commit d316ffd) on sign-off's netlists and extracted par
 | Delay-line read in one cycle (218 ps access) | +17.1 ps at SS flat with no clock offset | release-8, make integration-timing | met |
 | Accumulator add and bypass in one cycle | +119.8 ps into the accumulators and +216.5 ps on the bypass at SS flat, with no clock offset | release-8, make integration-timing | met |
 | Converter input 1.8 ns, baseband 0.69 ns in and out, ring 4 ns | timed at sign-off with setup met, port registers within the skew that sign-off allows | release-8 | met |
-| Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | clk_core 264.0 to 325.7 ps flat, skew 61.8 ps, every sink within the plan's 335 ps; clk_converter, clk_baseband and clk_ring at most 165.9 ps, skew at most 22.7 ps | release-8 clock report | met |
+| Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | clk_core 264.0 to 325.7 ps flat at SS, skew 61.8 ps, every sink within the plan's 335 ps (179.1 to 228.9 ps at FF); clk_converter, clk_baseband and clk_ring at most 165.9 ps, skew at most 22.7 ps | release-8 clock report and make integration-timing | met |
 | Skew schedule, routed arrivals at SS within 15 ps of plan | delay-line SRAM pins -4.9 to +8.8 ps, accumulators -15.0 to +12.5 ps from their 0 ps plan, none of 292 outside | release-8 clock report | met |
 | Slew, capacitance and fanout | every pin within its limit | release-8 sign-off | met |
 | Hold buffers under 10% of cell area | tile 0.60%, top 2.58% | release-8 | met |

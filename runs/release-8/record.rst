@@ -116,4 +116,4 @@ A later version of the script also prints each clock's insertion over every sink
 What stays thin
 ---------------
 
-The top's hold at FF has 0.27 ps of margin at sign-off and 0.3 ps flat, both on the converter input converter_data[102]. The accumulators' earliest register sits at -15.0 ps, on the edge of the 15 ps window. Both results rest on the placement reproducing, which it did again here at eight threads.
+The top's hold at FF has 0.27 ps of margin at sign-off and 0.3 ps flat, both on the converter input converter_data[102]. That path holds only the port buffer (input186, BUFx2 RVT, 16.9 ps at FF) before its RVT port register, whose clock comes at 84.7 ps against the 77.1 ps mean that the input counts from, so the flow's hold repair added no delay cell to it. The scan inputs got their margin by arriving 30 ps early for hold in the flow's own mode, and the converter inputs could take the same. That changes the floorplan stage's inputs and needs a full rebuild, which this run did not try. The accumulators' earliest register sits at -15.0 ps, on the edge of the 15 ps window. Both results rest on the placement reproducing, which it did again here at eight threads.

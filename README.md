@@ -44,7 +44,7 @@ Closed:
 - The hand-off views (make handoff) of the release run: GDS, netlists, SPEF from sign-off's extraction, LEF and Liberty of both levels in three corners, SDC of both modes, scan chains, the skew schedule and the pin order. The integration notes take their figures from release-8, the path slacks and port-register spread through `make integration-timing`.
 
 Open or thin, none of them pending at sign-off:
-- The top's hold at FF has 0.27 ps of margin at sign-off and 0.3 ps flat, on converter_data[102]. The earliest accumulator is at -15.0 ps, on the edge of its 15 ps window. Neither leaves room for a change of placement, and both rest on the placement reproducing at eight threads, as it did in release-8.
+- The top's hold at FF has 0.27 ps of margin at sign-off and 0.3 ps flat, on converter_data[102]. The earliest accumulator is at -15.0 ps, on the edge of its 15 ps window. Neither leaves room for a change of placement, and both rest on the placement reproducing at eight threads, as it did in release-8. The converter input has only its port buffer before the port register, and an early hold arrival for the converter inputs in the flow's own mode, as the scan inputs have, would give hold repair room there (runs/release-8).
 - Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5.
 - The bench's twelve runs take close to the command's 40 s aim: 37.0 s in release-8's sign-off of the top (32.5 s for the tile's), and 45 s in mutants-5 on a shared machine.
 - The DRC deck ran on sampled windows only (231 of 1,152 at the top, 36 of 96 in the tile), and the kit has no LVS deck, so LVS traces the metal to the cells' pins.

@@ -63,10 +63,19 @@ if {$::sdc_mode eq "shift"} {
 }
 
 # CONVERTER INTERFACE
+# The converter port registers are clocked up to 12 ps after the clock's mean at FF, and only a
+# port buffer stands before each. Sign-off read converter_data[102] at +0.3 ps of hold where the
+# flow's repair had left at least its 10 ps margin (release-8). In the flow's mode the converter
+# inputs therefore arrive 20 ps early, so that hold repair leaves that margin at the port registers.
+if {$::sdc_mode eq "flow"} {
+  set converter_input_min -20
+} else {
+  set converter_input_min 0
+}
 set outside [at_mean_arrival clk_converter]
 set converter_inputs [get_ports {converter_valid converter_data[*]}]
 set_input_delay {*}$outside -max $converter_input $converter_inputs
-set_input_delay {*}$outside -min 0 $converter_inputs
+set_input_delay {*}$outside -min $converter_input_min $converter_inputs
 
 # BASEBAND INTERFACE
 set outside [at_mean_arrival clk_baseband]

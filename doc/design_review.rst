@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Rows T9 to T14 come from the same kind of review of three more changes: clock gate clones split again when over 30 registers, twice the minimum spacing on the trunk nets, and a 10 ps late-leaf margin with donors within 50 um for leaves that drive clock gates. It found no fault in the first two. Rows T15 to T19 come from the same kind of review of the sixth attempt: clock gates of their own on a tree of fixed shape for the 12 delay-line SRAM pins, a delay stage in front of the spaced trunk and the flat mean read with a route bias. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Rows T9 to T14 come from the same kind of review of three more changes: clock gate clones split again when over 30 registers, twice the minimum spacing on the trunk nets, and a 10 ps late-leaf margin with donors within 50 um for leaves that drive clock gates. It found no fault in the first two. Rows T15 to T19 come from the same kind of review of the sixth attempt: clock gates of their own on a tree of fixed shape for the 12 delay-line SRAM pins, a delay stage in front of the spaced trunk and the flat mean read with a route bias. Row T20 comes from the same kind of review of two margins for release 1.5: converter inputs that arrive 20 ps early for hold in the flow's mode, and hold swaps on the routed database that may not take the worst setup slack below 10 ps. It found no fault in the first. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +232,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The plan now gives 46 um and 24.6 ps.
      - reading of the plan against release-4's clock report
+   * - T20
+     - The setup swaps on the routed database took only failing paths and paths through tile pins, so the top's worst path entered the hold swaps at +9.3 ps (release-8). Under the new rule no swap may then lower it at all. A hold path whose only gain is a swap that costs that path 0.1 ps keeps its flow slack under 8 ps, and sign-off reads some clock leaves up to 10 ps later than the flow.
+     - medium
+     - Every path at the top under 10 ps of setup slack now takes SLVT twins before the hold swaps, so they start at 10 ps or more. On release-8's routed database that took the worst setup from +9.3 to +17.1 ps with 22 swaps, and the hold swaps then kept 51 of 116 (49 of 114 before) and left it at +17.1 ps (eco-top-5).
+     - eco-top-5; sign-off's setup at SS and hold at FF in both modes in the release run

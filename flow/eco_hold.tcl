@@ -1,11 +1,12 @@
 # Threshold swaps for slew and setup first (flow/eco.tcl), on the same extracted route.
 source $::env(PROJECT_ROOT)/flow/eco.tcl
 
-# SETUP MARGIN AT THE TILES
+# SETUP MARGIN
 # The top reads a tile through its timing view, which leaves out the derate on the tile's own
 # clock, and flat timing through the routed tile reads some such paths lower than the top does,
-# one by more than 10 ps (eco-top-4). Paths that pass a tile pin and have less than
-# ECO_SETUP_TARGET take SLVT twins for every cell, as in flow/eco.tcl, for up to three rounds.
+# one by more than 10 ps (eco-top-4). The hold swaps below also need room in setup. Every path
+# with less than ECO_SETUP_TARGET takes SLVT twins for every cell, as in flow/eco.tcl, for up
+# to three rounds.
 set setup_target $::env(ECO_SETUP_TARGET)
 proc tile_pin {pin} {
   set cell [get_cells -quiet -of_objects $pin]
@@ -13,28 +14,25 @@ proc tile_pin {pin} {
 }
 for {set round 1} {$round <= 3} {incr round} {
   set ends [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 2000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
   set insts {}
   set tile_ends 0
   foreach end $ends {
     set pins [[$end path] pins]
     set through_tile 0
     foreach pin $pins {
-      if {[string first / [get_full_name $pin]] >= 0 && [tile_pin $pin]} {
-        set through_tile 1
+      if {[string first / [get_full_name $pin]] < 0} {
+        continue
       }
-    }
-    if {!$through_tile} {
-      continue
-    }
-    incr tile_ends
-    foreach pin $pins {
-      if {[string first / [get_full_name $pin]] >= 0} {
+      if {[tile_pin $pin]} {
+        set through_tile 1
+      } else {
         lappend insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
       }
     }
-  }
-  if {$tile_ends == 0} {
-    break
+    incr tile_ends $through_tile
   }
   lassign [slvt_cell_count] slvt total
   if {$slvt > 0.24 * $total} {
@@ -45,11 +43,12 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach inst [lsort -unique $insts] {
     incr swapped [swap_to_slvt $inst]
   }
-  puts "eco: setup round $round, $tile_ends endpoints through a tile pin under $setup_target ps, $swapped cells swapped to SLVT"
+  puts "eco: setup round $round, [llength $ends] endpoints under $setup_target ps ($tile_ends through a tile pin), $swapped cells swapped to SLVT"
   if {$swapped == 0} {
     break
   }
 }
+report_worst_slack -max -digits 1
 
 # The cell of the same function and drive at another threshold, when its outline and pins are
 # the same
@@ -96,9 +95,10 @@ proc vt_twin {master vt} {
 # ECO_HOLD_SETUP_FLOOR only, and a flop only while its own inputs keep ECO_HOLD_INPUT_FLOOR of
 # hold slack, because a slower flop needs a longer hold time. The capturing flop is tried last at
 # the other thresholds, whose hold times differ by edge and slew. A swap is kept when the path
-# gains and neither the worst nor the total negative hold slack nor the worst setup slack gets
-# lower. A slower cell can lose, since its slower edge lengthens the hold time of the flop that
-# it drives. The rounds end when one no longer lowers the count of paths under the target,
+# gains, neither the worst nor the total negative hold slack gets lower, and the worst setup slack
+# stays at or above ECO_SETUP_TARGET or does not get lower. With any positive setup slack let
+# through, the swaps took the worst setup path from +9.3 to +2.7 ps (release-8). A slower cell
+# can lose, since its slower edge lengthens the hold time of the flop that it drives. The rounds end when one no longer lowers the count of paths under the target,
 # because later swaps only trade paths near the target for each other (route-top-4).
 set hold_target $::env(ECO_HOLD_TARGET)
 set setup_floor $::env(ECO_HOLD_SETUP_FLOOR)
@@ -207,7 +207,7 @@ for {set round 1} {$round <= 10} {incr round} {
       set setup_after [worst_slack -max]
       if {[get_property $end_pin slack_min] > $end_before && [worst_slack -min] >= $hold_before
           && [total_negative_slack -min] >= $hold_total_before
-          && ($setup_after >= $setup_before || $setup_after >= 0)} {
+          && ($setup_after >= $setup_before || $setup_after >= $setup_target)} {
         incr round_kept
         break
       }

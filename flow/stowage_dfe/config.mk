@@ -100,8 +100,8 @@ export TILE_CLOCK_SINKS        = 6627
 export TILE_CLOCK_MEAN         = 150
 
 # ECO
-# After the threshold swaps for slew and setup, the top swaps cells on paths through tile pins
-# under ECO_SETUP_TARGET to SLVT and swaps thresholds for hold (flow/eco_hold.tcl), then routes
+# After the threshold swaps for slew and setup, the top swaps cells on every path under
+# ECO_SETUP_TARGET to SLVT and swaps thresholds for hold (flow/eco_hold.tcl), then routes
 # again the nets of router V1 cuts under the deck's corner rule (flow/eco_route.tcl).
 export PRE_FILLCELL_TCL     = $(PROJECT_ROOT)/flow/eco_hold.tcl
 export ECO_HOLD_TARGET      = 8

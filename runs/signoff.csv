@@ -18,11 +18,11 @@ stowage_dfe,core_area_um2,109344
 stowage_dfe,die_area_um2,112393
 stowage_dfe,excepted_endpoints,1660
 stowage_dfe,exceptions,6
-stowage_dfe,hold_slack_ns,0.003258
+stowage_dfe,hold_slack_ns,0.000271
 stowage_dfe,max_delays_ns,16.2079
 stowage_dfe,period_ns,0.8889
 stowage_dfe,power_mw,112.55
-stowage_dfe,setup_slack_ns,0.000293
+stowage_dfe,setup_slack_ns,0.002744
 stowage_dfe,synth_cells,46716
-stowage_dfe,timed_endpoints,44064
+stowage_dfe,timed_endpoints,44128
 stowage_dfe,wire_length_um,562631

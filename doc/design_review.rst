@@ -221,7 +221,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The SRAM pins share only the register trees' root with the registers that feed their inputs, so 5% OCV on the unshared paths costs about 19.8 ps of hold on at least 888 macro inputs, in both modes.
      - medium
      - The flow's hold repair sees the same OCV. The clock stage of sram-tree-1 added 1,811 hold buffers against 1,502 in clock-schedule-1 on the same placement, and hold passed at sign-off (+5.5 ps at FF) and flat.
-     - sign-off's hold at FF and flow/flat_timing.tcl (sram-tree-1: both pass; release-8: +0.27 ps at FF at sign-off and +0.3 ps flat in both modes, on converter_data[102], a port path outside the SRAMs; the SRAM inputs +12.3 ps at FF flat); hold buffer share in flow/check_cells.tcl (release-8: 2.58%)
+     - sign-off's hold at FF and flow/flat_timing.tcl (sram-tree-1: both pass; release-8: +0.27 ps at FF at sign-off and +0.3 ps flat in both modes, on converter_data[102], a port path outside the SRAMs; the SRAM inputs +12.3 ps at FF flat; release-9: +6.3 ps at sign-off and +2.6 ps flat, the SRAM inputs +14.0 ps); hold buffer share in flow/check_cells.tcl (release-8: 2.58%, release-9: 2.60%)
    * - T18
      - The late-leaf step lost the 50 um bound of the fifth attempt, and in clock-trunk-1 an unbounded move hung leaves on a 120 um net and put 270 sinks at up to 372 ps.
      - medium
@@ -236,4 +236,4 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The setup swaps on the routed database took only failing paths and paths through tile pins, so the top's worst path entered the hold swaps at +9.3 ps (release-8). Under the new rule no swap may then lower it at all. A hold path whose only gain is a swap that costs that path 0.1 ps keeps its flow slack under 8 ps, and sign-off reads some clock leaves up to 10 ps later than the flow.
      - medium
      - Every path at the top under 10 ps of setup slack now takes SLVT twins before the hold swaps, so they start at 10 ps or more. On release-8's routed database that took the worst setup from +9.3 to +17.1 ps with 22 swaps, and the hold swaps then kept 51 of 116 (49 of 114 before) and left it at +17.1 ps (eco-top-5).
-     - eco-top-5; sign-off's setup at SS and hold at FF in both modes in the release run
+     - eco-top-5; sign-off's setup at SS and hold at FF in both modes (release-9: +12.4 ps and +6.3 ps, with 33 hold swaps kept of 61)

@@ -3,7 +3,7 @@ Integration notes
 
 Stowage-DFE is one hard block, placed twice on the chip, one slice for each antenna pair. Both slices are the same GDS and differ only in their ring_node_id strap. Each slice holds its top level (stowage_dfe) with 16 SRAM macros and four copies of the hardened processing tile. The ports, the register map and the behaviour at the ports are given in "Stowage-DFE interface", and these notes cover what the chip needs beyond that.
 
-The hand-off is release 1.4, run release-8: one ``make signoff`` from a fresh clone of commit d316ffd with an empty build folder and a pinned thread count. The tile and the top both give SIGNOFF PASS, also under ``signoff run --release``, and every check of the project's own passes, flat timing and the clock report among them. Every measured figure below is release-8's.
+The hand-off is release 1.5, run release-9: one ``make signoff`` from a fresh clone of commit 5336e8c with an empty build folder and a pinned thread count. The tile and the top both give SIGNOFF PASS, also under ``signoff run --release``, and every check of the project's own passes, flat timing and the clock report among them. Every measured figure below is release-9's.
 
 Placement on the chip
 ---------------------
@@ -16,7 +16,7 @@ Each slice is 238.14 x 471.96 um. It needs these from the chip:
 - a place on the register ring and a ring_node_id strap,
 - supply bumps over its M9 straps (see Power), and the scan ports on the chip's test access.
 
-The keep-out holds a placement blockage and an obstruction on every routing and cut layer, power grid included, and the rows stop at its east edge. flow/check_floorplan.tcl finds it empty of cells, routing and grid in the final database of release-8. The PLL and its wiring may therefore use the whole square. The slice's LEF, however, obstructs all layers over the whole outline, keep-out included, so the chip's placer and router must be told that the square is free.
+The keep-out holds a placement blockage and an obstruction on every routing and cut layer, power grid included, and the rows stop at its east edge. flow/check_floorplan.tcl finds it empty of cells, routing and grid in the final database of release-9. The PLL and its wiring may therefore use the whole square. The slice's LEF, however, obstructs all layers over the whole outline, keep-out included, so the chip's placer and router must be told that the square is free.
 
 Signal routing inside the slice stays on M1 to M7, and the tiles are fed by M7 straps inside the slice. The supply pins are the M9 straps. Both slices should be placed unrotated (R0). A mirrored copy would put the keep-out at the south-east corner and reverse both buses along their edges.
 
@@ -43,7 +43,7 @@ The four clocks are asynchronous to each other. All crossings between them are s
 
 Both slices are the same layout, so each clock's insertion inside them is the same. The chip's tree balances the two entry pins of a clock, and the slice's insertion adds to that. The port budgets count from the mean arrival at the slice's port registers, so that mean is the figure to balance the interfaces with. The slice's Liberty views time each port from its clock pin and so include it.
 
-.. list-table:: Clock entry and insertion. Flat figures at SS from the clock report of release-8 on sign-off's netlists and parasitics. Means over the clock's registers at the top, as the port budgets count them, from the sign-off of release-8.
+.. list-table:: Clock entry and insertion. Flat figures at SS from the clock report of release-9 on sign-off's netlists and parasitics. Means over the clock's registers at the top, as the port budgets count them, from the sign-off of release-9.
    :header-rows: 1
 
    * - Clock
@@ -59,61 +59,61 @@ Both slices are the same layout, so each clock's insertion inside them is the sa
      - chip PLL
      - west edge, M4, y 235.404 um
      - 34,718
-     - 264.0 to 325.7 ps (303.4 ps)
-     - 61.8 ps
-     - 290.1, 230.1, 200.2 ps
+     - 263.5 to 324.6 ps (305.4 ps)
+     - 61.2 ps
+     - 290.8, 230.7, 200.7 ps
    * - clk_converter
      - 245.76 MHz
      - converter PLL
      - south edge, M5, between converter_data[62] and [63]
      - 1,177
-     - 108.0 to 130.7 ps (124.6 ps)
-     - 22.7 ps
-     - 124.6, 93.4, 77.1 ps
+     - 103.2 to 131.7 ps (124.5 ps)
+     - 28.4 ps
+     - 124.5, 93.4, 77.3 ps
    * - clk_baseband
      - 800 MHz
      - baseband fabric
      - north edge, M5, between baseband_data[27] and [28]
      - 169
-     - 156.4 to 165.9 ps (161.6 ps)
-     - 9.5 ps
-     - 161.6, 115.8, 93.1 ps
+     - 156.7 to 166.0 ps (161.8 ps)
+     - 9.3 ps
+     - 161.8, 116.0, 93.3 ps
    * - clk_ring
      - 100 MHz
      - register ring
      - west edge, M4, y 419.724 um
      - 177
-     - 135.3 to 155.4 ps (147.7 ps)
-     - 20.1 ps
-     - 147.7, 109.4, 90.2 ps
+     - 135.3 to 155.4 ps (147.8 ps)
+     - 20.0 ps
+     - 147.8, 109.5, 90.3 ps
 
-At FF the port registers lie within 8.5 ps of the mean on clk_core, 12.0 ps on clk_converter, 2.9 ps on clk_baseband and 12.8 ps on clk_ring at sign-off (release-8). Insertion and spread at FF over every sink, flat through the routed tiles, come from ``make integration-timing`` on the same netlists and parasitics. Its SS figures equal the clock report's.
+At FF the port registers lie within 9.5 ps of the mean on clk_core, 13.4 ps on clk_converter, 2.8 ps on clk_baseband and 12.9 ps on clk_ring at sign-off (release-9). Insertion and spread at FF over every sink, flat through the routed tiles, come from ``make integration-timing`` on the same netlists and parasitics. Its SS figures equal the clock report's.
 
-.. list-table:: Insertion at FF over every sink, flat through the routed tiles (release-8)
+.. list-table:: Insertion at FF over every sink, flat through the routed tiles (release-9)
    :header-rows: 1
 
    * - Clock
      - Insertion at FF, min to max (mean)
      - Spread at FF
    * - clk_core
-     - 179.1 to 228.9 ps (206.5 ps)
-     - 49.8 ps
+     - 179.3 to 225.4 ps (208.6 ps)
+     - 46.1 ps
    * - clk_converter
-     - 65.1 to 82.3 ps (77.1 ps)
-     - 17.2 ps
+     - 63.9 to 82.8 ps (77.3 ps)
+     - 18.9 ps
    * - clk_baseband
-     - 90.2 to 95.8 ps (93.1 ps)
-     - 5.6 ps
+     - 90.5 to 95.9 ps (93.3 ps)
+     - 5.4 ps
    * - clk_ring
-     - 77.4 to 96.0 ps (90.2 ps)
-     - 18.6 ps
+     - 77.4 to 96.0 ps (90.3 ps)
+     - 18.5 ps
 
 Core clock
 ~~~~~~~~~~
 
 clk_core (1.125 GHz) comes from the chip PLL and enters on the west edge level with the middle of the tile column (see "Stowage-DFE plan", section Clock tree). One buffer at the port drives two delay stages and a trunk of equal branches to the four tile clock pins, and the top's register trees start behind four delay stages beside it. The 12 delay-line SRAM clock pins have clock gates of their own on a tree of fixed shape from the register trees' root.
 
-Flat through the routed tiles, the sinks are reached from 264.0 to 325.7 ps at SS (release-8), within the specification's 350 ps and the plan's 335 ps, and the skew is 61.8 ps against 80 ps. The chip should balance the slices on the mean that the port budgets count from, 290.1 ps at SS in release-8.
+Flat through the routed tiles, the sinks are reached from 263.5 to 324.6 ps at SS (release-9), within the specification's 350 ps and the plan's 335 ps, and the skew is 61.2 ps against 80 ps. The chip should balance the slices on the mean that the port budgets count from, 290.8 ps at SS in release-9.
 
 Resets
 ------
@@ -191,7 +191,7 @@ The slices sit on the chip's register ring in series. The ring master keeps one 
 Scan
 ----
 
-The slice has 16 scan chains, each inside one clock domain. The tiles' four chains each are linked into the core chains, so the tile flops count in the lengths below. Chain k runs from scan_in[k] to scan_out[k]. ASAP7's scan flops have only an inverting output, so a chain of odd length returns its data inverted at scan_out. The reset synchronizers' flops keep their asynchronous clear and are on no chain. The lengths are those that the scan shift simulation measures from scan_in to scan_out through all 16 chains of release-8 with the routed tiles in place. The chain lists are handed over with the flops of each chain in order.
+The slice has 16 scan chains, each inside one clock domain. The tiles' four chains each are linked into the core chains, so the tile flops count in the lengths below. Chain k runs from scan_in[k] to scan_out[k]. ASAP7's scan flops have only an inverting output, so a chain of odd length returns its data inverted at scan_out. The reset synchronizers' flops keep their asynchronous clear and are on no chain. The lengths are those that the scan shift simulation measures from scan_in to scan_out through all 16 chains of release-9 with the routed tiles in place. The chain lists are handed over with the flops of each chain in order.
 
 .. list-table::
    :header-rows: 1
@@ -286,19 +286,19 @@ The static IR-drop limit is 3% of 0.7 V per rail at TT, shared between the level
      - 0.5% (3.5 mV)
      - 0.30% (2.10 mV)
      - 0.30% (2.09 mV)
-     - release-8
+     - release-9
    * - stowage_dfe
      - 2.5% (17.5 mV)
      - 2.09% (14.6 mV)
      - 1.65% (11.5 mV)
-     - release-8
+     - release-9
    * - Slice
      - 3.0% (21 mV)
      - at most 2.39%
      - at most 1.95%
      - sum of the two
 
-The worst VDD drop is at the delay-line macro of bank 0 in column 0, beside the keep-out, which takes away its nearest bump. A slice draws 113.9 mW at TT on the bench's workload (release-8), so the two draw 227.9 mW. Of a slice's power, the top's own cells take 17.8 mW, the four tiles 26.7 mW (6.68 mW each) and the 16 SRAMs 69.4 mW. Sign-off counts each SRAM at its Liberty figure plus the 2.5 mW for a 256x64 and 4 mW for a 256x128 that the plan states. The activity comes from a simulation without cell delays, so glitch power is left out.
+The worst VDD drop is at the delay-line macro of bank 0 in column 0, beside the keep-out, which takes away its nearest bump. A slice draws 114.0 mW at TT on the bench's workload (release-9), so the two draw 227.9 mW. Of a slice's power, the top's own cells take 17.8 mW, the four tiles 26.7 mW (6.68 mW each) and the 16 SRAMs 69.4 mW. Sign-off counts each SRAM at its Liberty figure plus the 2.5 mW for a 256x64 and 4 mW for a 256x128 that the plan states. The activity comes from a simulation without cell delays, so glitch power is left out.
 
 What rests on the SRAM model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -335,7 +335,7 @@ The skew schedule (skew_schedule.tsv) lists each scheduled group or macro clock 
      - add into the accumulator register and bypass into the issue register
      - placed slack of +58 ps needs no late accumulator clock
 
-The routed figures below are the worst path of each kind, timed flat through the routed tiles on sign-off's netlists, parasitics and constraints of release-8 by ``make integration-timing`` (flow/integration_timing.tcl), in func at SS and FF and in shift at FF. With both offsets at 0 ps, the slack with the offset equals the slack without it. The hold figures are the same in func and shift, and the worst hold into and out of the accumulators is on a scan link (SI pin). The arrivals are from the clock report of release-8 at SS, against the clk_core mean of 303.4 ps.
+The routed figures below are the worst path of each kind, timed flat through the routed tiles on sign-off's netlists, parasitics and constraints of release-9 by ``make integration-timing`` (flow/integration_timing.tcl), in func at SS and FF and in shift at FF. With both offsets at 0 ps, the slack with the offset equals the slack without it. The hold figures are the same in func and shift, and the worst hold into and out of the accumulators is on a scan link (SI pin). The arrivals are from the clock report of release-9 at SS, against the clk_core mean of 305.4 ps.
 
 .. list-table::
    :header-rows: 1
@@ -345,15 +345,15 @@ The routed figures below are the worst path of each kind, timed flat through the
      - Hold margin at FF that the offset leaves
      - Routed arrival at SS against plan
    * - delay_line_read
-     - +17.1 ps on the read, +210.2 ps into the SRAM inputs
-     - +191.0 ps on the read, +12.3 ps into the SRAM inputs
-     - -4.9 to +8.8 ps, none of 12 pins outside 15 ps
+     - +53.0 ps on the read, +213.6 ps into the SRAM inputs
+     - +194.7 ps on the read, +14.0 ps into the SRAM inputs
+     - -6.1 to +7.7 ps, none of 12 pins outside 15 ps
    * - accumulator
      - +119.8 ps into the accumulator registers, +216.5 ps on the bypass, +30.6 ps from the accumulators into the metric
      - +11.6 ps into the accumulators, +16.1 ps on the bypass, +11.5 ps out of the accumulators
-     - -15.0 to +12.5 ps, none of 280 registers outside 15 ps
+     - -12.2 to +9.4 ps, none of 280 registers outside 15 ps
 
-Every routed arrival is within 15 ps of its plan in release-8, and every path of both groups passes at SS and FF there, at sign-off and flat.
+Every routed arrival is within 15 ps of its plan in release-9, and every path of both groups passes at SS and FF there, at sign-off and flat.
 
 An early SRAM clock takes from the setup of the SRAM inputs and the hold of the read, and a late accumulator clock from the setup out of the accumulators and the hold into them.
 

@@ -716,7 +716,7 @@ The routed trial of these changes on release-5's placement, sram-tree-1, gave th
 
 The clean run of the sixth attempt therefore takes a second trunk stage, which added 19.5 ps at the pins in sram-tree-1 and moves the accumulators by 4.6 ps against the window, to about -13.4 to +14.1 ps. It also takes the tree's reading corrected by that run's differences, the trim of the SRAM tree's middle buffer, the 10 ps margin for gated leaves and far registers on the nearest on-time leaf's net. At the tree of that run the receive gate's leaf read under 10 ps late, so those 16 registers can stay over 335 ps.
 
-The clean run of commit 19d7bd2, release-7, gave clk_core 264.0 to 325.7 ps flat with 61.8 ps of skew and a mean of 303.4 ps. The delay-line SRAM pins came at -4.9 to +8.8 ps and the accumulators at -15.0 to +12.5 ps, so every scheduled pin is inside 15 ps, the earliest accumulator on the edge. The receive registers came under 335 ps in that run. The clean run of commit d316ffd, release-8, gave the same figures, and with flat timing's port delays counted over every register in shift mode as well, every check passed. It is release 1.4.
+The clean run of commit 19d7bd2, release-7, gave clk_core 264.0 to 325.7 ps flat with 61.8 ps of skew and a mean of 303.4 ps. The delay-line SRAM pins came at -4.9 to +8.8 ps and the accumulators at -15.0 to +12.5 ps, so every scheduled pin is inside 15 ps, the earliest accumulator on the edge. The receive registers came under 335 ps in that run. The clean run of commit d316ffd, release-8, gave the same figures, and with flat timing's port delays counted over every register in shift mode as well, every check passed. It is release 1.4. Release-9 (commit 5336e8c, release 1.5) kept the floorplan, placement and tree of release-8 and changed only the hold repair's view of the converter inputs and the swaps on the routed database. Its route differed, and gave clk_core 263.5 to 324.6 ps with 61.2 ps of skew, the delay-line SRAM pins at -6.1 to +7.7 ps and the accumulators at -12.2 to +9.4 ps.
 
 Other choices were weighed with the same figures:
 

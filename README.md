@@ -2,34 +2,34 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-The design is **signed off** at release 1.4, commit d316ffd (run release-8). One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-8). `signoff run --release` then passed on both levels. Every figure below comes from release-8 unless the table names another. Releases 1.3 (commit eb4eb4c, run release-7), 1.2, 1.1 and 1.0 are superseded.
+The design is **signed off** at release 1.5, commit 5336e8c (run release-9). One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure below comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
 
-![Routed top, run release-8: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-8/final.png)
+![Routed top, run release-9: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-9/final.png)
 
 ## Targets and measured results
 
-All from run release-8 (commit d316ffd) on sign-off's netlists and extracted parasitics, unless noted.
+All from run release-9 (commit 5336e8c) on sign-off's netlists and extracted parasitics, unless noted.
 
 | Target (specification) | Measured | Run, commit | State |
 | --- | --- | --- | --- |
-| Correlator throughput, at least 3.45 updates per core cycle at full NR load | 3.4952 | release-8 bench | met |
-| First update within 9 core cycles of the resampler output, eighth context by cycle 15 | held by the latency assertions in every bench run | release-8 bench, twelve runs | met in RTL simulation |
-| Setup at SS 0.63 V 100 C with 5% OCV and 3% uncertainty | tile +9.8 ps, top +2.7 ps at sign-off; flat through the tiles +2.7 ps | release-8 sign-off and flat timing | met |
-| Hold at SS and FF, 8 ps uncertainty | tile +2.7 ps at FF; top +0.27 ps at FF, +8.8 ps at SS in both modes at sign-off; flat +0.3 ps at FF in both modes, on converter_data[102] | release-8 | met |
-| Delay-line read in one cycle (218 ps access) | +17.1 ps at SS flat with no clock offset | release-8, make integration-timing | met |
-| Accumulator add and bypass in one cycle | +119.8 ps into the accumulators and +216.5 ps on the bypass at SS flat, with no clock offset | release-8, make integration-timing | met |
-| Converter input 1.8 ns, baseband 0.69 ns in and out, ring 4 ns | timed at sign-off with setup met, port registers within the skew that sign-off allows | release-8 | met |
-| Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | clk_core 264.0 to 325.7 ps flat at SS, skew 61.8 ps, every sink within the plan's 335 ps (179.1 to 228.9 ps at FF); clk_converter, clk_baseband and clk_ring at most 165.9 ps, skew at most 22.7 ps | release-8 clock report and make integration-timing | met |
-| Skew schedule, routed arrivals at SS within 15 ps of plan | delay-line SRAM pins -4.9 to +8.8 ps, accumulators -15.0 to +12.5 ps from their 0 ps plan, none of 292 outside | release-8 clock report | met |
-| Slew, capacitance and fanout | every pin within its limit | release-8 sign-off | met |
-| Hold buffers under 10% of cell area | tile 0.60%, top 2.58% | release-8 | met |
-| SLVT at most 25% of cells | tile 10.97%, top 8.04% | release-8 | met |
-| 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 238.14 x 471.96 um at 52.6%, keep-out empty of cells, routing and grid (flow/check_floorplan.tcl) | release-8 | met |
-| Signal routing on M1 to M7 | both levels routed to zero router markers, the tile on M1 to M6, no deck marker in the windows the deck ran on (231 of 1,152 at the top, 36 of 96 in the tile), and no router V1 cut left under the corner rule by the ECO; LVS passes at both levels | release-8 | met where checked |
-| Static IR drop within 3% (tile 0.5%, top 2.5%) | tile 0.30%; top 2.09% on the worse rail | release-8 | met |
-| About 50,000 cells | tile 25,263 and top 46,716 at synthesis, four tiles | release-8 | planned size corrected in doc/plan.rst |
+| Correlator throughput, at least 3.45 updates per core cycle at full NR load | 3.4952 | release-9 bench | met |
+| First update within 9 core cycles of the resampler output, eighth context by cycle 15 | held by the latency assertions in every bench run | release-9 bench, twelve runs | met in RTL simulation |
+| Setup at SS 0.63 V 100 C with 5% OCV and 3% uncertainty | tile +9.8 ps, top +12.4 ps at sign-off; flat through the tiles +10.6 ps | release-9 sign-off and flat timing | met |
+| Hold at SS and FF, 8 ps uncertainty | tile +2.7 ps at FF; top +6.3 ps at FF, +29.6 ps at SS in both modes at sign-off; flat +2.6 ps at FF in both modes, inside tiles[2]; converter inputs at least +27.4 ps at FF | release-9 | met |
+| Delay-line read in one cycle (218 ps access) | +53.0 ps at SS flat with no clock offset | release-9, make integration-timing | met |
+| Accumulator add and bypass in one cycle | +119.8 ps into the accumulators and +216.5 ps on the bypass at SS flat, with no clock offset | release-9, make integration-timing | met |
+| Converter input 1.8 ns, baseband 0.69 ns in and out, ring 4 ns | timed at sign-off with setup met, port registers within the skew that sign-off allows | release-9 | met |
+| Insertion delay at most 350 ps, skew 80 ps, scheduled offsets at most 120 ps | clk_core 263.5 to 324.6 ps flat at SS, skew 61.2 ps, every sink within the plan's 335 ps (179.3 to 225.4 ps at FF); clk_converter, clk_baseband and clk_ring at most 166.0 ps, skew at most 28.4 ps | release-9 clock report and make integration-timing | met |
+| Skew schedule, routed arrivals at SS within 15 ps of plan | delay-line SRAM pins -6.1 to +7.7 ps, accumulators -12.2 to +9.4 ps from their 0 ps plan, none of 292 outside | release-9 clock report | met |
+| Slew, capacitance and fanout | every pin within its limit | release-9 sign-off | met |
+| Hold buffers under 10% of cell area | tile 0.60%, top 2.60% | release-9 | met |
+| SLVT at most 25% of cells | tile 10.97%, top 8.13% | release-9 | met |
+| 1:2 die at 53% starting utilization, 35 x 35 um keep-out at the south-west corner | 238.14 x 471.96 um at 52.8%, keep-out empty of cells, routing and grid (flow/check_floorplan.tcl) | release-9 | met |
+| Signal routing on M1 to M7 | both levels routed to zero router markers, the tile on M1 to M6, no deck marker in the windows the deck ran on (231 of 1,152 at the top, 36 of 96 in the tile), and no router V1 cut left under the corner rule by the ECO; LVS passes at both levels | release-9 | met where checked |
+| Static IR drop within 3% (tile 0.5%, top 2.5%) | tile 0.30%; top 2.09% on the worse rail | release-9 | met |
+| About 50,000 cells | tile 25,263 and top 46,716 at synthesis, four tiles | release-9 | planned size corrected in doc/plan.rst |
 
-Power at TT on the bench's workload is 6.68 mW for the tile and 113.9 mW for the slice with its four tiles and 16 SRAMs (release-8). The SRAM views are typical only, so every figure on a path through an SRAM, and the power and IR figures, are estimates.
+Power at TT on the bench's workload is 6.68 mW for the tile and 114.0 mW for the slice with its four tiles and 16 SRAMs (release-9). The SRAM views are typical only, so every figure on a path through an SRAM, and the power and IR figures, are estimates.
 
 ## What is closed and what is open
 
@@ -38,15 +38,16 @@ Closed:
 - The reference model (model/), which shows 3.495 updates per cycle and a tile queue bound of one sample at full NR load.
 - The RTL of both levels. The self-checking testbench passes all twelve runs. Sign-off's coverage and mutant bars pass and are in CI. The four-state Icarus run passes.
 - Sign-off of both levels in the release run: SIGNOFF PASS for the processing tile (26 checks) and the top (29 checks), and again under `signoff run --release`.
-- Flat timing through the routed tiles (flow/flat_timing.tcl), open in release 1.3 with -2.2 ps of hold at FF in shift. In shift the script read the constraints before it held the clock gates' SE at 0, so the port delays counted from a mean over the ungated registers alone. It now counts every register, as sign-off does, and the worst hold is +0.3 ps in both modes (runs/release-8).
-- The clock report (flow/clock_report.tcl): clk_core spans 264.0 to 325.7 ps with 61.8 ps of skew, and every scheduled pin is within 15 ps of its plan.
+- Flat timing through the routed tiles (flow/flat_timing.tcl): setup +10.6 ps at SS and hold +2.6 ps at FF in both modes, both inside tiles[2].
+- The clock report (flow/clock_report.tcl): clk_core spans 263.5 to 324.6 ps with 61.2 ps of skew, and every scheduled pin is within 15 ps of its plan.
 - The other project scripts: cell shares (flow/check_cells.tcl), floorplan, keep-out and scan chains (flow/check_floorplan.tcl), the scan shift simulation through all 20 chains (tests/scan) and the four-state simulation, each seen to fail on its bad input.
-- The hand-off views (make handoff) of the release run: GDS, netlists, SPEF from sign-off's extraction, LEF and Liberty of both levels in three corners, SDC of both modes, scan chains, the skew schedule and the pin order. The integration notes take their figures from release-8, the path slacks and port-register spread through `make integration-timing`.
+- The hand-off views (make handoff) of the release run: GDS, netlists, SPEF from sign-off's extraction, LEF and Liberty of both levels in three corners, SDC of both modes, scan chains, the skew schedule and the pin order. The integration notes take their figures from release-9, the path slacks and port-register spread through `make integration-timing`.
+- The thin margins of release 1.4. The converter inputs now arrive 20 ps early in the flow's own mode, as the scan inputs arrive 30 ps early, so the hold repair before routing gives their port registers a delay cell where needed (converter_data[102]: +0.27 ps in release-8, +49.0 ps now). The hold swaps on the routed database may no longer take the worst setup slack below 10 ps, and every path under 10 ps takes SLVT first (runs/port-hold-1, runs/eco-top-5, runs/release-9).
 
 Open or thin, none of them pending at sign-off:
-- The top's hold at FF has 0.27 ps of margin at sign-off and 0.3 ps flat, on converter_data[102]. The earliest accumulator is at -15.0 ps, on the edge of its 15 ps window. Neither leaves room for a change of placement, and both rest on the placement reproducing at eight threads, as it did in release-8. The converter input has only its port buffer before the port register, and an early hold arrival for the converter inputs in the flow's own mode, as the scan inputs have, would give hold repair room there (runs/release-8).
+- The flat hold at FF has 2.6 ps of margin, and the tile's own hold at FF 2.7 ps, on a path inside the tile (metric.product_metric into metric.compare_metric). The tile was not changed in this release.
+- The results rest on the placement and route reproducing at eight threads, as they did in release-9 for the tile and for the top up to the tree.
 - Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5.
-- The bench's twelve runs take close to the command's 40 s aim: 37.0 s in release-8's sign-off of the top (32.5 s for the tile's), and 45 s in mutants-5 on a shared machine.
 - The DRC deck ran on sampled windows only (231 of 1,152 at the top, 36 of 96 in the tile), and the kit has no LVS deck, so LVS traces the metal to the cells' pins.
 
 ## RTL freeze
@@ -65,14 +66,14 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 9 min 4 s on 15 cores in its last recorded run (ci-13, commit 490a0af), from a fresh clone with an empty HOME on an otherwise idle machine.
+It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 9 min 25 s on 15 cores in its last recorded run (ci-14, commit 5336e8c), from a fresh clone with an empty HOME, on a machine shared with a release run's global route.
 
 Other targets:
 - `make model` runs the reference model's self-test and the load model.
 - `make tile`, `make top` place each level, and `make LEVEL-STAGE` stops at a stage (synth, floorplan, gpl, place, cts, grt, route, final, gds). `make report-LEVEL` writes placed timing, the delay-line and accumulator paths, congestion and a picture.
 - `make four-state` runs the four-state Icarus simulation, and `make scan-shift-LEVEL` the scan shift simulation.
 - `make flat-timing` and `make clock-report` time both levels flat and report every clock's arrivals against constraints/skew_schedule.tsv. `make integration-timing` gives the clock means, port-register spread and scheduled groups' paths for the integration notes.
-- `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on each, tile first, and then the project's own checks and the hand-off. Its last clean run took 2 h 59 min with eight flow threads and twelve for sign-off (release-8).
+- `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on each, tile first, and then the project's own checks and the hand-off. Its last clean run took 2 h 38 min with eight flow threads and twelve for sign-off (release-9).
 - `make handoff` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC for both modes).
 
 Tools: the `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. build/ is a link to a folder outside the checkout and is not committed.

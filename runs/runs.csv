@@ -78,8 +78,8 @@ ci-12,2026-12-23,processing_tile,global placement,,,,,,,,f6ef40b,".ci/run from a
 release-8,2026-12-23,stowage_dfe,sign-off,2.7,0,0.27,0,0,7898.8,49797,d316ffd,"make signoff from a fresh clone of d316ffd (flat timing counts every register in the shift mean), 2 h 59 min at eight flow threads; SIGNOFF PASS both levels, also with --release; FLAT PASS: hold +0.3 ps at FF in both modes on converter_data[102]; CLOCKS PASS: clk_core 264.0 to 325.7 ps, skew 61.8 ps; every project step passed; release 1.4"
 integration-8,2026-12-23,stowage_dfe,flat timing,,,,,,,,eed050f,"make integration-timing on release-8 sign-off netlists and parasitics; first run failed in the FF sessions (two SIMPLE RVT FF Liberty files matched a pattern), run again with named files: delay-line read +17.1 ps at SS, SRAM inputs +12.3 ps hold at FF, accumulators +119.8 ps setup and +11.6 ps hold; run again with the insertion lines: clk_core 179.1 to 228.9 ps at FF, SS figures equal to the clock report"
 ci-13,2026-12-23,processing_tile,global placement,,,,,,,,490a0af,".ci/run from a fresh clone with an empty HOME passes in 9 min 4 s, after release-8 (flat timing change, integration-timing target, empty pending list)"
-port-hold-1,2026-12-24,stowage_dfe,clock tree,,,,,,,,uncommitted,converter inputs 20 ps early in the flow's mode on d316ffd; floorplan and placement bit for bit equal to release-8; 1844 hold buffers after the tree (1823); converter ports at least +22.2 ps against a zero arrival in the flow's reading at FF
-eco-top-5,2026-12-24,stowage_dfe,ECO,17.1,,-10.6,,,,,uncommitted,"release-8's detailed route through the changed hold swaps: every path under 10 ps takes SLVT first (22 swaps), worst setup +9.3 to +17.1 ps in the flow's reading, 51 hold swaps kept; flow's mode hold -10.6 ps on scan_in[14] as before"
+port-hold-1,2026-12-24,stowage_dfe,clock tree,,,,,,,,bae3c61,converter inputs 20 ps early in the flow's mode on d316ffd; floorplan and placement bit for bit equal to release-8; 1844 hold buffers after the tree (1823); converter ports at least +22.2 ps against a zero arrival in the flow's reading at FF
+eco-top-5,2026-12-24,stowage_dfe,ECO,17.1,,-10.6,,,,,bae3c61,"release-8's detailed route through the changed hold swaps: every path under 10 ps takes SLVT first (22 swaps), worst setup +9.3 to +17.1 ps in the flow's reading, 51 hold swaps kept; flow's mode hold -10.6 ps on scan_in[14] as before"
 ci-14,2026-12-24,processing_tile,global placement,,,,,,,,5336e8c,".ci/run from a fresh clone with an empty HOME passes in 9 min 25 s, on a machine shared with the global route of release-9"
 release-9,2026-12-24,stowage_dfe,sign-off,12.4,0,6.3,0,0,7904.0,49831,5336e8c,"make signoff from a fresh clone of 5336e8c (converter inputs 20 ps early in the flow's mode, setup room before hold swaps), 2 h 38 min at eight flow threads; SIGNOFF PASS both levels, also with --release; FLAT PASS: setup +10.6 ps, hold +2.6 ps at FF inside tiles[2]; CLOCKS PASS: clk_core 263.5 to 324.6 ps, skew 61.2 ps, accumulators -12.2 to +9.4 ps; converter hold +27.4 ps at FF; every project step passed; release 1.5"
 integration-9,2026-12-24,stowage_dfe,flat timing,,,,,,,,5336e8c,"make integration-timing on release-9 sign-off netlists and parasitics: delay-line read +53.0 ps at SS, SRAM inputs +14.0 ps hold at FF, accumulators +119.8 ps setup and +11.6 ps hold; clk_core 179.3 to 225.4 ps at FF"

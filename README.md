@@ -66,7 +66,7 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 9 min 25 s on 15 cores in its last recorded run (ci-14, commit 5336e8c), from a fresh clone with an empty HOME, on a machine shared with a release run's global route.
+It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 8 min 40 s on 15 cores in its last recorded run (ci-15, commit 2ec3add), from a fresh clone with an empty HOME on an otherwise idle machine.
 
 Other targets:
 - `make model` runs the reference model's self-test and the load model.

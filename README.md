@@ -45,7 +45,7 @@ Closed:
 - The thin margins of release 1.4. The converter inputs now arrive 20 ps early in the flow's own mode, as the scan inputs arrive 30 ps early, so the hold repair before routing gives their port registers a delay cell where needed (converter_data[102]: +0.27 ps in release-8, +49.0 ps now). The hold swaps on the routed database may no longer take the worst setup slack below 10 ps, and every path under 10 ps takes SLVT first (runs/port-hold-1, runs/eco-top-5, runs/release-9).
 
 Open or thin, none of them pending at sign-off:
-- The flat hold at FF has 2.6 ps of margin, and the tile's own hold at FF 2.7 ps, on a path inside the tile (metric.product_metric into metric.compare_metric). The tile was not changed in this release.
+- The flat hold at FF has 2.6 ps of margin, and the tile's own hold at FF 2.7 ps, on a path inside the tile (metric.product_metric into metric.compare_metric). The tile was not changed in this release. Its ECO runs only the slew and setup swaps of flow/eco.tcl, and the hold swaps of flow/eco_hold.tcl, which the top runs, would be the next step there. That rebuilds every level.
 - The results rest on the placement and route reproducing at eight threads, as they did in release-9 for the tile and for the top up to the tree.
 - Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5.
 - The DRC deck ran on sampled windows only (231 of 1,152 at the top, 36 of 96 in the tile), and the kit has no LVS deck, so LVS traces the metal to the cells' pins.

@@ -117,7 +117,7 @@ A reset of one domain alone does the following.
    * - rst_converter_n
      - Converter words are ignored while it is asserted. The input FIFO is emptied on both sides. Every enabled stream then restarts as described under Stream restart, because its sample sequence breaks.
    * - rst_core_n
-     - Clears the whole core domain, configuration included, so every stream and tile is disabled and every register reads its reset value. Converter words are discarded on the converter side. On the baseband side, a beat already offered stays offered until it is taken, then every open packet is closed by an abort beat with baseband_last, and nothing more is offered until the core leaves reset. Ring accesses during the reset complete with status 1 and change nothing.
+     - Clears the whole core domain, configuration included, so every stream and tile is disabled and every register reads its reset value. Converter words are discarded on the converter side. On the baseband side, the beat on offer and the beats already in the baseband side of the FIFO (at most five more) still move in order, then every open packet is closed by an abort beat with baseband_last, and nothing more is offered until the core leaves reset. Ring accesses during the reset complete with status 1 and change nothing.
    * - rst_baseband_n
      - Holds baseband_valid low and empties the baseband FIFO on both sides. Every read-out in progress ends without further beats. A report packet that was partly sent is dropped, and the first beat after the reset starts a packet. Reports still pending in the tiles stay pending and are sent afterwards.
    * - rst_ring_n
@@ -215,7 +215,7 @@ A stream restarts when its STREAM_ENABLE bit rises, and when the converter domai
 Throughput and latency
 ----------------------
 
-A tile makes one update per core cycle. A run is one context applied to the queued samples of one word batch (eight samples), one update per cycle, so one context is updated on consecutive cycles. The tile queue holds 16 samples. A sample that finds it full is dropped, the stream's contexts in that tile restart, and the stream's STATUS.DROP bit is set. At full NR load (four streams at 122.88 MS/s, eight contexts each, one tile per stream) no sample is dropped, and the tiles make 3.495 updates per core cycle in all.
+A tile makes one update per core cycle. A run is one context applied to the queued samples of one word batch (eight samples), one update per cycle, so one context is updated on consecutive cycles. The tile queue holds 16 samples. A sample that finds it full is dropped, the stream's contexts in that tile restart, and the stream's STATUS.DROP bit is set. At full NR load (four streams at 122.88 MS/s, eight contexts each, one tile per stream) the tiles make 3.495 updates per core cycle in all. No sample is dropped at this load or at any lighter one (RATE 2.0 or more and at most eight contexts on a stream, on one tile or split over two).
 
 Latency is counted in core cycles from the cycle in which a sample is in the resampler output register (cycle 0). In a tile that is idle with an empty queue, the sample's first update reaches the compare register in cycle 8 and the last of eight enabled contexts in cycle 15. A report leaves the tile in the cycle after the compare that ends its excursion, when the slot and the scheduler allow.
 
@@ -224,7 +224,7 @@ Burst read-out
 
 Each stream writes every resampler output at full precision ({yI, yQ}, 32 bits) into its burst buffer, four samples to a 128-bit word, 1,024 samples deep. A sample is held once its word is written, and samples are written in whole words, so the held samples are those with index h_oldest <= i < h_next, where h_next is the stream's output count rounded down to a multiple of four and h_oldest = max(0, h_next - 1,020). The four samples below h_oldest are not offered because their word is the next to be overwritten.
 
-A report from a context with its capture bit set starts a read-out of its stream when none is active there. The start is the first-crossing index minus LOOKBACK. If that is below h_oldest (or below zero), the start is h_oldest and the header beat is flagged as clamped. The clamp is judged again when the first word is read, because the writer can pass the start in between, so a start can also move up then. A capture report that meets an active read-out of its stream is sent with its capture-busy flag set and starts nothing.
+A report from a context with its capture bit set starts a read-out of its stream when none is active there. The start is the first-crossing index minus LOOKBACK. If that is below h_oldest (or below zero), the start is h_oldest and the header beat is flagged as clamped. The clamp is judged again when the first word is read, because the writer can pass the start in between, so a start can also move up then. A capture report that meets an active read-out of its stream is sent with its capture-busy flag set and starts nothing. A report's capture bit, and whether a read-out of its stream is active, are judged when the report leaves its slot. A capture report of a stream that is disabled when it leaves its slot starts nothing and has both flags clear.
 
 LOOKBACK and READOUT_LENGTH are sampled when the read-out starts. The read-out sends READOUT_LENGTH samples (bit 0 ignored, so an even number, and zero gives the header and a complete status only) in index order, two to a beat, waiting for the writer when it reaches h_next. It ends with a status beat. If the next sample to send falls below h_oldest, the read-out ends at once with an overrun status. Read-outs of different streams are interleaved beat by beat.
 
@@ -233,7 +233,7 @@ Baseband stream
 
 A beat moves at a rising edge of clk_baseband with baseband_valid and baseband_ready both high. While baseband_valid is high, data, last and user hold until the beat moves. A packet is a run of beats of one kind and one stream that ends with baseband_last.
 
-A report packet has three beats, which are sent back to back. Read-out packets of different streams interleave beat by beat with each other and between report packets. The order of packets of different streams and different contexts is free. Reports of one context leave in the order they were made, and a read-out's beats leave in order.
+A report packet has three beats. They leave in order, with no beat of another packet between them, and baseband_valid can fall between them. Read-out packets of different streams interleave beat by beat with each other and between report packets. The order of packets of different streams and different contexts is free. Reports of one context leave in the order they were made, and a read-out's beats leave in order.
 
 .. list-table:: Report packet (baseband_user = {2'b00, stream})
    :header-rows: 1
@@ -344,7 +344,7 @@ The ring carries packets of bytes, one byte per clk_ring cycle with ring_in_vali
 
 Response status is 0 done, 1 core in reset, 2 unmapped address. A read with status 1 or 2 returns zero data, and a write with status 1 or 2 changes nothing.
 
-A node takes a request whose header carries its ring_node_id and forwards every other packet (other ids, responses, type 3) unchanged, each byte one ring cycle after it arrived. It sends its response after the access completes, within 16 ring cycles of the request's last byte. A request that ends before its last byte is discarded without an access or a response. Bytes beyond a request's length are discarded.
+A node takes a request whose header carries its ring_node_id and forwards every other packet (other ids, responses, type 3) unchanged. Each byte is driven on ring_out one ring cycle after the edge that sampled it, so the next node samples it two edges later. It sends its response after the access completes, within 16 ring cycles of the request's last byte. A request that ends before its last byte is discarded without an access or a response. Bytes beyond a request's length are discarded.
 
 The ring master keeps at most one access outstanding on the whole ring. It sends the next packet only after the response arrives, or 32 ring cycles after the request's last byte if none arrives, which covers a ring of up to eight nodes. So a response never meets a packet to forward. If one does, the arriving packet is discarded to its end.
 

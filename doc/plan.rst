@@ -432,7 +432,7 @@ A reset of one domain alone clears that domain and flushes both sides of every F
 
 - The converter side releases its reset at least one converter cycle (4.58 core cycles) before it writes the first word. The release crosses to the core through a sync_2ff and the word's write pointer through the FIFO's own synchronizer, so the stream restart is seen in the core at least three core cycles ahead of the first word's write pointer.
 - The baseband side of baseband_port keeps the kind and stream of each open packet. It can then close them with abort beats while the core side is still in reset.
-- The core makes a register write in one cycle, at most three core cycles after the handshake request rises, which is well before the next ring edge (10 ns). A ring reset therefore finds the write either not yet requested or complete, and the abandoned access is atomic.
+- The core makes a register write in one cycle. The request passes a sync_2ff and the bridge's idle, decode and access states, so a global register is written at the fifth core edge after the edge that first samples the request, and a tile register, which takes its write a cycle after the strobe, at the sixth. That is well before the next ring edge (10 ns). A ring reset therefore finds the write either not yet requested or complete, and the abandoned access is atomic.
 - The ring node sees the core's synchronized reset through a sync_2ff and answers accesses during a core reset itself.
 
 Clock-domain crossings

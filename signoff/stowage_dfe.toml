@@ -115,7 +115,7 @@ reason = "the interface defines user codes {2'b00, stream} for reports and {2'b0
 hold = { scan_enable = 0, "processing_tile/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, also through the tiles' scan_in pins, which the RTL ties low and which feed only scan inputs, so they are held low as in the RTL"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement, also through the tiles' scan_in pins; the RTL tile never reads scan_in and the netlist tile reads it only at scan inputs, which scan_enable = 0 holds off, so the pins are held low"
 
 # The scan ports sit still in functional mode, where scan_enable is held at 0, and take half a
 # core period there, as the tile's ports do.

@@ -20,15 +20,18 @@ module async_fifo #(
 
   localparam int DEPTH = 2 ** DEPTH_LOG2;
 
-  // A reset of either side runs a four-phase handshake with the other. A write-side reset
-  // clears the write pointer one cycle after its request rises, so the read side always sees
-  // the request no later than the jump. A read-side reset never clears anything: the read side
-  // copies the synchronized write pointer, which discards every word in the FIFO. Each
-  // acknowledge leaves a register at least one cycle after the pointer that it vouches for
-  // settled, so a side that sees the acknowledge also sees that pointer. The write side raises
-  // a new request only after the last acknowledge has fallen, because its pointer jump depends
-  // on it. The read side holds its request for the whole of its reset, since its flush is only
-  // the pointer copy and the request serves to stop the writer.
+  // A reset of either side runs a four-phase handshake with the other. A write-side reset drops
+  // the words not yet published and freezes the published write pointer until its request falls.
+  // The read side copies that pointer while it sees the request, which discards every older word.
+  // Words written after the write side leaves reset are kept and published once the request has
+  // fallen, one entry a cycle, so the first word after a reset pulse of any width reaches the
+  // read side. A read-side reset drops the unpublished words too, and the read side copies the
+  // synchronized write pointer. The write pointers are cleared only while both requests are up
+  // and the write side is in reset, so the read side is holding and the write side is not
+  // writing, and the acknowledge vouches for the cleared value. Each acknowledge leaves a
+  // register at least one cycle after the pointer that it vouches for settled, so a side that
+  // sees the acknowledge also sees that pointer. The write side raises a new request only after
+  // the last acknowledge has fallen. The read side holds its request for the whole of its reset.
 
   logic [WIDTH-1:0] memory [DEPTH];
 
@@ -39,9 +42,14 @@ module async_fifo #(
   logic                write_seen_acknowledge;
   logic                write_hold;
   logic                write_full;
-  logic [DEPTH_LOG2:0] write_count;
+  logic                write_take;
+  logic                write_publish;
+  logic [DEPTH_LOG2:0] write_count;       // next entry to write
   logic [DEPTH_LOG2:0] write_count_next;
-  logic [DEPTH_LOG2:0] write_gray;
+  logic [DEPTH_LOG2:0] write_count_gray;
+  logic [DEPTH_LOG2:0] write_published;   // entries the read side may take
+  logic [DEPTH_LOG2:0] write_published_next;
+  logic [DEPTH_LOG2:0] write_gray;        // Gray copy of write_published
   logic [DEPTH_LOG2:0] write_read_gray;
 
   logic                read_request;
@@ -77,7 +85,8 @@ module async_fifo #(
   end
 
   // WRITE SIDE FLUSH
-  assign write_hold       = write_reset || write_request || write_pending || write_seen_request;
+  assign write_hold       = write_reset || write_seen_request;
+  assign write_publish    = !write_reset && !write_request && !write_pending && !write_seen_request;
   assign write_peer_reset = write_seen_request;
 
   always_ff @(posedge write_clk) begin
@@ -99,31 +108,47 @@ module async_fifo #(
   end
 
   // Writes stop in the cycle that the read request is seen, so the acknowledge follows the
-  // last pointer change by a cycle. A write side in reset acknowledges once its own request
-  // holds the pointer at zero, so a read-side flush never waits for the converter to leave
-  // reset and the first word after that reset is taken.
+  // last pointer change by a cycle. A write side in reset acknowledges once its own request has
+  // cleared the pointers, so a read-side flush never waits for the converter to leave reset.
   always_ff @(posedge write_clk) begin
-    write_acknowledge <= write_seen_request && (!write_reset || write_request);
+    write_acknowledge <= write_seen_request && (!write_reset || (write_request && write_gray == '0 && write_count == '0));
   end
 
   // WRITE POINTER AND STORE
-  assign write_full       = (write_gray == {~write_read_gray[DEPTH_LOG2 -: 2], write_read_gray[DEPTH_LOG2-2:0]});
+  assign write_count_gray = write_count ^ (write_count >> 1);
+  assign write_full       = (write_count_gray == {~write_read_gray[DEPTH_LOG2 -: 2], write_read_gray[DEPTH_LOG2-2:0]});
   assign write_ready      = !write_hold && !write_full;
+  assign write_take       = write_valid && write_ready;
   assign write_count_next = write_count + 1'b1;
 
   always_ff @(posedge write_clk) begin
-    if (write_request) begin
+    if (write_reset && write_request && write_seen_request) begin
       write_count <= '0;
-      write_gray  <= '0;
-    end else if (write_valid && write_ready) begin
+    end else if (write_reset || write_seen_request) begin
+      write_count <= write_published;
+    end else if (write_take) begin
       write_count <= write_count_next;
-      write_gray  <= write_count_next ^ (write_count_next >> 1);
     end
   end
 
   always_ff @(posedge write_clk) begin
-    if (write_valid && write_ready) begin
+    if (write_take) begin
       memory[write_count[DEPTH_LOG2-1:0]] <= write_data;
+    end
+  end
+
+  // PUBLISHED POINTER
+  // The published pointer steps at most one entry a cycle, so the Gray copy changes one bit at a
+  // time. In steady traffic it moves with the write itself.
+  assign write_published_next = write_published + 1'b1;
+
+  always_ff @(posedge write_clk) begin
+    if (write_reset && write_request && write_seen_request) begin
+      write_published <= '0;
+      write_gray      <= '0;
+    end else if (write_publish && (write_published != write_count || write_take)) begin
+      write_published <= write_published_next;
+      write_gray      <= write_published_next ^ (write_published_next >> 1);
     end
   end
 
@@ -161,8 +186,10 @@ module async_fifo #(
     end
   end
 
+  // The read side has copied the frozen write pointer once it has caught up with it while the
+  // request is up. While its own request is up the write pointers may still be clearing.
   always_ff @(posedge read_clk) begin
-    read_acknowledge <= !read_reset && read_seen_request && read_write_gray == '0 && read_gray == '0;
+    read_acknowledge <= !read_reset && !read_request && read_seen_request && read_caught_up;
   end
 
   // READ POINTER AND WORD SELECT

@@ -34,8 +34,8 @@ module converter_receive (
 
   // INPUT FIFO
   // The core drains a word every four cycles, faster than words arrive, so write_ready is low
-  // only while either side is held in its flush. A word offered then is meant to be dropped,
-  // so write_ready is left unconnected.
+  // only while the converter side is in reset or sees a core reset. A word offered then is meant
+  // to be dropped, so write_ready is left unconnected.
   logic         fifo_valid;
   logic         fifo_ready;
   logic [127:0] fifo_data;

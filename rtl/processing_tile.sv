@@ -416,6 +416,9 @@ module processing_tile (
   logic            last_waived;
   logic [2:0]      highest_enabled;
   logic [3:0]      enabled_count;
+  logic [7:0]      enable_one_back;
+  logic [7:0]      enable_two_back;
+  logic [2:0]      round_first_context;
   logic            flush_event;
   logic            config_changing;
   logic            config_write_seen;
@@ -428,11 +431,28 @@ module processing_tile (
   assign flush_event     = remap || restart_seen || dropped;
   assign config_changing = config_write || config_write_seen;
 
+  // A speculative round starts from the lowest context enabled two cycles earlier, because the
+  // scheduler registers it once and then loads it into its plan. The contexts above it are found
+  // from the enables as they stand, so only the round's first context lags.
+  always_ff @(posedge work_clock) begin
+    enable_one_back <= context_enable;
+    enable_two_back <= enable_one_back;
+  end
+
+  always_comb begin
+    round_first_context = 3'd0;
+    for (int h = 7; h >= 0; h--) begin
+      if (enable_two_back[h]) begin
+        round_first_context = 3'(h);
+      end
+    end
+  end
+
   always_comb begin
     highest_enabled = 3'd0;
     enabled_count   = 4'd0;
     for (int h = 0; h < 8; h++) begin
-      if (context_enable[h]) begin
+      if (context_enable[h] && h >= int'(round_first_context)) begin
         highest_enabled = 3'(h);
         enabled_count   = enabled_count + 4'd1;
       end

@@ -60,13 +60,13 @@
       "+test=workload",
       "+test=mix +seed=1",
       "+test=mix +seed=2",
-      "+test=reset_converter",
+      "+test=reset_converter+reset_converter_short",
       "+test=reset_core",
-      "+test=reset_baseband",
+      "+test=reset_baseband+reset_short",
       "+test=reset_ring",
       "+test=backpressure",
       "+test=ring",
-      "+test=config",
+      "+test=config+context_enable",
       "+test=remap",
       "+test=load"
     ],

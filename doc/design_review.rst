@@ -26,7 +26,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A context enabled in mid-stream with C = E = 0 subtracts terms it never added, so E sits near zero on noise and reports flood the port. Changing W from 64 to 32 leaves 32 old samples in E for good, and after reset the first NR run reads a word never written, which stays in C for L + W samples.
      - high
      - Each of these events restarts the window. A fill count keeps every delayed term at zero until its sample is newer than the restart, and reports stay off for L + W samples. Project simulations use a corrected SRAM model, because the kit's model ORs each write into the old word.
-     - bench run config, four-state simulation; signoff gatesim from different memory fills (planned)
+     - the case config (run config+context_enable), four-state simulation; signoff gatesim from different memory fills (planned)
    * - R4
      - With L = 64 and W = 128 the Wi-Fi STF metric is flat from sample 191 to 639, and the peak can fall anywhere in those 449 samples. A look-back counted from the peak that reaches sample 0 after a late peak reaches into overwritten words after an early one, and a shorter one loses up to the first 105 samples of the burst.
      - high
@@ -95,8 +95,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - C5
      - A core reset alone breaks the baseband stream in mid-packet. A baseband reset during a three-beat report sends the remaining beats without their start.
      - medium
-     - After a core reset the offered beat is held until taken, then every open packet is closed by an abort beat with baseband_last. After a baseband reset a partly sent report is dropped and the stream resumes at a packet boundary.
-     - bench runs reset_core and reset_baseband
+     - After a core reset the beat on offer and at most five more beats from the FIFO still move in order, then every open packet is closed by an abort beat with baseband_last. After a baseband reset a partly sent report is dropped and the stream resumes at a packet boundary.
+     - bench run reset_core and the case reset_baseband (run reset_baseband+reset_short)
    * - C6
      - Detection reports that meet in one tile can be lost without a trace or stall the tile.
      - medium

@@ -5,6 +5,8 @@ The block is verified at its ports by a self-checking testbench, written from "S
 
 Each reset is tested alone, in mid-traffic, with an access in the first cycle after it ends. The Covers column names a section of the plan or of the interface, or a row of the design review. The design review table marks a test as planned until it exists and has been run.
 
+A run may play several cases in turn, named in its +test plusarg and joined by +. Between two cases every reset falls with the clocks running and the ring must stay quiet. The clocks then stop, and the converter driver, the ring master and the baseband monitor go back to their start state. The next case loads its own vectors and starts the clocks again with the phases they have at time zero, so it meets the same edges as a run of its own. Each case prints its own summary and verdict, and the run passes only when every case has passed.
+
 .. list-table::
    :header-rows: 1
 
@@ -20,18 +22,18 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - bench run
      - NR, LTE and Wi-Fi streams at once, one of them split over two tiles (seven contexts in the first), with captures. Wi-Fi bursts start with an STF at noise levels that move the peak across the plateau, and the first 640 read-out samples are checked against the model. The Wi-Fi resampler output (RATE 3.072) is checked sample by sample.
      - Resampling, Burst read-out, R4, C3, C4
-   * - reset_converter
-     - bench run
-     - rst_converter_n alone in mid-traffic. Converter words are ignored, every enabled stream restarts, an active read-out ends with status 2, and the word taken at the first edge after the reset carries x[0] of every enabled stream. Context 7 of every tile crosses at its first armed sample after each restart.
-     - Clocks and resets, Stream restart
+   * - reset_converter+reset_converter_short
+     - bench run, two cases
+     - The case reset_converter puts rst_converter_n alone in mid-traffic. Converter words are ignored, every enabled stream restarts, an active read-out ends with status 2, and the word taken at the first edge after the reset carries x[0] of every enabled stream. Context 7 of every tile crosses at its first armed sample after each restart. The case reset_converter_short then runs stream 0 at RATE 1.0 with a word counter below the quantizer's step, and after each restart a burst makes a capture report whose read-out starts at sample 0. rst_converter_n is pulsed for 1.25 ns with no converter edge inside, early and late in the period, and with one edge inside near either end of the pulse, and a pulse of ten cycles is the control. The word taken at the third rising edge after each pulse must come out as sample 0 of the new sequence.
+     - Clocks and resets, Converter input, Stream restart
    * - reset_core
      - bench run
      - rst_core_n alone with a report packet and read-outs open. The offered beat is held until taken, every open packet is closed by an abort beat, ring accesses during the reset answer status 1, registers read their reset values, and no later report carries an index from before the reset.
      - Clocks and resets, R2, C5
-   * - reset_baseband
-     - bench run
-     - rst_baseband_n alone during a report packet and during read-outs. The partly sent report is dropped, the first beat after the reset starts a packet, and reports pending in the tiles are sent afterwards.
-     - Clocks and resets, C5
+   * - reset_baseband+reset_short
+     - bench run, two cases
+     - The case reset_baseband puts rst_baseband_n alone during a report packet and during read-outs. The partly sent report is dropped, the first beat after the reset starts a packet, and reports pending in the tiles are sent afterwards. The case reset_short then gives pulses of rst_baseband_n and rst_core_n shorter than a clock period, with no rising edge or one inside, during read-outs. A baseband pulse cuts the read-out and the next capture starts a packet of its own. A core pulse closes the read-out with an abort beat and leaves the registers at their reset values, and the traffic then plays again from word 0. No beat is lost or doubled beyond what the reset rules allow.
+     - Clocks and resets, Baseband stream, C5
    * - reset_ring
      - bench run
      - rst_ring_n at each byte of a passing packet and of a request to this node. No register changes in part, the packet that leaves the slice is whole or followed by an idle cycle, and the node takes the first packet after the reset. A read-out clamped to the oldest sample held (LOOKBACK 1023).
@@ -44,10 +46,10 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - bench run
      - Every register of every context written with its own value and read back, writes to unmapped tile offsets, tiles at or above NUM_TILES and unaligned addresses, packets for other nodes forwarded, responses within 16 ring cycles, short and long packets, and a packet that arrives during a response. Every stream is overloaded once, and STATUS.DROP is checked per stream.
      - Register ring, Registers, C2
-   * - config
-     - bench run
-     - A context enabled in mid-traffic on noise and then given a new W, checked against the model, a threshold rewrite that restarts nothing, and a tile overloaded until it drops. Stream 3 runs at the input rate near full scale, so that tile 3's four contexts (W up to 2,048) report energies above 2^17. A fifth context of that tile is enabled for the time of one ring write, which backs its queue up, and a disabled context must never report.
-     - Window restart, Where requests meet, R3
+   * - config+context_enable
+     - bench run, two cases
+     - The case config enables a context in mid-traffic on noise and then gives it a new W, checked against the model, rewrites a threshold, which restarts nothing, and overloads a tile until it drops. Stream 3 runs at the input rate near full scale, so that tile 3's four contexts (W up to 2,048) report energies above 2^17. A fifth context of that tile is enabled for the time of one ring write, which backs its queue up, and a disabled context must never report. The case context_enable then runs eight equal contexts (L 64, W 16, T 8000) in tile 0 on stream 0 at RATE 2.0, and CONTROL of context 0, the lowest enabled, is written 0 and then 1 again 30 times, with gaps from 0.2 to 3 us drawn on a log scale from a fixed seed. Bursts lie only where context 0 has been enabled long enough, so every report is decided. The design's assertions stay quiet, and reports, STATUS and tile 0's UPDATE_COUNT match the model.
+     - Window restart, Where requests meet, Registers, Throughput and latency, R3
    * - remap
      - bench run
      - A tile disabled and enabled again during an excursion, and with a report offered while baseband_ready is low, a remap with samples queued, and a stream disabled during its read-out. No report leaves twice or carries an index from before the event.
@@ -126,3 +128,12 @@ Each reset is tested alone, in mid-traffic, with an access in the first cycle af
      - Clocks and modes, Port budgets
 
 The sign-off checks run at both levels, stowage_dfe and processing_tile, except where a row names one.
+
+Known weaknesses
+----------------
+
+We know of these gaps in the bench.
+
+- ring_master notices rst_ring_n only when a rising edge of clk_ring sees it low. A ring reset pulse with no edge inside is invisible to its checks.
+- The case reset_short does not cover a baseband reset pulse inside a report packet, nor reports pending in the tiles during the pulse.
+- The second case of a run starts with the memories and the registers without reset as the first case left them, not unknown. The first case of every run still starts from an unknown state, at RTL and in the gate-level runs from random starts and from all ones.

@@ -49,6 +49,7 @@ module baseband_monitor #(
   int reset_edges;
   int release_edges;
   bit reset_seen;                 // rst_baseband_n sampled low
+  bit reset_pulsed;               // rst_baseband_n fell since the last rising edge
   bit checking;                   // the first reset has been released
 
   // Counts for the summary
@@ -81,9 +82,14 @@ module baseband_monitor #(
   logic [3:0] offered_user;
 
   initial begin
+    trace = 0;
+    rearm();
+  end
+
+  // Start state, also between the cases of a run while the clocks stand still
+  function automatic void rearm();
     baseband_ready = 1;
     errors = 0;
-    trace = 0;
     epoch = 0;
     abort_window = 0;
     abort_seen = 0;
@@ -96,6 +102,7 @@ module baseband_monitor #(
     reset_edges = 0;
     release_edges = 0;
     reset_seen = 0;
+    reset_pulsed = 0;
     checking = 0;
     beats = 0;
     reports_matched = 0;
@@ -121,7 +128,13 @@ module baseband_monitor #(
     for (int t = 0; t < 8; t++) begin
       missing_reports[t] = 0;
     end
-  end
+    for (int key = 0; key < 256; key++) begin
+      report_queue[key].delete();
+    end
+    for (int s = 0; s < 4; s++) begin
+      readout_queue[s].delete();
+    end
+  endfunction
 
   function automatic void fail(input string text);
     errors++;
@@ -440,21 +453,41 @@ module baseband_monitor #(
   endfunction
 
   // SINK
+  // A pulse on rst_baseband_n between two rising edges restarts the count of release edges as a longer one does.
   always @(posedge clk_baseband) begin
     cycle <= cycle + 1;
     if (!rst_baseband_n) begin
       reset_edges <= reset_edges + 1;
       release_edges <= 0;
       reset_seen <= 1;
+    end else if (reset_pulsed) begin
+      reset_edges <= 0;
+      release_edges <= 1;
+      reset_seen <= 1;
     end else begin
       reset_edges <= 0;
       release_edges <= release_edges < 1000 ? release_edges + 1 : release_edges;
       checking <= checking || reset_seen;
     end
+    reset_pulsed = 0;
+    if (moved) begin
+      if (trace) begin
+        $display("BEAT %0t %b %b %016h", $time, offered_user, offered_last, offered_data);
+      end
+      take_beat(offered_data, offered_last, offered_user);
+    end
   end
 
+  // A beat judged to move at the next rising edge does not move if the reset falls before that edge.
   always @(negedge rst_baseband_n) begin
+    reset_pulsed = 1;
+    offered = 0;
+    moved = 0;
     baseband_reset_cut();
+    #0.05;
+    if (checking && baseband_valid) begin
+      fail("baseband_valid stays high after rst_baseband_n falls");
+    end
   end
 
   // Outputs are sampled and ready is changed at the falling edge, so the next rising edge moves a beat when both are high.
@@ -488,12 +521,6 @@ module baseband_monitor #(
     offered_data = baseband_data;
     offered_last = baseband_last;
     offered_user = baseband_user;
-    if (moved) begin
-      if (trace) begin
-        $display("BEAT %0t %b %b %016h", $time, baseband_user, baseband_last, baseband_data);
-      end
-      take_beat(baseband_data, baseband_last, baseband_user);
-    end
   end
 
   function automatic void close_check(input string when);

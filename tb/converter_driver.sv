@@ -16,6 +16,11 @@ module converter_driver #(
   int errors;
 
   initial begin
+    rearm();
+  end
+
+  // Start state, also between the cases of a run while the clocks stand still
+  function automatic void rearm();
     converter_valid = 0;
     converter_data = '0;
     word_count = 0;
@@ -23,7 +28,7 @@ module converter_driver #(
     stop = 0;
     playing = 0;
     errors = 0;
-  end
+  endfunction
 
   task automatic load(input string path, input int count);
     if (count <= 0 || count > DEPTH) begin

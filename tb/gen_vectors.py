@@ -1223,6 +1223,250 @@ def load_traffic(base):
     return traffic
 
 
+# SHORT RESETS
+# Stream 0 carries a word counter in the low bytes of I and Q, below the quantizer's step at a shift of 8, so that a
+# read-out names the words it holds. A burst of period 16 follows each planned restart and makes one report of an L 16,
+# W 16 context. Each point gives the word taken at the converter edge E0 before its pulse, the pulse's offset and
+# width in ps from E0, and the word taken at the third edge after the pulse ends.
+COUNTER_SHIFT = 8
+PULSE_SPACING = 260                  # words from a restart to the next point's E0
+PULSE_BURST_LEAD = 24
+PULSE_BURST = 48
+PULSE_PERIOD = 16
+PULSE_LEVEL = 5
+PULSE_THRESHOLD = 0x2000
+PULSE_LOOKBACK = 1023
+PULSE_LENGTH = 128
+CONVERTER_PERIOD_PS = 4069
+CONVERTER_PULSES = [(300, 1250), (2600, 1250), (3069, 1250), (3819, 1250), (1000, 40690)]
+P_PULSE_POINT = 4
+
+
+def edges_inside(offset, width, period):
+    return sum(1 for k in range(1, (offset + width) // period + 2) if offset < k * period < offset + width)
+
+
+def pulse_plan():
+    """(E0 word, offset, width, restart word) of every converter pulse, after the first sequence from word 0."""
+    points = []
+    restart = 0
+    for offset, width in CONVERTER_PULSES:
+        before = restart + PULSE_SPACING
+        restart = before + 3 + edges_inside(offset, width, CONVERTER_PERIOD_PS)
+        points.append((before, offset, width, restart))
+    return points
+
+
+def counter_traffic(number, seed):
+    starts = [0] + [restart for _, _, _, restart in pulse_plan()]
+    length = starts[-1] + PULSE_SPACING + 8
+    scale = 1 << COUNTER_SHIFT
+    generator = np.random.default_rng(seed)
+    levels = np.zeros((length, 2), dtype=np.int64)
+    for start in starts:
+        pattern = generator.choice([-PULSE_LEVEL, PULSE_LEVEL], size=(PULSE_PERIOD, 2))
+        first = start + PULSE_BURST_LEAD
+        levels[first:first + PULSE_BURST] = np.tile(pattern, (PULSE_BURST // PULSE_PERIOD, 1))
+    words = np.arange(length)
+    in_phase = levels[:, 0] * scale + (words & 0xFF)
+    quadrature = levels[:, 1] * scale + (words >> 8 & 0xFF)
+    stream = list(zip(in_phase.tolist(), quadrature.tolist()))
+    silent = [(0, 0)] * length
+    traffic = Traffic(number, [stream, silent, silent, silent], [(RATE_INPUT, COUNTER_SHIFT)] + [(model.RATE_NR, 0)] * 3)
+    traffic.features["capture_streams"] = (0,)
+    traffic.features["bursts"] = [start + PULSE_BURST_LEAD for start in starts]
+    return traffic
+
+
+def sequence_reports(case, first, last):
+    """The one report of stream 0 restarted at word first, with the input stopped at word last."""
+    worker = model.Stream(RATE_INPUT, COUNTER_SHIFT)
+    worker.extend(case.traffic.inputs[0][first:last])
+    made = [model.sample_word(*output) for output in worker.outputs]
+    table = [model.sample_word(*output) for output in case.worker(0).outputs[first:first + len(made)]]
+    if made != table:
+        raise Ambiguous(f"{case.name}: stream 0 restarted at word {first} does not repeat the table")
+    reports = model.correlate(worker.quantized, 16, 16, PULSE_THRESHOLD, True, 0)
+    if len(reports) != 1:
+        raise Ambiguous(f"{case.name}: the sequence from word {first} makes {len(reports)} reports")
+    return reports[0]
+
+
+def pulse_configuration(case, lookback, length):
+    case.stream(0, RATE_INPUT, COUNTER_SHIFT, lookback, length)
+    case.context(0, 0, 16, 16, PULSE_THRESHOLD, capture=True)
+    case.plans[-1]["intervals"] = []
+    case.enable()
+    case.status_mask = STATUS_CHECKED
+
+
+def readout_entry(start, clamped, sequence, ending, length, epochs):
+    return [entry_descriptor(2, 0, epochs=epochs), start << 32 | start,
+            int(clamped) << 63 | sequence << 48 | ending << 32 | length]
+
+
+def case_reset_converter_short(traffic):
+    case = Case("reset_converter_short", traffic, 100)
+    pulse_configuration(case, PULSE_LOOKBACK, PULSE_LENGTH)
+    points = pulse_plan()
+    starts = [0] + [restart for _, _, _, restart in points]
+    stops = [before for before, _, _, _ in points] + [case.play_words]
+    for segment, (first, last) in enumerate(zip(starts, stops)):
+        report = sequence_reports(case, first, last)
+        start, clamped = model.readout_start(report.first_index, PULSE_LOOKBACK, report.end_index + TAKE_EARLY_SAMPLES)
+        if max(report.end_index, start + PULSE_LENGTH) + 64 > last - first:
+            raise Ambiguous(f"{case.name}: the read-out from word {first} cannot end before the next pulse")
+        epochs = (segment, segment)
+        case.appended.append(readout_entry(start, clamped, first, COMPLETE, PULSE_LENGTH, epochs))
+        case.appended.append([entry_descriptor(1, 0, 0, 0, epochs=epochs)] + model.report_beats(report, 0, 0, True, False))
+        case.notes.append(f"sequence from word {first}: report from {report.first_index} to {report.end_index}, "
+                          f"read-out from {start}")
+    case.status_expect = status_clamp(0)
+    case.params[P_EVENT + 0] = len(points)
+    for k, point in enumerate(points):
+        for field, value in enumerate(point):
+            case.params[P_EVENT + P_PULSE_POINT + 4 * k + field] = value
+    return case
+
+
+# Baseband pulses at the read-outs of bursts 1 and 2 and a core pulse at that of burst 3, then after each core reset the
+# traffic plays again from word 0 and a core pulse meets the read-out of its burst 1. The pulses are given as the word
+# taken before them, a clock (0 baseband, 1 core), an offset and a width in ps from a rising edge of that clock.
+DOMAIN_LENGTH = 200
+DOMAIN_PULSE_WORDS = 150
+DOMAIN_PULSES = [(0, 1, 0, 100, 400), (0, 2, 0, 800, 800), (0, 3, 1, 100, 500), (1, 1, 1, 600, 600)]
+DOMAIN_SEGMENTS = 3
+
+
+def case_reset_short(traffic):
+    case = Case("reset_short", traffic, 100)
+    pulse_configuration(case, 0, DOMAIN_LENGTH)
+    bursts = traffic.features["bursts"]
+    core_bursts = {segment: burst for segment, burst, clock, _, _ in DOMAIN_PULSES if clock == 1}
+    last_word = bursts[2] - 8
+    for segment in range(DOMAIN_SEGMENTS):
+        stop = core_bursts.get(segment)
+        worker = model.Stream(RATE_INPUT, COUNTER_SHIFT)
+        worker.extend(traffic.inputs[0][:len(traffic.words)])
+        reports = model.correlate(worker.quantized, 16, 16, PULSE_THRESHOLD, True, 0)
+        reports = reports[:stop + 1 if stop is not None else 2]
+        epochs = (segment, segment)
+        for burst, report in enumerate(reports):
+            nearest = bursts[burst] - PULSE_BURST_LEAD
+            if not 0 < report.first_index - nearest < PULSE_SPACING - DOMAIN_LENGTH:
+                raise Ambiguous(f"{case.name}: no report follows the burst at word {bursts[burst]}")
+            ending = COMPLETE
+            for pulse_segment, pulse_burst, clock, _, _ in DOMAIN_PULSES:
+                if pulse_segment == segment and pulse_burst == burst:
+                    ending = ABORT if clock == 1 else CUT
+            pulse_word = bursts[burst] + DOMAIN_PULSE_WORDS
+            if ending != COMPLETE and not report.end_index + 16 < pulse_word < report.first_index + DOMAIN_LENGTH - 16:
+                raise Ambiguous(f"{case.name}: the pulse at word {pulse_word} misses the read-out from {report.first_index}")
+            start, clamped = model.readout_start(report.first_index, 0, report.end_index + TAKE_EARLY_SAMPLES)
+            case.appended.append(readout_entry(start, clamped, 0, ending, DOMAIN_LENGTH, epochs))
+            case.appended.append([entry_descriptor(1, 0, 0, 0, epochs=epochs)] + model.report_beats(report, 0, 0, True, False))
+        if segment == DOMAIN_SEGMENTS - 1:
+            last_word = reports[-1].first_index + DOMAIN_LENGTH + 40
+    case.params[P_SECOND_PLAY_WORDS] = last_word
+    case.params[P_EVENT + 0] = len(DOMAIN_PULSES)
+    case.params[P_EVENT + 1] = DOMAIN_SEGMENTS
+    for k, (segment, burst, clock, offset, width) in enumerate(DOMAIN_PULSES):
+        point = P_EVENT + P_PULSE_POINT + 4 * k
+        case.params[point] = segment
+        case.params[point + 1] = bursts[burst] + DOMAIN_PULSE_WORDS
+        case.params[point + 2] = clock << 16 | offset
+        case.params[point + 3] = width
+    case.limit_us = 100
+    return case
+
+
+# CONTEXT ENABLE CHURN
+# Tile 0 runs eight equal contexts on stream 0 at RATE 2.0, and context 0 is disabled and enabled again 30 times.
+# Bursts of period 64 lie only in the long enabled spans, clear of every restart window, so that each report of context
+# 0 is decided. The gaps are drawn on a log scale.
+CHURN_CYCLES = 30
+CHURN_GAP_US = (0.2, 3.0)
+CHURN_SHORT_HOLD_US = (0.1, 0.4)
+CHURN_LONG_HOLD_US = 2.8
+CHURN_LONG_EVERY = 10
+CHURN_SHAPE = (64, 16)
+CHURN_THRESHOLD = 8000
+CHURN_PERIOD = 128                   # input words, 64 output samples at RATE 2.0
+CHURN_BURST = 256
+CHURN_BURST_DELAY = 200              # words from the latest enable to the burst
+CHURN_SEED = 11
+P_CHURN_WRITE = 8
+
+
+def churn_schedule():
+    generator = np.random.default_rng(CHURN_SEED)
+    words = []
+    position = words_at(1.0)
+    for cycle in range(CHURN_CYCLES):
+        gap = float(np.exp(generator.uniform(np.log(CHURN_GAP_US[0]), np.log(CHURN_GAP_US[1]))))
+        if cycle % CHURN_LONG_EVERY == CHURN_LONG_EVERY - 1:
+            hold = CHURN_LONG_HOLD_US
+        else:
+            hold = float(generator.uniform(*CHURN_SHORT_HOLD_US))
+        disable = position
+        enable = disable + words_at(gap + 0.15)
+        words.append((disable, enable, hold >= CHURN_LONG_HOLD_US))
+        position = enable + words_at(hold + 0.15)
+    return words, position + words_at(0.5)
+
+
+def churn_traffic(number):
+    schedule, length = churn_schedule()
+    generator = np.random.default_rng(CHURN_SEED + 1)
+    total = np.zeros((length, 2), dtype=np.int64)
+    scale = 1 << COUNTER_SHIFT
+    for _, enable, long_hold in schedule:
+        if long_hold:
+            first = enable + EVENT_LATE_SHORT_WORDS + EVENT_EARLY_WORDS + CHURN_BURST_DELAY
+            pattern = generator.choice([-PULSE_LEVEL, PULSE_LEVEL], size=(CHURN_PERIOD, 2)) * scale
+            total[first:first + CHURN_BURST] = np.tile(pattern, (CHURN_BURST // CHURN_PERIOD, 1))
+    silent = [(0, 0)] * length
+    inputs = [list(zip(total[:, 0].tolist(), total[:, 1].tolist())), silent, silent, silent]
+    return Traffic(number, inputs, [(model.RATE_NR, COUNTER_SHIFT)] * 4)
+
+
+def case_context_enable(traffic):
+    case = Case("context_enable", traffic, 1000)
+    case.stream(0, model.RATE_NR, COUNTER_SHIFT)
+    plans = [case.context(0, hypothesis, *CHURN_SHAPE, CHURN_THRESHOLD) for hypothesis in range(8)]
+    case.enable()
+    case.status_mask = STATUS_CHECKED
+    late = EVENT_LATE_SHORT_WORDS
+    schedule, _ = churn_schedule()
+    intervals = []
+    start = (0, 0)
+    enabled = []
+    for k, (disable, enable, _) in enumerate(schedule):
+        off_lo, off_hi = case.event_window(0, disable, late)
+        on_lo, on_hi = case.event_window(0, enable, late)
+        intervals.append(Interval(*start, off_lo, off_hi))
+        enabled.append((start, (off_lo, off_hi)))
+        start = (on_lo, on_hi)
+        case.params[P_EVENT + P_CHURN_WRITE + 2 * k] = disable
+        case.params[P_EVENT + P_CHURN_WRITE + 2 * k + 1] = enable
+    total = case.limit(0)
+    intervals.append(Interval(*start))
+    enabled.append((start, (total, total)))
+    plans[0]["intervals"] = intervals
+    reports = sum(len(context_reports(case.worker(0).quantized, plans[0], interval, total)) for interval in intervals)
+    if reports < sum(1 for _, _, long_hold in schedule if long_hold):
+        raise Ambiguous(f"{case.name}: context 0 makes {reports} reports")
+    updates_lo = 7 * total + sum(max(0, stop[0] - begin[1]) for begin, stop in enabled)
+    updates_hi = 7 * total + sum(stop[1] - begin[0] for begin, stop in enabled)
+    case.params[P_EVENT + 0] = len(schedule)
+    case.params[P_EVENT + 1] = updates_lo
+    case.params[P_EVENT + 2] = updates_hi
+    case.params[P_EVENT + 3] = 0 << 4 | 0
+    case.notes.append(f"{len(schedule)} cycles over {case.play_words} words, {reports} reports of context 0, "
+                      f"updates {updates_lo} to {updates_hi}")
+    return case
+
+
 # MAIN
 def main():
     parser = argparse.ArgumentParser(description="Write the bench's vector files under tests/cases.")
@@ -1233,6 +1477,8 @@ def main():
     first = mixed_traffic(1, 40, [3, 13, 27], 1, nr_advance_us=3.5)
     second = mixed_traffic(2, 40, [3.5, 14, 26.5], 2)
     loaded = load_traffic(first)
+    counted = counter_traffic(4, 5)
+    churned = churn_traffic(5)
     cases = [
         lambda: case_workload(nr_only, 16),
         lambda: case_mix(first, 1),
@@ -1246,8 +1492,11 @@ def main():
         lambda: case_config(first),
         lambda: case_remap(first),
         lambda: case_load(loaded),
+        lambda: case_reset_converter_short(counted),
+        lambda: case_reset_short(counted),
+        lambda: case_context_enable(churned),
     ]
-    for traffic in (nr_only, first, second, loaded):
+    for traffic in (nr_only, first, second, loaded, counted, churned):
         traffic.write()
     for make in cases:
         case = make()

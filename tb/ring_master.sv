@@ -37,6 +37,11 @@ module ring_master (
   int accesses;
 
   initial begin
+    rearm();
+  end
+
+  // Start state, also between the cases of a run while the clocks stand still
+  function automatic void rearm();
     ring_in_valid = 0;
     ring_in_data = '0;
     errors = 0;
@@ -48,7 +53,10 @@ module ring_master (
     byte_index = -1;
     receiving_length = 0;
     accesses = 0;
-  end
+    arrival_bytes.delete();
+    arrival_length.delete();
+    arrival_cycle.delete();
+  endfunction
 
   function automatic void fail(input string text);
     errors++;

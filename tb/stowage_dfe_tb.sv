@@ -146,8 +146,12 @@ module stowage_dfe_tb;
   );
 
   // CLOCKS
-  // Edges are placed from absolute time, so the rounding to picoseconds never accumulates into the ratios.
+  // Edges are placed from absolute time, so the rounding to picoseconds never accumulates into the ratios. Each case
+  // starts the clocks again from an origin of its own, so that it meets the same phases between the clocks as a run
+  // of that case alone. A stopped clock ends low.
   real core_period;
+  real clock_origin;
+  bit clocks_running;
 
   initial begin
     core_period = 0.8889;
@@ -157,46 +161,63 @@ module stowage_dfe_tb;
   end
 
   initial begin
+    clock_origin = 0;
+    clocks_running = 1;
+  end
+
+  initial begin
     real edge_time;
-    clk_core = 0;
-    edge_time = 0.1;
     forever begin
-      #(edge_time - $realtime);
-      clk_core = !clk_core;
-      edge_time += core_period / 2;
+      clk_core = 0;
+      wait (clocks_running);
+      edge_time = clock_origin + 0.1;
+      while (clocks_running || clk_core) begin
+        #(edge_time - $realtime);
+        clk_core = !clk_core;
+        edge_time += core_period / 2;
+      end
     end
   end
 
   initial begin
     real edge_time;
-    clk_converter = 0;
-    edge_time = 0.37;
     forever begin
-      #(edge_time - $realtime);
-      clk_converter = !clk_converter;
-      edge_time += CONVERTER_PERIOD / 2;
+      clk_converter = 0;
+      wait (clocks_running);
+      edge_time = clock_origin + 0.37;
+      while (clocks_running || clk_converter) begin
+        #(edge_time - $realtime);
+        clk_converter = !clk_converter;
+        edge_time += CONVERTER_PERIOD / 2;
+      end
     end
   end
 
   initial begin
     real edge_time;
-    clk_baseband = 0;
-    edge_time = 0.23;
     forever begin
-      #(edge_time - $realtime);
-      clk_baseband = !clk_baseband;
-      edge_time += BASEBAND_PERIOD / 2;
+      clk_baseband = 0;
+      wait (clocks_running);
+      edge_time = clock_origin + 0.23;
+      while (clocks_running || clk_baseband) begin
+        #(edge_time - $realtime);
+        clk_baseband = !clk_baseband;
+        edge_time += BASEBAND_PERIOD / 2;
+      end
     end
   end
 
   initial begin
     real edge_time;
-    clk_ring = 0;
-    edge_time = 1.3;
     forever begin
-      #(edge_time - $realtime);
-      clk_ring = !clk_ring;
-      edge_time += RING_PERIOD / 2;
+      clk_ring = 0;
+      wait (clocks_running);
+      edge_time = clock_origin + 1.3;
+      while (clocks_running || clk_ring) begin
+        #(edge_time - $realtime);
+        clk_ring = !clk_ring;
+        edge_time += RING_PERIOD / 2;
+      end
     end
   end
 
@@ -209,6 +230,8 @@ module stowage_dfe_tb;
   int errors;
   int tiles;
   real start_time;
+  int case_number;
+  string failed_cases;
 
   function automatic void fail(input string text);
     errors++;
@@ -226,11 +249,14 @@ module stowage_dfe_tb;
   endfunction
 
   // WATCHDOG
-  task automatic watchdog();
+  // A watchdog left from an earlier case of the run has no effect.
+  task automatic watchdog(input int number);
     #(params[P_LIMIT_US] * 1000.0);
-    fail($sformatf("watchdog: the run did not end within %0d us", params[P_LIMIT_US]));
-    $display("BENCH FAIL %s: watchdog", test_name);
-    $finish;
+    if (number == case_number) begin
+      fail($sformatf("watchdog: the case did not end within %0d us", params[P_LIMIT_US]));
+      $display("BENCH FAIL %s: watchdog", test_name);
+      $finish;
+    end
   endtask
 
   // LOADING
@@ -432,24 +458,51 @@ module stowage_dfe_tb;
     check_register(context_register(tiles - 1, hypothesis, CONTROL), 0);
   endtask
 
-  task automatic finish_run();
+  task automatic finish_case();
     while (!converter.finished()) begin
       @(negedge clk_converter);
     end
     #(params[P_DRAIN_NS] * 1.0);
     baseband.final_check();
-    ring_quiet("at the end of the run");
+    ring_quiet("at the end of the case");
     check_status(params[P_STATUS_EXPECT] | baseband.overrun_streams << 8, params[P_STATUS_MASK] | 32'hF00);
     $display("SUMMARY %s: %0d beats, %0d reports matched, %0d optional reports absent, %0d read-outs (complete %0d, overrun %0d, stopped %0d, abort %0d, cut %0d), %0d ring accesses, %0.1f us",
              test_name, baseband.beats, baseband.reports_matched, baseband.reports_skipped, baseband.readouts_done,
              baseband.readout_endings[0], baseband.readout_endings[1], baseband.readout_endings[2], baseband.readout_endings[3],
-             baseband.readout_endings[4], ring.accesses, $realtime / 1000.0);
+             baseband.readout_endings[4], ring.accesses, ($realtime - clock_origin) / 1000.0);
     if (total_errors() == 0) begin
-      $display("BENCH PASS");
+      $display("CASE PASS %s", test_name);
     end else begin
-      $display("BENCH FAIL %s: %0d errors", test_name, total_errors());
+      $display("CASE FAIL %s: %0d errors", test_name, total_errors());
+      failed_cases = {failed_cases, " ", test_name};
     end
-    $finish;
+  endtask
+
+  // NEXT CASE
+  // Every reset falls with the clocks running, and the clocks then stop. The bench's modules go back to their start
+  // state, and the next case starts the clocks again at a whole microsecond, with every reset still low.
+  task automatic next_case();
+    rst_core_n = 0;
+    rst_converter_n = 0;
+    rst_baseband_n = 0;
+    rst_ring_n = 0;
+    converter.halt();
+    repeat (4) @(posedge clk_ring);
+    ring_quiet("between two cases");
+    clocks_running = 0;
+    #(RING_PERIOD);
+
+    converter.rearm();
+    ring.rearm();
+    baseband.rearm();
+    errors = 0;
+    tiles = 4;
+    for (int k = 0; k < PARAM_WORDS; k++) begin
+      params[k] = 0;
+    end
+    clock_origin = 1000.0 * $ceil($realtime / 1000.0 + 0.5);
+    #(clock_origin - $realtime);
+    clocks_running = 1;
   endtask
 
   // WORKLOAD
@@ -475,13 +528,13 @@ module stowage_dfe_tb;
     if (rate < 3.45 || rate > 3.55) begin
       fail($sformatf("%0.4f updates per core cycle at full NR load, 3.495 stated", rate));
     end
-    finish_run();
+    finish_case();
   endtask
 
   // MIX
   task automatic test_mix();
     standard_start();
-    finish_run();
+    finish_case();
   endtask
 
   // LOAD AND RESTART SWEEP
@@ -491,7 +544,7 @@ module stowage_dfe_tb;
       @(negedge clk_converter);
     end
     restart_sweep();
-    finish_run();
+    finish_case();
   endtask
 
   // Streams 0 and 2 restart in turn while the converter pauses, so that each new sequence starts at a known word. A
@@ -566,7 +619,7 @@ module stowage_dfe_tb;
     if (count > event_word(3)) begin
       fail($sformatf("stream 0 SAMPLE_COUNT is %0d after the converter reset, at most %0d expected", count, event_word(3)));
     end
-    finish_run();
+    finish_case();
   endtask
 
   // A report packet is held open by baseband_ready low, so that a reset meets it; none may come within the limit.
@@ -675,7 +728,7 @@ module stowage_dfe_tb;
     configure();
     baseband.epoch = 2;
     converter_start(params[P_SECOND_PLAY_WORDS]);
-    finish_run();
+    finish_case();
   endtask
 
   // BASEBAND RESET
@@ -688,7 +741,7 @@ module stowage_dfe_tb;
     restore_ready();
     repeat (event_word(2)) @(negedge clk_baseband);
     release_baseband();
-    finish_run();
+    finish_case();
   endtask
 
   // RING RESET
@@ -797,7 +850,7 @@ module stowage_dfe_tb;
         fail($sformatf("register %04h reads %08h after the ring resets, %08h written", address, value, setup_value(address)));
       end
     end
-    finish_run();
+    finish_case();
   endtask
 
   // Last value that the setup list writes to an address, 0 if none.
@@ -855,7 +908,7 @@ module stowage_dfe_tb;
       fail("no two read-outs were ever open together");
     end
     check_lost_reports();
-    finish_run();
+    finish_case();
   endtask
 
   // A tile's REPORT_LOST bit is set exactly when one of its reports in the stall never came.
@@ -1037,7 +1090,7 @@ module stowage_dfe_tb;
 
     // sticky status
     finish_ring_status();
-    finish_run();
+    finish_case();
   endtask
 
   // CONTEXT REGISTERS
@@ -1198,7 +1251,7 @@ module stowage_dfe_tb;
     write_register(context_register(tile, hypothesis, CONTROL), 1);
     check_late(event_word(0), params[P_EVENT_LATE], "the context enable");
     write_at(event_word(5), context_register(tile, hypothesis, WINDOW), event_word(6), "the window change");
-    finish_run();
+    finish_case();
   endtask
 
   // REMAP AND DISABLES
@@ -1226,30 +1279,136 @@ module stowage_dfe_tb;
 
     // a stream disabled during its read-out
     write_at(event_word(11), STREAM_ENABLE, event_word(12), "the stream disable");
-    finish_run();
+    finish_case();
   endtask
 
-  // MAIN
-  initial begin
-    errors = 0;
-    tiles = 4;
-    for (int k = 0; k < PARAM_WORDS; k++) begin
-      params[k] = 0;
+  // SHORT RESETS
+  // A point gives the word taken at the edge before its pulse and the pulse's offset and width in ps from that edge.
+  localparam int P_PULSE_POINT = 4;
+
+  // The driver moves its position at the falling edge, so at a rising edge the word on the port is the one before it.
+  task automatic wait_taken(input int word);
+    do begin
+      @(posedge clk_converter);
+    end while (converter.position - 1 < word);
+    if (converter.position - 1 != word) begin
+      fail($sformatf("word %0d was taken before the bench reached it", word));
     end
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "mix";
+  endtask
+
+  task automatic test_reset_converter_short();
+    int point;
+    standard_start();
+    for (int k = 0; k < event_word(0); k++) begin
+      point = P_PULSE_POINT + 4 * k;
+      wait_taken(event_word(point));
+      baseband.epoch = k + 1;
+      #(event_word(point + 1) / 1000.0);
+      rst_converter_n = 0;
+      #(event_word(point + 2) / 1000.0);
+      rst_converter_n = 1;
+
+      // the restart word of the case is the one taken at the third edge
+      repeat (3) @(posedge clk_converter);
+      if (converter.position - 1 != event_word(point + 3)) begin
+        fail($sformatf("pulse %0d: word %0d is taken at the third edge after it, the case has %0d", k,
+                       converter.position - 1, event_word(point + 3)));
+      end
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 0;
+    finish_case();
+  endtask
+
+  task automatic test_reset_short();
+    int point;
+    int segment;
+    real offset;
+    real width;
+    segment = 0;
+    standard_start();
+    for (int k = 0; k < event_word(0); k++) begin
+      point = P_PULSE_POINT + 4 * k;
+      if (event_word(point) != segment) begin
+        fail($sformatf("pulse %0d belongs to segment %0d, the run is in %0d", k, event_word(point), segment));
+      end
+      wait_taken(event_word(point + 1));
+      offset = (event_word(point + 2) & 32'hFFFF) / 1000.0;
+      width = event_word(point + 3) / 1000.0;
+      if (event_word(point + 2) >> 16 == 0) begin
+        @(posedge clk_baseband);
+        #(offset);
+        rst_baseband_n = 0;
+        #(width);
+        rst_baseband_n = 1;
+        continue;
+      end
+
+      baseband.abort_window = 1;
+      baseband.abort_seen = 0;
+      @(posedge clk_core);
+      #(offset);
+      rst_core_n = 0;
+      #(width);
+      rst_core_n = 1;
+      repeat (400) @(negedge clk_core);
+      baseband.close_check("after a short core reset");
+      if (!baseband.abort_seen) begin
+        fail("a short core reset closed no packet with an abort beat");
+      end
+      check_register(STREAM_ENABLE, 0);
+      check_register(TILE_ENABLE, 0);
+      check_register(STATUS, 0);
+      check_register(stream_register(0, RATE), 32'h0200_0000);
+      check_register(stream_register(0, READOUT_LENGTH), 0);
+      check_register(context_register(0, 0, CONTROL), 0);
+      baseband.abort_window = 0;
+
+      // the traffic again from word 0
+      @(negedge clk_converter);
+      rst_converter_n = 0;
+      converter.halt();
+      configure();
+      segment++;
+      baseband.epoch = segment;
+      converter_start(segment == event_word(1) - 1 ? params[P_SECOND_PLAY_WORDS] : params[P_PLAY_WORDS]);
     end
-    baseband.trace = $test$plusargs("trace");
+    if (segment != event_word(1) - 1) begin
+      fail($sformatf("the run ends in segment %0d of %0d", segment, event_word(1)));
+    end
+    finish_case();
+  endtask
+
+  // CONTEXT ENABLE CHURN
+  localparam int P_CHURN_WRITE = 8;
+
+  task automatic test_context_enable();
+    logic [31:0] updates;
+    standard_start();
+    for (int k = 0; k < event_word(0); k++) begin
+      write_at(event_word(P_CHURN_WRITE + 2 * k), context_register(0, 0, CONTROL), 0, "the context disable");
+      write_at(event_word(P_CHURN_WRITE + 2 * k + 1), context_register(0, 0, CONTROL), 1, "the context enable");
+    end
+    while (!converter.finished()) begin
+      @(negedge clk_converter);
+    end
+    #(params[P_DRAIN_NS] * 1.0);
+    write_register(SNAPSHOT, 1);
+    read_register(UPDATE_COUNT, updates);
+    if (updates < event_word(1) || updates > event_word(2)) begin
+      fail($sformatf("UPDATE_COUNT of tile 0 is %0d, expected %0d to %0d", updates, event_word(1), event_word(2)));
+    end
+    finish_case();
+  endtask
+
+  // CASES
+  task automatic run_case();
     load_case();
     if (total_errors() > 0) begin
       $display("BENCH FAIL %s: the case could not be loaded", test_name);
       $finish;
     end
+    $display("CASE %s from %0.3f us", test_name, clock_origin / 1000.0);
     fork
-      watchdog();
+      watchdog(case_number);
     join_none
     case (test_name)
       "workload": test_workload();
@@ -1263,11 +1422,58 @@ module stowage_dfe_tb;
       "ring": test_ring();
       "config": test_config();
       "remap": test_remap();
+      "reset_converter_short": test_reset_converter_short();
+      "reset_short": test_reset_short();
+      "context_enable": test_context_enable();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
       end
     endcase
+  endtask
+
+  // MAIN
+  // +test= names one case or several joined by +, which play in that order in one simulation.
+  initial begin
+    string test_list;
+    string names [$];
+    int first;
+    errors = 0;
+    tiles = 4;
+    case_number = 0;
+    failed_cases = "";
+    for (int k = 0; k < PARAM_WORDS; k++) begin
+      params[k] = 0;
+    end
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "mix";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 0;
+    end
+    baseband.trace = $test$plusargs("trace");
+    first = 0;
+    for (int k = 0; k <= test_list.len(); k++) begin
+      if (k == test_list.len() || test_list[k] == "+") begin
+        names.push_back(test_list.substr(first, k - 1));
+        first = k + 1;
+      end
+    end
+
+    foreach (names[k]) begin
+      if (k > 0) begin
+        next_case();
+      end
+      case_number = k;
+      test_name = names[k];
+      run_case();
+    end
+    if (failed_cases == "") begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL%s", failed_cases);
+    end
+    $finish;
   end
 
 endmodule

@@ -26,9 +26,9 @@ module async_fifo #(
   // Words written after the write side leaves reset are kept and published once the request has
   // fallen, one entry a cycle, so the first word after a reset pulse of any width reaches the
   // read side. A read-side reset drops the unpublished words too, and the read side copies the
-  // synchronized write pointer. The write pointers are cleared only while both requests are up
-  // and the write side is in reset, so the read side is holding and the write side is not
-  // writing, and the acknowledge vouches for the cleared value. Each acknowledge leaves a
+  // synchronized write pointer. The write pointers are cleared only while both requests are up,
+  // so the read side is holding and the write side is not writing, and the acknowledge vouches
+  // for the cleared value. This also sets them at power-up. Each acknowledge leaves a
   // register at least one cycle after the pointer that it vouches for settled, so a side that
   // sees the acknowledge also sees that pointer. The write side raises a new request only after
   // the last acknowledge has fallen. The read side holds its request for the whole of its reset.
@@ -108,10 +108,11 @@ module async_fifo #(
   end
 
   // Writes stop in the cycle that the read request is seen, so the acknowledge follows the
-  // last pointer change by a cycle. A write side in reset acknowledges once its own request has
-  // cleared the pointers, so a read-side flush never waits for the converter to leave reset.
+  // last pointer change by a cycle. While its own request is up the write side acknowledges once
+  // the pointers are cleared, and never waits to leave its own reset, so a read-side flush never
+  // waits for the converter.
   always_ff @(posedge write_clk) begin
-    write_acknowledge <= write_seen_request && (!write_reset || (write_request && write_gray == '0 && write_count == '0));
+    write_acknowledge <= write_seen_request && (!write_request || (write_gray == '0 && write_count == '0));
   end
 
   // WRITE POINTER AND STORE
@@ -122,7 +123,7 @@ module async_fifo #(
   assign write_count_next = write_count + 1'b1;
 
   always_ff @(posedge write_clk) begin
-    if (write_reset && write_request && write_seen_request) begin
+    if (write_request && write_seen_request) begin
       write_count <= '0;
     end else if (write_reset || write_seen_request) begin
       write_count <= write_published;
@@ -143,7 +144,7 @@ module async_fifo #(
   assign write_published_next = write_published + 1'b1;
 
   always_ff @(posedge write_clk) begin
-    if (write_reset && write_request && write_seen_request) begin
+    if (write_request && write_seen_request) begin
       write_published <= '0;
       write_gray      <= '0;
     end else if (write_publish && (write_published != write_count || write_take)) begin

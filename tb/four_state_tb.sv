@@ -207,6 +207,15 @@ module four_state_tb;
     write_register(STREAM_ENABLE, 1);
   endtask
 
+  // A converter reset that ends while the core is still in reset, with only a few converter edges
+  // inside it, is the shortest power-up that the FIFO's flush handshake must settle from.
+  initial begin
+    if ($test$plusargs("converter_first")) begin
+      #7;
+      rst_converter_n = 1;
+    end
+  end
+
   initial begin
     word = 0;
     #40;

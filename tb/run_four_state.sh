@@ -14,5 +14,8 @@ mkdir -p "$folder"
 iverilog -g2012 -o "$folder/sim" -s four_state_tb rtl/*.sv tb/fakeram_256x64.sv tb/fakeram_256x128.sv tb/four_state_tb.sv \
   "$cells" 2> "$folder/compile.log" || { grep -v "sorry: ifnone" "$folder/compile.log" >&2; exit 1; }
 
+# The second run releases the converter reset while the core is still in reset.
 vvp -n "$folder/sim" "$@" | tee "$folder/sim.log"
+vvp -n "$folder/sim" +converter_first "$@" | tee "$folder/sim_converter_first.log"
 grep -q "^FOUR-STATE PASS" "$folder/sim.log"
+grep -q "^FOUR-STATE PASS" "$folder/sim_converter_first.log"

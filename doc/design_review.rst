@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Rows T9 to T14 come from the same kind of review of three more changes: clock gate clones split again when over 30 registers, twice the minimum spacing on the trunk nets, and a 10 ps late-leaf margin with donors within 50 um for leaves that drive clock gates. It found no fault in the first two. Rows T15 to T19 come from the same kind of review of the sixth attempt: clock gates of their own on a tree of fixed shape for the 12 delay-line SRAM pins, a delay stage in front of the spaced trunk and the flat mean read with a route bias. Row T20 comes from the same kind of review of two margins for release 1.5: converter inputs that arrive 20 ps early for hold in the flow's mode, and hold swaps on the routed database that may not take the worst setup slack below 10 ps. It found no fault in the first. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Rows T9 to T14 come from the same kind of review of three more changes: clock gate clones split again when over 30 registers, twice the minimum spacing on the trunk nets, and a 10 ps late-leaf margin with donors within 50 um for leaves that drive clock gates. It found no fault in the first two. Rows T15 to T19 come from the same kind of review of the sixth attempt: clock gates of their own on a tree of fixed shape for the 12 delay-line SRAM pins, a delay stage in front of the spaced trunk and the flat mean read with a route bias. Row T20 comes from the same kind of review of two margins for release 1.5: converter inputs that arrive 20 ps early for hold in the flow's mode, and hold swaps on the routed database that may not take the worst setup slack below 10 ps. It found no fault in the first. Rows T21 to T23 come from the same kind of review of the input FIFO's new flush, which keeps the words written after a write-side reset and publishes them once the handshake ends. It found no fault in the write-side reset path itself, and it did not cover the change to the tile's latency check made with it. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
 
 .. list-table::
    :header-rows: 1
@@ -95,7 +95,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - C5
      - A core reset alone breaks the baseband stream in mid-packet. A baseband reset during a three-beat report sends the remaining beats without their start.
      - medium
-     - After a core reset the beat on offer and at most five more beats from the FIFO still move in order, then every open packet is closed by an abort beat with baseband_last. After a baseband reset a partly sent report is dropped and the stream resumes at a packet boundary.
+     - After a core reset the beat on offer and at most five more beats that reach the output register before the reset is seen still move in order, then every open packet is closed by an abort beat with baseband_last. After a baseband reset a partly sent report is dropped and the stream resumes at a packet boundary.
      - bench run reset_core and the case reset_baseband (run reset_baseband+reset_short)
    * - C6
      - Detection reports that meet in one tile can be lost without a trace or stall the tile.
@@ -237,3 +237,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Every path at the top under 10 ps of setup slack now takes SLVT twins before the hold swaps, so they start at 10 ps or more. On release-8's routed database that took the worst setup from +9.3 to +17.1 ps with 22 swaps, and the hold swaps then kept 51 of 116 (49 of 114 before) and left it at +17.1 ps (eco-top-5).
      - eco-top-5; sign-off's setup at SS and hold at FF in both modes (release-9: +12.4 ps and +6.3 ps, with 33 hold swaps kept of 61)
+   * - T21
+     - A second rst_baseband_n pulse about 6 ns after the first ends its flush early. The baseband side raises its request at once in reset and drops it on the acknowledge of the first flush, which is still high. The core side, which saw the first request fall, meanwhile writes and publishes a beat, and the baseband side delivers it after the second reset, although that reset empties the FIFO. The same stale acknowledge lets two core resets a few nanoseconds apart drop a converter word after the core has left reset. The read side of the FIFO has had this since it was written.
+     - medium
+     - None yet. The read side would need the write side's rule (a new request only after the old acknowledge has been seen low) with a power-up that settles in four-state simulation. It stands as an open fault.
+     - open (a two-pulse case in the review; no bench case)
+   * - T22
+     - The rst_core_n row said that the beats already in the baseband side of the FIFO still move. With baseband_ready low, a beat on offer, one in the skid entry and six in the FIFO, only the beat on offer moves before the abort beat, because the baseband side's pointer copy discards the FIFO and the skid entry is cleared.
+     - low
+     - The interface now says that only the beats that reach the output register before the baseband side sees the reset still move, and that every other beat in the FIFO is discarded.
+     - reading of baseband_port and the review's case; no bench case holds baseband_ready low across a core reset (listed in the test plan)
+   * - T23
+     - With rst_converter_n released after a few converter edges while rst_core_n is still low, the write request rose only at the last edge in reset, and the pointer clear, which also required the write reset, never happened. The pointers stayed unknown in four-state simulation and no word passed.
+     - low
+     - The pointers are cleared at every edge with both requests up, and the write side acknowledges a read flush during its own request only once they are zero.
+     - four-state simulation with +converter_first (fails on 033168b, passes now)

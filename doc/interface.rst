@@ -117,7 +117,7 @@ A reset of one domain alone does the following.
    * - rst_converter_n
      - Converter words are ignored while it is asserted. The input FIFO is emptied on both sides. Every enabled stream then restarts as described under Stream restart, because its sample sequence breaks.
    * - rst_core_n
-     - Clears the whole core domain, configuration included, so every stream and tile is disabled and every register reads its reset value. Converter words are discarded on the converter side. On the baseband side, the beat on offer and the beats already in the baseband side of the FIFO (at most five more) still move in order, then every open packet is closed by an abort beat with baseband_last, and nothing more is offered until the core leaves reset. Ring accesses during the reset complete with status 1 and change nothing.
+     - Clears the whole core domain, configuration included, so every stream and tile is disabled and every register reads its reset value. Converter words are discarded on the converter side. On the baseband side, the beat on offer still moves, and so do the beats that reach the output register before the baseband side sees the reset (at most five more), in order. Every other beat in the FIFO is discarded. Every open packet is then closed by an abort beat with baseband_last, and nothing more is offered until the core leaves reset. Ring accesses during the reset complete with status 1 and change nothing.
    * - rst_baseband_n
      - Holds baseband_valid low and empties the baseband FIFO on both sides. Every read-out in progress ends without further beats. A report packet that was partly sent is dropped, and the first beat after the reset starts a packet. Reports still pending in the tiles stay pending and are sent afterwards.
    * - rst_ring_n

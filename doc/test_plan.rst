@@ -137,3 +137,5 @@ We know of these gaps in the bench.
 - ring_master notices rst_ring_n only when a rising edge of clk_ring sees it low. A ring reset pulse with no edge inside is invisible to its checks.
 - The case reset_short does not cover a baseband reset pulse inside a report packet, nor reports pending in the tiles during the pulse.
 - The second case of a run starts with the memories and the registers without reset as the first case left them, not unknown. The first case of every run still starts from an unknown state, at RTL and in the gate-level runs from random starts and from all ones.
+- No case holds baseband_ready low with beats queued across a core reset, so the discard of the beats left in the baseband FIFO is not checked.
+- No case gives two rst_baseband_n pulses a few nanoseconds apart, where the second flush can end early (design review T21, an open fault).

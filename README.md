@@ -2,7 +2,7 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-The design is **signed off** at release 1.5, commit 5336e8c (run release-9). One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure below comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
+Release 1.5, commit 5336e8c (run release-9), is **signed off**. Commits 033168b and c91895b then changed the RTL: the input FIFO keeps the first converter words after a short converter reset, and the tile's last-context latency assertion follows the scheduler's view of the enables (see RTL freeze). The top of the current commit is therefore **not yet signed off**. Its new layout, run release-10, is a `make signoff` from a clone of c91895b and is not finished at this commit. The figures below are release-9's and describe release 1.5. One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure below comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
 
 ![Routed top, run release-9: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-9/final.png)
 
@@ -36,7 +36,7 @@ Power at TT on the bench's workload is 6.68 mW for the tile and 114.0 mW for the
 Closed:
 - The specification (doc/plan.rst, doc/interface.rst), the design review table (doc/design_review.rst), the test plan (doc/test_plan.rst) and the integration notes (doc/integration.rst).
 - The reference model (model/), which shows 3.495 updates per cycle and a tile queue bound of one sample at full NR load.
-- The RTL of both levels. The self-checking testbench passes all twelve runs. Sign-off's coverage and mutant bars pass and are in CI. The four-state Icarus run passes.
+- The RTL of both levels. The self-checking testbench passes all twelve runs, which play 15 cases, three of them (reset_converter_short, reset_short, context_enable) added with the RTL change. reset_converter_short and context_enable fail on the RTL of release 1.5. Sign-off's coverage and mutant bars pass and are in CI. The four-state Icarus run passes.
 - Sign-off of both levels in the release run: SIGNOFF PASS for the processing tile (26 checks) and the top (29 checks), and again under `signoff run --release`.
 - Flat timing through the routed tiles (flow/flat_timing.tcl): setup +10.6 ps at SS and hold +2.6 ps at FF in both modes, both inside tiles[2].
 - The clock report (flow/clock_report.tcl): clk_core spans 263.5 to 324.6 ps with 61.2 ps of skew, and every scheduled pin is within 15 ps of its plan.
@@ -45,20 +45,24 @@ Closed:
 - The thin margins of release 1.4. The converter inputs now arrive 20 ps early in the flow's own mode, as the scan inputs arrive 30 ps early, so the hold repair before routing gives their port registers a delay cell where needed (converter_data[102]: +0.27 ps in release-8, +49.0 ps now). The hold swaps on the routed database may no longer take the worst setup slack below 10 ps, and every path under 10 ps takes SLVT first (runs/port-hold-1, runs/eco-top-5, runs/release-9).
 
 Open or thin, none of them pending at sign-off:
+- The top of the current commit is not signed off until release-10 ends (see the first paragraph).
+- A second rst_baseband_n pulse a few nanoseconds after the first can end its FIFO flush on the first flush's acknowledge, so a beat written in between is delivered after the second reset (design review T21). The FIFO's read side has had this since it was written, and it is not fixed.
 - The flat hold at FF has 2.6 ps of margin, and the tile's own hold at FF 2.7 ps, on a path inside the tile (metric.product_metric into metric.compare_metric). The tile was not changed in this release. Its ECO runs only the slew and setup swaps of flow/eco.tcl, and the hold swaps of flow/eco_hold.tcl, which the top runs, would be the next step there. That rebuilds every level.
 - The results rest on the placement and route reproducing at eight threads, as they did in release-9 for the tile and for the top up to the tree.
-- Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5.
+- Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5. On the current bench the top's three are the same mutants, numbered 90, 93 and 106 (ci-16).
 - The DRC deck ran on sampled windows only (231 of 1,152 at the top, 36 of 96 in the tile), and the kit has no LVS deck, so LVS traces the metal to the cells' pins.
 
 ## RTL freeze
 
 The RTL is frozen at commit 75df93d. The outline that 53% starting utilization gives from its netlist, 238.68 x 473.04 um (112,905 um2), is in runs/outline and stands in the locked limits as a goal on die_area_um2, from 110,000 to 112,906 um2. From here an RTL change needs a reason from a report, a review or a failing test, and its commit names it.
 
-Changes since the freeze, all in the resampler's datapath (rtl/farrow_datapath.sv) and each from a run record:
+Changes since the freeze, the first four in the resampler's datapath (rtl/farrow_datapath.sv) and each from a run record or a failing test:
 - 11f3e83: products by mu end their stage in carry-save form, from top placement 6 (the first multiply missed by 158.7 ps).
 - 8a297fa: the copies of mu are made in kept processes, because synthesis had merged them (placement-top-7).
 - a7863e5: the stage registers load on every cycle, so the datapath has no clock gates, from route-top-1 (gated stages 185 ps apart).
 - 065269b: the carry-save vectors are assigned by concatenation, the same logic, because the four-state Icarus run stopped on the part-selects (and sign-off's RTL check then passes on the top, signoff-top-1).
+- 033168b and c91895b: the input FIFO (rtl/async_fifo.sv) keeps the words written after a write-side reset and publishes them once the flush handshake ends, because a converter reset pulse with no converter edge inside it lost the words taken at the third and fourth edges (bench case reset_converter_short, x[0] two words late). The write pointers are cleared while both flush requests are up, so a converter reset that ends before the core's power-up flush settles in four-state simulation (four-state run +converter_first). Both change the top's netlist, so release-10 is a new layout of the top and not an ECO.
+- 033168b: the tile's last-context latency assertion (rtl/processing_tile.sv) takes the round's first context from the enables two cycles back, as the scheduler does, because a CONTROL write that enables the lowest context of a running tile fired it on a legal input (bench case context_enable). Synthesis drops the assertion and its registers.
 
 ## Building and testing
 

@@ -84,3 +84,4 @@ ci-14,2026-12-24,processing_tile,global placement,,,,,,,,5336e8c,".ci/run from a
 release-9,2026-12-24,stowage_dfe,sign-off,12.4,0,6.3,0,0,7904.0,49831,5336e8c,"make signoff from a fresh clone of 5336e8c (converter inputs 20 ps early in the flow's mode, setup room before hold swaps), 2 h 38 min at eight flow threads; SIGNOFF PASS both levels, also with --release; FLAT PASS: setup +10.6 ps, hold +2.6 ps at FF inside tiles[2]; CLOCKS PASS: clk_core 263.5 to 324.6 ps, skew 61.2 ps, accumulators -12.2 to +9.4 ps; converter hold +27.4 ps at FF; every project step passed; release 1.5"
 integration-9,2026-12-24,stowage_dfe,flat timing,,,,,,,,5336e8c,"make integration-timing on release-9 sign-off netlists and parasitics: delay-line read +53.0 ps at SS, SRAM inputs +14.0 ps hold at FF, accumulators +119.8 ps setup and +11.6 ps hold; clk_core 179.3 to 225.4 ps at FF"
 ci-15,2026-12-24,processing_tile,global placement,,,,,,,,2ec3add,".ci/run from a fresh clone with an empty HOME passes in 8 min 40 s on an otherwise idle machine, after release-9"
+ci-16,2026-12-24,processing_tile,global placement,,,,,,,,7ea83bf,".ci/run from a fresh clone with an empty HOME passes in 16 min 5 s beside the release-10 flow on eight threads; bench 18 of 18 (twelve runs, 15 cases), coverage, mutants 30 of 30 and 17 of 20 (survivors 90, 93, 106)"

@@ -1,0 +1,68 @@
+Release run 10
+==============
+
+``make signoff SIGNOFF_CORES=12 NUM_CORES=8 HANDOFF_RUN=release-10`` in a clone of the project with an empty build folder. It started at 16:17 on commit 033168b. At 17:27, when the tile's flow had ended and the top's synthesis had just begun, the run was stopped, the clone was moved to commit 5053381 (the FIFO's pointer clear of c91895b, the new bench cases and documents) and the same command was started again. Every tile stage was kept, because its inputs are the same in both commits, and the top was rebuilt from synthesis. The sign-off of the tile ran from 19:55 and of the top from 20:03. This machine is not the one of release-9 (OpenROAD 26Q2), and its bench runs take about 50 s against release-9's 19 s.
+
+.. image:: final.png
+
+The picture is the final top database, in the same floorplan as release-9.
+
+Verdicts
+--------
+
+The command's own lines::
+
+   SIGNOFF PASS processing_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+   FAIL  clocks       26 of 28 items passed, 775 s
+           fail slew/func/TT: 64.344 ps (at most 60), ring.receive_data[16]$_DFFE_PP_/CLK; 16 of 9725 pins over
+           fail slew/shift/TT: 64.344 ps (at most 60), ring.receive_data[16]$_DFFE_PP_/CLK; 16 of 9725 pins over
+
+Every other check of the top that had ended by 21:00 passed: size, placement, structure, design, coverage, parasitics, electrical, bench, slack, corners, crossings, grid, exceptions, constrained, sdc, macros, gatesim, power, lvs, ir, routing, equiv and mutants. The top is **not signed off** in this run.
+
+Cause of the miss
+-----------------
+
+All 16 pins are registers of one clock gate in the ring node (_80041_, ICGx8DC, SLVT), which drives the 24 registers of ring.receive_data. The registers sit together in about 3 x 11 um, but the gate sits 35 um north of them. It stood there already after global placement, and no later stage moved it. Its output slew is 20.5 ps at TT, and the wire to the cluster raises it to 50.6 to 64.3 ps at the registers. The flow places each clock gate clone among its sinks after global placement (flow/clock_gates.tcl). Why this gate ended 35 um from its registers was not traced. The next step is to place the gates again after the registers have settled, or to move this gate by a scripted ECO on the routed database and route its three nets again. Neither was run here. The miss stands in signoff/pending.
+
+Timing
+------
+
+Sign-off's own timing at the top, read from its timing tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-9
+     - release-10
+   * - Top setup at SS
+     - +12.4 ps
+     - +17.8 ps (lines[2].line.grant[1] into a clock gate enable)
+   * - Top hold at FF, at SS
+     - +6.3 ps, +29.6 ps
+     - +6.9 ps (inside the resampler's datapath), +26.1 ps
+   * - Tile setup at SS, hold at FF
+     - +9.8 ps, +2.7 ps
+     - +9.5 ps, +5.9 ps
+   * - Tile IR drop, power at TT
+     - 0.30%, 6.68 mW
+     - 0.39%, 6.65 mW
+
+The ECO on the routed top, from the flow's log::
+
+   eco: before
+   worst slack max 1.6
+   eco: setup round 1, 2 endpoints under 10 ps (1 through a tile pin), 19 cells swapped to SLVT
+   worst slack max 16.2
+   eco: 56 hold swaps kept of 71 tried
+   eco: after hold swaps
+   worst slack max 16.1
+   worst slack min -11.9
+
+The flow's worst hold is read in its own mode, with the scan inputs 30 ps early, as in eco-top-5.
+
+Not run or not finished
+-----------------------
+
+- The top's DRC check, the record check and the remaining checks of the command had not ended when this record was written, nor had the project's own steps after it (floorplan and cell checks, scan shift, four-state, flat timing, clock report, hand-off). Their results are not given here.
+- ``signoff run --release`` was not run.

@@ -2,7 +2,7 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-Release 1.5, commit 5336e8c (run release-9), is **signed off**. Commits 033168b and c91895b then changed the RTL: the input FIFO keeps the first converter words after a short converter reset, and the tile's last-context latency assertion follows the scheduler's view of the enables (see RTL freeze). The top of the current commit is therefore **not yet signed off**. Its new layout, run release-10, is a `make signoff` from a clone of c91895b and is not finished at this commit. The figures below are release-9's and describe release 1.5. One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure below comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
+Release 1.5, commit 5336e8c (run release-9), is **signed off**. Commits 033168b and c91895b then changed the RTL: the input FIFO keeps the first converter words after a short converter reset, and the tile's last-context latency assertion follows the scheduler's view of the enables (see RTL freeze). The current commit is therefore **not signed off**. Its new layout, run release-10 (a `make signoff` in a clone of 5053381, see runs/release-10), gave SIGNOFF PASS for the processing tile, but the top fails one check: clock slew at TT is 64.3 ps against 60 ps on 16 of 9,725 clock pins, all fed by one ring-node clock gate that sits 35 um from its 24 registers. The miss stands in signoff/pending. Every other check of the top that had ended when it was recorded passed, with setup +17.8 ps at SS and hold +6.9 ps at FF. Its DRC and record checks, the project's own steps after sign-off and `signoff run --release` were not finished or not run. The figures in the table are release-9's and describe release 1.5. One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure below comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
 
 ![Routed top, run release-9: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-9/final.png)
 
@@ -45,10 +45,11 @@ Closed:
 - The thin margins of release 1.4. The converter inputs now arrive 20 ps early in the flow's own mode, as the scan inputs arrive 30 ps early, so the hold repair before routing gives their port registers a delay cell where needed (converter_data[102]: +0.27 ps in release-8, +49.0 ps now). The hold swaps on the routed database may no longer take the worst setup slack below 10 ps, and every path under 10 ps takes SLVT first (runs/port-hold-1, runs/eco-top-5, runs/release-9).
 
 Open or thin, none of them pending at sign-off:
-- The top of the current commit is not signed off until release-10 ends (see the first paragraph).
+- The top of the current commit is not signed off: clock slew at TT on one ring-node clock gate's net (release-10, signoff/pending). The next step is to place that gate among its registers again, in the flow or by a scripted ECO on the routed database, and to run the release again.
 - A second rst_baseband_n pulse a few nanoseconds after the first can end its FIFO flush on the first flush's acknowledge, so a beat written in between is delivered after the second reset (design review T21). The FIFO's read side has had this since it was written, and it is not fixed.
 - The flat hold at FF has 2.6 ps of margin, and the tile's own hold at FF 2.7 ps, on a path inside the tile (metric.product_metric into metric.compare_metric). The tile was not changed in this release. Its ECO runs only the slew and setup swaps of flow/eco.tcl, and the hold swaps of flow/eco_hold.tcl, which the top runs, would be the next step there. That rebuilds every level.
 - The results rest on the placement and route reproducing at eight threads, as they did in release-9 for the tile and for the top up to the tree.
+- The bench's twelve runs take about 50 s on this machine, over the 40 s that design.json states, which sign-off notes because gatesim and mutants then take longer.
 - Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5. On the current bench the top's three are the same mutants, numbered 90, 93 and 106 (ci-16).
 - The DRC deck ran on sampled windows only (231 of 1,152 at the top, 36 of 96 in the tile), and the kit has no LVS deck, so LVS traces the metal to the cells' pins.
 
@@ -70,7 +71,7 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 8 min 40 s on 15 cores in its last recorded run (ci-15, commit 2ec3add), from a fresh clone with an empty HOME on an otherwise idle machine.
+It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 17 min 48 s on 15 cores in its last recorded run (ci-17, commit d178bd4), from a fresh clone with an empty HOME, beside the release-10 sign-off. On this machine the bench alone takes about 50 s.
 
 Other targets:
 - `make model` runs the reference model's self-test and the load model.

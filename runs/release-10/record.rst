@@ -17,7 +17,9 @@ The command's own lines::
            fail slew/func/TT: 64.344 ps (at most 60), ring.receive_data[16]$_DFFE_PP_/CLK; 16 of 9725 pins over
            fail slew/shift/TT: 64.344 ps (at most 60), ring.receive_data[16]$_DFFE_PP_/CLK; 16 of 9725 pins over
 
-Every other check of the top that had ended by 21:00 passed: size, placement, structure, design, coverage, parasitics, electrical, bench, slack, corners, crossings, grid, exceptions, constrained, sdc, macros, gatesim, power, lvs, ir, routing, equiv and mutants. The top is **not signed off** in this run.
+   SIGNOFF FAIL stowage_dfe (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Every other check of the top passed, DRC (on sampled windows), record, levels and goals included. The top is **not signed off** in this run. Its synthesis has 47,123 cells (release-9: 46,716), the routed wire is 565,261 um, IR drop 2.09% and power 114.5 mW at TT.
 
 Cause of the miss
 -----------------
@@ -64,5 +66,5 @@ The flow's worst hold is read in its own mode, with the scan inputs 30 ps early,
 Not run or not finished
 -----------------------
 
-- The top's DRC check, the record check and the remaining checks of the command had not ended when this record was written, nor had the project's own steps after it (floorplan and cell checks, scan shift, four-state, flat timing, clock report, hand-off). Their results are not given here.
+- The project's own steps after sign-off had reached the scan shift simulations when this record was written. The floorplan and cell checks passed at both levels and the tile's scan shift passed; the top's scan shift, four-state, flat timing, clock report and hand-off had not ended, and their results are not given here.
 - ``signoff run --release`` was not run.

@@ -24,7 +24,7 @@ Every other check of the top passed, DRC (on sampled windows), record, levels an
 Cause of the miss
 -----------------
 
-All 16 pins are registers of one clock gate in the ring node (_80041_, ICGx8DC, SLVT), which drives the 24 registers of ring.receive_data. The registers sit together in about 3 x 11 um, but the gate sits 35 um north of them. It stood there already after global placement, and no later stage moved it. Its output slew is 20.5 ps at TT, and the wire to the cluster raises it to 50.6 to 64.3 ps at the registers. The flow places each clock gate clone among its sinks after global placement (flow/clock_gates.tcl). Why this gate ended 35 um from its registers was not traced. The next step is to place the gates again after the registers have settled, or to move this gate by a scripted ECO on the routed database and route its three nets again. Neither was run here. The miss stands in signoff/pending.
+All 16 pins are registers of one clock gate in the ring node (_80041_, ICGx8DC, SLVT), which drives the 24 registers of ring.receive_data. The registers sit together in about 3 x 11 um, but the gate sits 35 um north of them. It stood there already after global placement, and no later stage moved it. Its output slew is 20.5 ps at TT, and the wire to the cluster raises it to 50.6 to 64.3 ps at the registers. The flow places each clock gate clone among its sinks after global placement (flow/clock_gates.tcl). In the global placement database (3_3_place_gp) the gate already stands at y = 351.0 um and the mean of its 24 registers at y = 316.3 um, and both stay there through the tree. Why the gate was not placed among them was not traced further. The next step is to place the gates again after the registers have settled, or to move this gate by a scripted ECO on the routed database and route its three nets again. Neither was run here. The miss stands in signoff/pending.
 
 Timing
 ------

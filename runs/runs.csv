@@ -85,5 +85,5 @@ release-9,2026-12-24,stowage_dfe,sign-off,12.4,0,6.3,0,0,7904.0,49831,5336e8c,"m
 integration-9,2026-12-24,stowage_dfe,flat timing,,,,,,,,5336e8c,"make integration-timing on release-9 sign-off netlists and parasitics: delay-line read +53.0 ps at SS, SRAM inputs +14.0 ps hold at FF, accumulators +119.8 ps setup and +11.6 ps hold; clk_core 179.3 to 225.4 ps at FF"
 ci-15,2026-12-24,processing_tile,global placement,,,,,,,,2ec3add,".ci/run from a fresh clone with an empty HOME passes in 8 min 40 s on an otherwise idle machine, after release-9"
 ci-16,2026-12-24,processing_tile,global placement,,,,,,,,7ea83bf,".ci/run from a fresh clone with an empty HOME passes in 16 min 5 s beside the release-10 flow on eight threads; bench 18 of 18 (twelve runs, 15 cases), coverage, mutants 30 of 30 and 17 of 20 (survivors 90, 93, 106)"
-release-10,2026-12-24,stowage_dfe,sign-off,17.8,0,6.9,0,,,,5053381,"make signoff in a clone moved from 033168b to 5053381 after the tile's flow; tile SIGNOFF PASS (setup +9.5 ps, hold +5.9 ps at FF); top fails clocks: clock slew 64.3 ps at TT on 16 of 9725 pins, one ring clock gate 35 um from its 24 registers; every other top check passes (28 of 29, DRC and record included); project steps after sign-off not all finished when recorded; not a release"
+release-10,2026-12-24,stowage_dfe,sign-off,17.8,0,6.9,0,,,,5053381,"make signoff in a clone moved from 033168b to 5053381 after the tile's flow; tile SIGNOFF PASS (setup +9.5 ps, hold +5.9 ps at FF); top fails clocks: clock slew 64.3 ps at TT on 16 of 9725 pins, one ring clock gate 35 um from its 24 registers; every other top check passes (28 of 29, DRC and record included); every project step passes (FLAT +15.2/+6.4 ps, CLOCKS clk_core skew 77.0 ps, delay-line -14.5 ps); not a release"
 ci-17,2026-12-24,processing_tile,global placement,,,,,,,,d178bd4,".ci/run from a fresh clone with an empty HOME passes in 17 min 48 s beside the release-10 sign-off; mutants 30 of 30 and 17 of 20 (survivors 90, 93, 106)"

@@ -21,6 +21,17 @@ The command's own lines::
 
 Every other check of the top passed, DRC (on sampled windows), record, levels and goals included. The top is **not signed off** in this run. Its synthesis has 47,123 cells (release-9: 46,716), the routed wire is 565,261 um, IR drop 2.09% and power 114.5 mW at TT.
 
+The project's own steps all passed, and the make target ended with ``== 1 steps failed``, the top's sign-off::
+
+   FLOORPLAN PASS (tile), FLOORPLAN PASS (top)
+   CELLS PASS (tile), CELLS PASS (top)
+   SCAN PASS (tile), SCAN PASS (top)
+   FOUR-STATE PASS (both runs)
+   FLAT PASS: setup func slow +15.2 ps, hold func fast +6.4 ps, hold shift fast +6.4 ps
+   CLOCKS PASS: clk_core 256.3 to 333.2 ps, skew 77.0 ps; delay_line_read -14.5 to -0.7 ps, accumulator -6.8 to +14.8 ps from the mean
+
+The clock report passes with less room than release-9 (clk_core skew 61.2 ps, delay-line pins -6.1 to +7.7 ps). The hand-off views were written.
+
 Cause of the miss
 -----------------
 
@@ -66,5 +77,4 @@ The flow's worst hold is read in its own mode, with the scan inputs 30 ps early,
 Not run or not finished
 -----------------------
 
-- The project's own steps after sign-off had reached the scan shift simulations when this record was written. The floorplan and cell checks passed at both levels and the tile's scan shift passed; the top's scan shift, four-state, flat timing, clock report and hand-off had not ended, and their results are not given here.
-- ``signoff run --release`` was not run.
+- ``signoff run --release`` was not run, and the integration notes and pin order were not renewed from this run.

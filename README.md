@@ -2,7 +2,9 @@
 
 Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC. It takes four carrier streams from the converter at 245.76 MS/s, resamples each to its standard's rate with a shared cubic Farrow resampler, searches every stream for OFDM symbol timing by cyclic-prefix correlation in four processing tiles, and sends detection reports and burst read-outs to the baseband on a 64-bit valid/ready stream. It is built in ASAP7 for a 1.125 GHz core clock, with 16 SRAM macros and four clock domains, as a top level (stowage_dfe) and one hardened partition (processing_tile) placed four times.
 
-Release 1.5, commit 5336e8c (run release-9), is **signed off**. Commits 033168b and c91895b then changed the RTL: the input FIFO keeps the first converter words after a short converter reset, and the tile's last-context latency assertion follows the scheduler's view of the enables (see RTL freeze). The current commit is therefore **not signed off**. Its new layout, run release-10 (a `make signoff` in a clone of 5053381, see runs/release-10), gave SIGNOFF PASS for the processing tile, but the top fails one check: clock slew at TT is 64.3 ps against 60 ps on 16 of 9,725 clock pins, all fed by one ring-node clock gate that sits 35 um from its 24 registers. The miss stands in signoff/pending. Every other check of the top passed (28 of 29), with setup +17.8 ps at SS and hold +6.9 ps at FF. The project's own steps all passed, among them flat timing (+15.2 ps setup, +6.4 ps hold) and the clock report (clk_core skew 77.0 ps against 80 ps, delay-line pins within 14.5 ps of plan, both thinner than in release-9). `signoff run --release` was not run. The figures in the table are release-9's and describe release 1.5. One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure below comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
+Release 1.5, commit 5336e8c (run release-9), is **signed off**. One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure in the table comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
+
+Commits 033168b and c91895b then changed the RTL: the input FIFO keeps the first converter words after a short converter reset, and the tile's last-context latency assertion follows the scheduler's view of the enables (see RTL freeze). The current commit is therefore **not signed off**. Its new layout, run release-10 (a `make signoff` in a clone of 5053381, see runs/release-10), gave SIGNOFF PASS for the processing tile, but the top fails one check: clock slew at TT is 64.3 ps against 60 ps on 16 of 9,725 clock pins, all fed by one ring-node clock gate that sits 35 um from its 24 registers. The miss stands in signoff/pending. Every other check of the top passed (28 of 29), with setup +17.8 ps at SS and hold +6.9 ps at FF. The project's own steps all passed, among them flat timing (+15.2 ps setup, +6.4 ps hold) and the clock report (clk_core skew 77.0 ps against 80 ps, delay-line pins within 14.5 ps of plan, both thinner than in release-9). `signoff run --release` was not run.
 
 ![Routed top, run release-9: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-9/final.png)
 

@@ -144,6 +144,7 @@ if {[info exists ::env(GATE_SPREAD_MAX)]} {
   set spread_limit [expr {$::env(GATE_SPREAD_MAX) * [$block getDbUnitsPerMicron]}]
 }
 set clones 0
+set centred 0
 set gates {}
 foreach inst [$block getInsts] {
   if {[is_gate $inst]} {
@@ -217,7 +218,20 @@ foreach gate $gates {
       set split 1
     }
   }
+  # A gate that keeps all its sinks goes to their mean too. Global placement left one ring gate
+  # of the top 36 um from its 24 registers, and its net missed the clock slew limit (release-10).
   if {$groups == 1} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+      lassign $point x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    if {$count > 0} {
+      $gate setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+      incr centred
+    }
     continue
   }
 
@@ -250,7 +264,7 @@ foreach gate $gates {
     incr clones
   }
 }
-puts "clock: $clones clock gate clones"
+puts "clock: $clones clock gate clones, $centred gates moved to their sinks"
 
 # GATE SIZE
 # Synthesis and the wrapper use ICGx1, which has a 250 ps slew on 24 registers. Every gate

@@ -431,6 +431,7 @@ Each domain has an active-low reset input. It clears that domain's reset_sync as
 A reset of one domain alone clears that domain and flushes both sides of every FIFO and handshake that it borders. The domain's synchronized reset is passed to each neighbour through a sync_2ff, and the neighbour holds its side of the crossing empty while it sees the reset. What each reset does at the ports is given in the interface section Clocks and resets. The implementation adds these points:
 
 - A converter reset freezes the input FIFO's published write pointer until the core has seen the reset and acknowledged it. Words taken after the converter leaves reset are stored meanwhile and published in order once the handshake ends, so the first word after a reset pulse of any width is kept, and the core restarts the streams before it reads that word. After a short pulse the published pointer trails the stored words by up to three entries, and it catches up by one entry in each converter cycle without a word. The write pointers are cleared only while the flush requests of both sides are up, which also sets them at power-up.
+- Either side of a FIFO raises a new flush request only after it has seen the acknowledge of the previous flush fall, because a stale acknowledge would end the new flush before the other side has stopped writing. The read side holds its side empty from its reset until its request has fallen. It also raises its request while it sees the write side's own request, because the write side publishes nothing then and drops what it has not published once it sees the read request. At power-up, with every register unknown, that is how the read request first becomes known.
 - The baseband side of baseband_port keeps the kind and stream of each open packet. It can then close them with abort beats while the core side is still in reset.
 - The core makes a register write in one cycle. The request passes a sync_2ff and the bridge's idle, decode and access states, so a global register is written at the fifth core edge after the edge that first samples the request, and a tile register, which takes its write a cycle after the strobe, at the sixth. That is well before the next ring edge (10 ns). A ring reset therefore finds the write either not yet requested or complete, and the abandoned access is atomic.
 - The ring node sees the core's synchronized reset through a sync_2ff and answers accesses during a core reset itself.

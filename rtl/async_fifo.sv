@@ -30,8 +30,12 @@ module async_fifo #(
   // so the read side is holding and the write side is not writing, and the acknowledge vouches
   // for the cleared value. This also sets them at power-up. Each acknowledge leaves a
   // register at least one cycle after the pointer that it vouches for settled, so a side that
-  // sees the acknowledge also sees that pointer. The write side raises a new request only after
-  // the last acknowledge has fallen. The read side holds its request for the whole of its reset.
+  // sees the acknowledge also sees that pointer. Each side raises a new request only after the
+  // last acknowledge has fallen, because an acknowledge still high from the previous flush would
+  // end the new one before the other side has seen it. The read side holds from its reset until
+  // its request has fallen, and holds its request for the whole of its reset. It also raises its
+  // request while it sees the write side's, because the write side publishes nothing then and
+  // rolls back what it stored once it sees the read request. At power-up that is the only way in.
 
   logic [WIDTH-1:0] memory [DEPTH];
 
@@ -53,6 +57,7 @@ module async_fifo #(
   logic [DEPTH_LOG2:0] write_read_gray;
 
   logic                read_request;
+  logic                read_pending;
   logic                read_acknowledge;
   logic                read_seen_request;
   logic                read_seen_acknowledge;
@@ -175,15 +180,25 @@ module async_fifo #(
   end
 
   // READ SIDE FLUSH
-  assign read_hold       = read_reset || read_request || read_seen_request;
+  assign read_hold       = read_reset || read_request || read_pending || read_seen_request;
   assign read_caught_up  = (read_gray == read_write_gray);
   assign read_peer_reset = read_seen_request;
 
   always_ff @(posedge read_clk) begin
-    if (read_reset) begin
+    if (read_request) begin
+      if (!read_reset && read_seen_acknowledge && read_caught_up) begin
+        read_request <= 1'b0;
+      end
+    end else if ((read_reset || read_pending) && (!read_seen_acknowledge || read_seen_request)) begin
       read_request <= 1'b1;
-    end else if (read_seen_acknowledge && read_caught_up) begin
-      read_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (read_request || !read_seen_acknowledge) begin
+      read_pending <= 1'b0;
+    end else if (read_reset) begin
+      read_pending <= 1'b1;
     end
   end
 

@@ -240,8 +240,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T21
      - A second rst_baseband_n pulse about 6 ns after the first ends its flush early. The baseband side raises its request at once in reset and drops it on the acknowledge of the first flush, which is still high. The core side, which saw the first request fall, meanwhile writes and publishes a beat, and the baseband side delivers it after the second reset, although that reset empties the FIFO. The same stale acknowledge lets two core resets a few nanoseconds apart drop a converter word after the core has left reset. The read side of the FIFO has had this since it was written.
      - medium
-     - None yet. The read side would need the write side's rule (a new request only after the old acknowledge has been seen low) with a power-up that settles in four-state simulation. It stands as an open fault.
-     - open (a two-pulse case in the review; no bench case)
+     - The read side now keeps the write side's rule. A reset seen while the old acknowledge is still high waits until it has fallen before the request rises, and the read side holds meanwhile. It also raises its request while it sees the write side's own request, which publishes nothing, and that lets power-up settle in four-state simulation.
+     - reset_baseband_double (fails on a19734d with a one-beat report, passes now); four-state simulation, both runs
    * - T22
      - The rst_core_n row said that the beats already in the baseband side of the FIFO still move. With baseband_ready low, a beat on offer, one in the skid entry and six in the FIFO, only the beat on offer moves before the abort beat, because the baseband side's pointer copy discards the FIFO and the skid entry is cleared.
      - low

@@ -30,10 +30,10 @@ A run may play several cases in turn, named in its +test plusarg and joined by +
      - bench run
      - rst_core_n alone with a report packet and read-outs open. The offered beat is held until taken, every open packet is closed by an abort beat, ring accesses during the reset answer status 1, registers read their reset values, and no later report carries an index from before the reset.
      - Clocks and resets, R2, C5
-   * - reset_baseband+reset_short
-     - bench run, two cases
-     - The case reset_baseband puts rst_baseband_n alone during a report packet and during read-outs. The partly sent report is dropped, the first beat after the reset starts a packet, and reports pending in the tiles are sent afterwards. The case reset_short then gives pulses of rst_baseband_n and rst_core_n shorter than a clock period, with no rising edge or one inside, during read-outs. A baseband pulse cuts the read-out and the next capture starts a packet of its own. A core pulse closes the read-out with an abort beat and leaves the registers at their reset values, and the traffic then plays again from word 0. No beat is lost or doubled beyond what the reset rules allow.
-     - Clocks and resets, Baseband stream, C5
+   * - reset_baseband+reset_short+reset_baseband_double
+     - bench run, three cases
+     - The case reset_baseband puts rst_baseband_n alone during a report packet and during read-outs. The partly sent report is dropped, the first beat after the reset starts a packet, and reports pending in the tiles are sent afterwards. The case reset_short then gives pulses of rst_baseband_n and rst_core_n shorter than a clock period, with no rising edge or one inside, during read-outs. A baseband pulse cuts the read-out and the next capture starts a packet of its own. A core pulse closes the read-out with an abort beat and leaves the registers at their reset values, and the traffic then plays again from word 0. No beat is lost or doubled beyond what the reset rules allow. The case reset_baseband_double runs four streams at RATE 2.0 with capture, holds baseband_ready low until the read-outs fill the baseband FIFO and reports wait in the tiles, and then gives two pulses of 0.2 ns, neither with a clk_baseband edge inside. The second pulse ends 75 ps before a rising edge of clk_baseband that falls on the same picosecond as a rising edge of clk_core, because only there can the baseband synchronizer take the acknowledge of the first flush in a zero-delay simulation. The case fails if the two clocks do not rise there together. The gap between the two pulses steps from 5 ns to 10 ns by 0.25 ns over 21 stalls. Every report packet must have its three beats with the header first, every read-out must open with its header, and the report and read-out of a burst after each pair must come whole. A report header in place of a second beat is reported as a one-beat report, whose first beat was written before the reset that emptied the FIFO.
+     - Clocks and resets, Baseband stream, C5, T21
    * - reset_ring
      - bench run
      - rst_ring_n at each byte of a passing packet and of a request to this node. No register changes in part, the packet that leaves the slice is whole or followed by an idle cycle, and the node takes the first packet after the reset. A read-out clamped to the oldest sample held (LOOKBACK 1023).
@@ -135,7 +135,8 @@ Known weaknesses
 We know of these gaps in the bench.
 
 - ring_master notices rst_ring_n only when a rising edge of clk_ring sees it low. A ring reset pulse with no edge inside is invisible to its checks.
-- The case reset_short does not cover a baseband reset pulse inside a report packet, nor reports pending in the tiles during the pulse.
+- No short-pulse case gives a baseband reset pulse inside a report packet.
 - The second case of a run starts with the memories and the registers without reset as the first case left them, not unknown. The first case of every run still starts from an unknown state, at RTL and in the gate-level runs from random starts and from all ones.
 - No case holds baseband_ready low with beats queued across a core reset, so the discard of the beats left in the baseband FIFO is not checked.
-- No case gives two rst_baseband_n pulses a few nanoseconds apart, where the second flush can end early (design review T21, an open fault).
+- A report or read-out that was written before a baseband reset and still leaves whole after it cannot be told at the ports from one written after the reset. The case reset_baseband_double therefore finds a stale beat only when it breaks a packet. Because a zero-delay simulation resolves the synchronizer only at coincident clock edges, the case shows the fault of design review T21 at those edges alone.
+- Two rst_core_n pulses a few nanoseconds apart, which can drop a converter word after the core has left reset (design review T21), are not tested. The core reset clears STREAM_ENABLE, and a stream that is enabled again restarts with the next sample as x[0], so a word lost before that write leaves no trace at the ports.

@@ -69,6 +69,8 @@ module baseband_monitor #(
   logic [1:0] report_stream;
   logic [63:0] report_beats [0:2];
   int report_count;
+  real report_opened_at;
+  real released_at;               // last rise of rst_baseband_n
   bit readout_open [4];
   int readout_entry [4];
   logic [31:0] readout_start [4];
@@ -114,6 +116,8 @@ module baseband_monitor #(
     most_open_readouts = 0;
     report_open = 0;
     report_count = 0;
+    report_opened_at = 0;
+    released_at = 0;
     final_checked = 0;
     offered = 0;
     moved = 0;
@@ -400,6 +404,16 @@ module baseband_monitor #(
     if (abort_window && abort_seen && !abort) begin
       fail($sformatf("beat %016h offered after the abort beats of a core reset", beat));
     end
+
+    // Stale beat after a flush. A report's second beat holds the first-crossing index, whose top bits are zero in any
+    // run of this bench, so a report header in its place means that the packet lost its last two beats. Outside a core
+    // reset, which closes the packet with an abort beat, only a baseband reset removes beats from the FIFO. The first
+    // beat was therefore written before the reset that removed the others, and it still left the port after it.
+    if (report_open && report_count == 1 && user[3:2] == 0 && beat[63:60] == 4'h1) begin
+      fail($sformatf("one-beat report: stream %0d report beat 0 %016h left %0.3f ns after rst_baseband_n rose and is followed by the header %016h of another report, so a beat written before the reset left after it",
+                     report_stream, report_beats[0], report_opened_at - released_at, beat));
+      report_open = 0;
+    end
     if (report_open && (user[3:2] != 0 || stream != report_stream)) begin
       fail($sformatf("beat %016h user %b inside a report packet of stream %0d", beat, user, report_stream));
       report_open = 0;
@@ -421,9 +435,13 @@ module baseband_monitor #(
       return;
     end
     if (!report_open) begin
+      if (beat[63:60] != 4'h1) begin
+        fail($sformatf("report packet of stream %0d opens with %016h, not a header", stream, beat));
+      end
       report_open = 1;
       report_stream = stream;
       report_count = 0;
+      report_opened_at = $realtime;
     end
     report_beats[report_count] = beat;
     report_count++;
@@ -435,7 +453,7 @@ module baseband_monitor #(
       if (!last) begin
         fail($sformatf("report packet of stream %0d has no last on its third beat", stream));
       end
-      if (report_beats[0][63:60] != 4'h1 || report_beats[0][59:58] != stream) begin
+      if (report_beats[0][59:58] != stream) begin
         fail($sformatf("report beat %016h under user %b", report_beats[0], user));
       end
       match_report(report_beats[0], report_beats[1], report_beats[2]);
@@ -476,6 +494,10 @@ module baseband_monitor #(
       end
       take_beat(offered_data, offered_last, offered_user);
     end
+  end
+
+  always @(posedge rst_baseband_n) begin
+    released_at = $realtime;
   end
 
   // A beat judged to move at the next rising edge does not move if the reset falls before that edge.

@@ -1380,6 +1380,170 @@ def case_reset_short(traffic):
     return case
 
 
+# DOUBLE BASEBAND RESET
+# Four streams at RATE 2.0 carry a word counter below the quantizer's step, and every point of the sweep has three bursts
+# of period 16 (output samples) on each stream. Each burst makes one report of both L 16, W 16 contexts of the stream's
+# tile, and context 0 captures. baseband_ready falls before burst 1, whose read-outs fill the baseband FIFO, so that the
+# reports of burst 2 wait in their slots. Two short rst_baseband_n pulses follow, and ready is high from the first on.
+# The reports and read-outs of bursts 1 and 2 may be lost to either pulse, so they are optional and their capture flags
+# are not compared. Burst 3 comes after the drain and must give its report and a complete read-out.
+DOUBLE_SHIFT = 8
+DOUBLE_LEAD = 260                    # words before the first point, so that the first look-back is held
+DOUBLE_SPACING = 488                 # least words from one point to the next
+DOUBLE_BURSTS = (8, 136, 320)        # first word of each burst from the point's stall
+DOUBLE_PULSE_WORD = 256              # word after which the pulse pair is given
+DOUBLE_PERIOD = 16
+DOUBLE_BURST = 32                    # output samples, two words each
+DOUBLE_LEVEL = 5
+DOUBLE_THRESHOLD = 0x2000
+DOUBLE_LOOKBACK = 128
+DOUBLE_LENGTH = 64
+DOUBLE_CONTEXTS = 2
+DOUBLE_TAIL = 120
+
+# The second pulse ends 75 ps before a time T at which rising edges of clk_core and clk_baseband fall on the same
+# picosecond, and the first pulse ends one gap before the second starts. Only at such an edge can the baseband
+# synchronizer still take the acknowledge of the first flush while the core side clears it.
+DOUBLE_PLAY_NS = 8250                # play start from the clock origin, so that word times are known
+DOUBLE_FIRST_WIDTH_PS = 200
+DOUBLE_SECOND_WIDTH_PS = 200
+DOUBLE_SECOND_LEAD_PS = 275          # second pulse start before T
+DOUBLE_LOOK_AHEAD_PS = 2000          # least time from the pulse word to the first pulse, beyond the gap
+DOUBLE_GAPS_PS = list(range(5000, 10001, 250))
+P_DOUBLE_POINT = 5
+
+# clock edges from the origin, as the bench places them
+CORE_FIRST_PS = 100
+CORE_PERIOD_PS = 888.9
+BASEBAND_FIRST_PS = 230
+BASEBAND_PERIOD_PS = 1250
+CONVERTER_FALL_PS = 370 + 4069 / 2
+CONVERTER_PERIOD_PS = 4069
+
+
+def coincidence_after(earliest):
+    """First time from the origin, in ps and not before earliest, at which both clocks rise on the same picosecond."""
+    cycle = int(np.ceil((earliest - BASEBAND_FIRST_PS) / BASEBAND_PERIOD_PS))
+    while True:
+        edge = BASEBAND_FIRST_PS + cycle * BASEBAND_PERIOD_PS
+        core = CORE_FIRST_PS + np.floor((edge - CORE_FIRST_PS) / CORE_PERIOD_PS + 0.5) * CORE_PERIOD_PS
+        # A core edge on a half picosecond may round either way, so it is passed over.
+        fraction = core - np.floor(core)
+        if abs(fraction - 0.5) > 0.01 and int(np.floor(core + 0.5)) == edge:
+            return edge
+        cycle += 1
+
+
+def double_word_time(word):
+    """Latest time from the origin, in ps, at which the bench's wait for word returns."""
+    first_fall = int(np.ceil((DOUBLE_PLAY_NS * 1000 - CONVERTER_FALL_PS) / CONVERTER_PERIOD_PS))
+    return CONVERTER_FALL_PS + (first_fall + 2 + word) * CONVERTER_PERIOD_PS
+
+
+def double_points():
+    """(stall word, T in ps from the origin) of each point, the pulse word placed just before a coincidence."""
+    points = []
+    earliest_stall = DOUBLE_LEAD
+    for gap in DOUBLE_GAPS_PS:
+        ahead = gap + DOUBLE_LOOK_AHEAD_PS + 100
+        target = coincidence_after(double_word_time(earliest_stall + DOUBLE_PULSE_WORD) + ahead)
+        pulse_word = earliest_stall + DOUBLE_PULSE_WORD
+        while double_word_time(pulse_word + 1) + ahead <= target:
+            pulse_word += 1
+        points.append((pulse_word - DOUBLE_PULSE_WORD, target))
+        earliest_stall = pulse_word - DOUBLE_PULSE_WORD + DOUBLE_SPACING
+    return points
+
+
+def double_traffic(number, seed):
+    points = [stall for stall, _ in double_points()]
+    length = points[-1] + DOUBLE_SPACING + DOUBLE_TAIL
+    scale = 1 << DOUBLE_SHIFT
+    generator = np.random.default_rng(seed)
+    words = np.arange(length)
+    inputs = []
+    for stream in range(4):
+        levels = np.zeros((length, 2), dtype=np.int64)
+        for point in points:
+            for offset in DOUBLE_BURSTS:
+                pattern = generator.choice([-DOUBLE_LEVEL, DOUBLE_LEVEL], size=(DOUBLE_PERIOD, 2))
+                burst = np.tile(np.repeat(pattern, 2, axis=0), (DOUBLE_BURST // DOUBLE_PERIOD, 1))
+                levels[point + offset:point + offset + len(burst)] = burst
+        counter = words + 61 * stream
+        in_phase = levels[:, 0] * scale + (counter & 0xFF)
+        quadrature = levels[:, 1] * scale + (counter >> 8 & 0xFF)
+        inputs.append(list(zip(in_phase.tolist(), quadrature.tolist())))
+    traffic = Traffic(number, inputs, [(model.RATE_NR, DOUBLE_SHIFT)] * 4)
+    traffic.features["capture_streams"] = (0, 1, 2, 3)
+    return traffic
+
+
+def case_reset_baseband_double(traffic):
+    schedule = double_points()
+    points = [stall for stall, _ in schedule]
+    case = Case("reset_baseband_double", traffic, (points[-1] + DOUBLE_SPACING) / WORDS_PER_US)
+    for stream in range(4):
+        case.stream(stream, model.RATE_NR, DOUBLE_SHIFT, DOUBLE_LOOKBACK, DOUBLE_LENGTH)
+    for tile in range(4):
+        for hypothesis in range(DOUBLE_CONTEXTS):
+            plan = case.context(tile, hypothesis, 16, 16, DOUBLE_THRESHOLD, capture=hypothesis == 0)
+            plan["intervals"] = []
+    case.enable()
+
+    # Every stall leaves a report of burst 1 in a slot that burst 2 finds full, so REPORT_LOST is set and not checked.
+    case.status_mask = STATUS_CHECKED & ~(0x3F << 16)
+
+    # entries in the order of each stream's bursts
+    for stream in range(4):
+        worker = case.worker(stream)
+        reports = {hypothesis: model.correlate(worker.quantized, 16, 16, DOUBLE_THRESHOLD, hypothesis == 0, hypothesis)
+                   for hypothesis in range(DOUBLE_CONTEXTS)}
+        bursts = [point + offset for point in points for offset in DOUBLE_BURSTS]
+        for hypothesis, found in reports.items():
+            if len(found) != len(bursts):
+                raise Ambiguous(f"{case.name}: stream {stream} context {hypothesis} makes {len(found)} reports for "
+                                f"{len(bursts)} bursts")
+        for k, burst in enumerate(bursts):
+            required = k % 3 == 2
+            report = reports[0][k]
+            end_word = case.word_of(stream, report.end_index)
+            if not burst < end_word < burst + 2 * DOUBLE_BURST + 64:
+                raise Ambiguous(f"{case.name}: stream {stream} report ends at word {end_word}, the burst at {burst}")
+            if k % 3 == 1 and end_word + EVENT_EARLY_WORDS > burst - DOUBLE_BURSTS[1] + DOUBLE_PULSE_WORD:
+                raise Ambiguous(f"{case.name}: stream {stream} report of burst {k} ends at word {end_word}, after the pulse")
+            following = points[k // 3 + 1] if k // 3 + 1 < len(points) else points[-1] + DOUBLE_SPACING
+            take_hi = case.count_at(stream, following)
+            starts = {model.readout_start(report.first_index, DOUBLE_LOOKBACK, count)
+                      for count in (report.end_index + TAKE_EARLY_SAMPLES, take_hi)}
+            if len(starts) != 1 or next(iter(starts))[1]:
+                raise Ambiguous(f"{case.name}: stream {stream} read-out from {report.first_index} may be clamped")
+            start, _ = starts.pop()
+            endings = COMPLETE if required else COMPLETE | CUT
+            case.appended.append([entry_descriptor(2, stream, optional=not required), start << 32 | start,
+                                  endings << 32 | DOUBLE_LENGTH])
+            for hypothesis in range(DOUBLE_CONTEXTS):
+                capture = hypothesis == 0
+                descriptor = entry_descriptor(1, stream, stream, hypothesis, optional=not required,
+                                              capture_free=capture and not required)
+                beats = model.report_beats(reports[hypothesis][k], stream, stream, capture, False)
+                case.appended.append([descriptor] + beats)
+
+    case.params[P_EVENT + 0] = len(points)
+    case.params[P_EVENT + 1] = DOUBLE_PLAY_NS
+    case.params[P_EVENT + 2] = DOUBLE_FIRST_WIDTH_PS
+    case.params[P_EVENT + 3] = DOUBLE_SECOND_WIDTH_PS
+    case.params[P_EVENT + 4] = DOUBLE_SECOND_LEAD_PS
+    for k, ((point, target), gap) in enumerate(zip(schedule, DOUBLE_GAPS_PS)):
+        case.params[P_EVENT + P_DOUBLE_POINT + 4 * k] = point
+        case.params[P_EVENT + P_DOUBLE_POINT + 4 * k + 1] = point + DOUBLE_PULSE_WORD
+        case.params[P_EVENT + P_DOUBLE_POINT + 4 * k + 2] = gap
+        case.params[P_EVENT + P_DOUBLE_POINT + 4 * k + 3] = target
+    case.notes.append(f"{len(points)} pulse pairs from word {points[0]}, gaps {DOUBLE_GAPS_PS[0]} to "
+                      f"{DOUBLE_GAPS_PS[-1]} ps, coincident edges {schedule[0][1] / 1000:.3f} to "
+                      f"{schedule[-1][1] / 1000:.3f} ns")
+    return case
+
+
 # CONTEXT ENABLE CHURN
 # Tile 0 runs eight equal contexts on stream 0 at RATE 2.0, and context 0 is disabled and enabled again 30 times.
 # Bursts of period 64 lie only in the long enabled spans, clear of every restart window, so that each report of context
@@ -1479,6 +1643,7 @@ def main():
     loaded = load_traffic(first)
     counted = counter_traffic(4, 5)
     churned = churn_traffic(5)
+    doubled = double_traffic(6, 13)
     cases = [
         lambda: case_workload(nr_only, 16),
         lambda: case_mix(first, 1),
@@ -1495,8 +1660,9 @@ def main():
         lambda: case_reset_converter_short(counted),
         lambda: case_reset_short(counted),
         lambda: case_context_enable(churned),
+        lambda: case_reset_baseband_double(doubled),
     ]
-    for traffic in (nr_only, first, second, loaded, counted, churned):
+    for traffic in (nr_only, first, second, loaded, counted, churned, doubled):
         traffic.write()
     for make in cases:
         case = make()

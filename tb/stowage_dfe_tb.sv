@@ -386,7 +386,8 @@ module stowage_dfe_tb;
     converter.play(0, words);
   endtask
 
-  task automatic standard_start();
+  // A case that needs known word times gives play_at, the time from the clock origin at which play starts.
+  task automatic standard_start(input real play_at = 0);
     repeat (4) @(posedge clk_ring);
     release_core();
     release_baseband();
@@ -395,6 +396,14 @@ module stowage_dfe_tb;
     @(posedge clk_ring);
     check_id();
     configure();
+    if (play_at > 0) begin
+      if ($realtime > clock_origin + play_at) begin
+        fail($sformatf("configuration ended %0.3f us after the clock origin, after the play start at %0.3f us",
+                       ($realtime - clock_origin) / 1000.0, play_at / 1000.0));
+      end else begin
+        #(clock_origin + play_at - $realtime);
+      end
+    end
     converter_start(params[P_PLAY_WORDS]);
     start_time = $realtime;
     $display("configured with %0d ring writes by %0.2f us", params[P_SETUP_COUNT], start_time / 1000.0);
@@ -1377,6 +1386,99 @@ module stowage_dfe_tb;
     finish_case();
   endtask
 
+  // DOUBLE BASEBAND RESET
+  // Each point stalls the baseband from its first word and, after its pulse word, gives two pulses of rst_baseband_n
+  // that end just before a time T at which clk_core and clk_baseband rise on the same picosecond. The pulses are placed
+  // there because only at such an edge can the baseband synchronizer still take the acknowledge of the first flush
+  // while the core side clears it. baseband_ready is high again from the end of the first pulse.
+  localparam int P_DOUBLE_POINT = 5;
+
+  real core_rose_at;
+  real baseband_rose_at;
+
+  always @(posedge clk_core) core_rose_at = $realtime;
+  always @(posedge clk_baseband) baseband_rose_at = $realtime;
+
+  function automatic longint picoseconds(input real time_ns);
+    return longint'($floor(time_ns * 1000.0 + 0.5));
+  endfunction
+
+  // First time from the clock origin, in ps and not before earliest (absolute, in ns), at which both clocks rise on the
+  // same picosecond. A core edge that falls on a half picosecond can round either way, so it is passed over.
+  function automatic longint coincidence_after(input real earliest);
+    longint cycle;
+    longint baseband_rise;
+    real core_ps;
+    real core_rise;
+    real fraction;
+    core_ps = core_period * 1000.0;
+    cycle = longint'($ceil(((earliest - clock_origin) * 1000.0 - 230.0) / (BASEBAND_PERIOD * 1000.0)));
+    forever begin
+      baseband_rise = 230 + cycle * longint'(BASEBAND_PERIOD * 1000.0);
+      core_rise = 100.0 + $floor((baseband_rise - 100.0) / core_ps + 0.5) * core_ps;
+      fraction = core_rise - $floor(core_rise);
+      if ((fraction < 0.49 || fraction > 0.51) && longint'($floor(core_rise + 0.5)) == baseband_rise) begin
+        return baseband_rise;
+      end
+      cycle++;
+    end
+  endfunction
+
+  task automatic baseband_pulse(input real width, input int point, input string which);
+    longint edges;
+    edges = baseband.cycle;
+    rst_baseband_n = 0;
+    #(width);
+    rst_baseband_n = 1;
+    if (baseband.cycle != edges) begin
+      fail($sformatf("point %0d: the %s pulse holds a rising edge of clk_baseband", point, which));
+    end
+  endtask
+
+  task automatic test_reset_baseband_double();
+    int point;
+    real gap;
+    longint target;
+    real coincident;
+    real second_start;
+    standard_start(event_word(1));
+    for (int k = 0; k < event_word(0); k++) begin
+      point = P_DOUBLE_POINT + 4 * k;
+      wait_word(event_word(point));
+      baseband.set_ready(2, 0, 1, 0);
+      wait_word(event_word(point + 1));
+      check_late(event_word(point + 1), 8, $sformatf("pulse pair %0d", k));
+      gap = event_word(point + 2) / 1000.0;
+
+      // coincident edges
+      target = coincidence_after($realtime + gap + 2.0);
+      if (target != event_word(point + 3)) begin
+        fail($sformatf("point %0d: the coincident edges are at %0.3f ns from the clock origin, the case planned %0.3f ns",
+                       k, target / 1000.0, event_word(point + 3) / 1000.0));
+      end
+      coincident = clock_origin + target / 1000.0;
+      second_start = coincident - event_word(4) / 1000.0;
+
+      // pulse pair
+      #(second_start - gap - event_word(2) / 1000.0 - $realtime);
+      baseband_pulse(event_word(2) / 1000.0, k, "first");
+      restore_ready();
+      #(second_start - $realtime);
+      baseband_pulse(event_word(3) / 1000.0, k, "second");
+
+      // Both clocks must have risen at T, or the point would pass without the alignment it is there for.
+      #(coincident + 0.05 - $realtime);
+      if (picoseconds(core_rose_at) != picoseconds(coincident) || picoseconds(baseband_rose_at) != picoseconds(coincident)) begin
+        fail($sformatf("point %0d: clk_core rose at %0.3f ns and clk_baseband at %0.3f ns, not both at %0.3f ns",
+                       k, core_rose_at, baseband_rose_at, coincident));
+      end
+    end
+    $display("%0d pulse pairs, gaps %0d to %0d ps, coincident edges %0.3f to %0.3f us from the clock origin",
+             event_word(0), event_word(P_DOUBLE_POINT + 2), event_word(P_DOUBLE_POINT + 4 * event_word(0) - 2),
+             event_word(P_DOUBLE_POINT + 3) / 1.0e6, event_word(P_DOUBLE_POINT + 4 * event_word(0) - 1) / 1.0e6);
+    finish_case();
+  endtask
+
   // CONTEXT ENABLE CHURN
   localparam int P_CHURN_WRITE = 8;
 
@@ -1425,6 +1527,7 @@ module stowage_dfe_tb;
       "reset_converter_short": test_reset_converter_short();
       "reset_short": test_reset_short();
       "context_enable": test_context_enable();
+      "reset_baseband_double": test_reset_baseband_double();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

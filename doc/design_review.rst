@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Rows T9 to T14 come from the same kind of review of three more changes: clock gate clones split again when over 30 registers, twice the minimum spacing on the trunk nets, and a 10 ps late-leaf margin with donors within 50 um for leaves that drive clock gates. It found no fault in the first two. Rows T15 to T19 come from the same kind of review of the sixth attempt: clock gates of their own on a tree of fixed shape for the 12 delay-line SRAM pins, a delay stage in front of the spaced trunk and the flat mean read with a route bias. Row T20 comes from the same kind of review of two margins for release 1.5: converter inputs that arrive 20 ps early for hold in the flow's mode, and hold swaps on the routed database that may not take the worst setup slack below 10 ps. It found no fault in the first. Rows T21 to T23 come from the same kind of review of the input FIFO's new flush, which keeps the words written after a write-side reset and publishes them once the handshake ends. It found no fault in the write-side reset path itself, and it did not cover the change to the tile's latency check made with it. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Rows T9 to T14 come from the same kind of review of three more changes: clock gate clones split again when over 30 registers, twice the minimum spacing on the trunk nets, and a 10 ps late-leaf margin with donors within 50 um for leaves that drive clock gates. It found no fault in the first two. Rows T15 to T19 come from the same kind of review of the sixth attempt: clock gates of their own on a tree of fixed shape for the 12 delay-line SRAM pins, a delay stage in front of the spaced trunk and the flat mean read with a route bias. Row T20 comes from the same kind of review of two margins for release 1.5: converter inputs that arrive 20 ps early for hold in the flow's mode, and hold swaps on the routed database that may not take the worst setup slack below 10 ps. It found no fault in the first. Rows T21 to T23 come from the same kind of review of the input FIFO's new flush, which keeps the words written after a write-side reset and publishes them once the handshake ends. It found no fault in the write-side reset path itself, and it did not cover the change to the tile's latency check made with it. Rows T24 to T26 come from two reviews of the FIFO read side's new flush rule. The first reviewed a form that also kept the write side from acknowledging in its own reset, which was dropped because the bench then lost the first converter words after a reset, and it found no fault in the new placement of clock gates among their registers, which it read but did not run. The second reviewed the form that stands. Both ran the wrapper alone in simulation, at the block's clock ratios and others, and found the three faults below, all present before the change too. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
 
 .. list-table::
    :header-rows: 1
@@ -252,3 +252,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The pointers are cleared at every edge with both requests up, and the write side acknowledges a read flush during its own request only once they are zero.
      - four-state simulation with +converter_first (fails on 033168b, passes now)
+   * - T24
+     - Two converter reset pulses, the second during the first one's handshake, with a word in every converter cycle. The write side stored words while its request was up and published only one a cycle, so the published pointer trailed by four entries, where the plan said three, and with no idle cycle it never caught up. The write side then counted seven of the eight entries in use.
+     - low
+     - The plan gives four entries and says that the lag lasts while a word comes every cycle. The FIFO still never fills.
+     - the first review's simulation of the wrapper alone (26 runs); no bench case
+   * - T25
+     - Write clock 0.7 ns, read clock 9 ns. The read side sampled the acknowledge of its own flush, a write reset then cleared the write pointers, and the read side ended its flush on the old acknowledge while caught up on the pointer from before the clear. The write side then ended its own flush on the read side's acknowledge, saw the old read pointer, and took nine words against an empty FIFO, and seven were never delivered.
+     - low
+     - None in the RTL. The block reads its FIFOs at most 1.41 times slower than it writes them, and the same runs at those ratios (read clocks from 1.25 to 4.5 ns against 0.889 ns) showed no loss. The plan states the limit.
+     - the first review's simulation of the wrapper alone (0 of 48 seeds at the block's ratios, 4 of 40 at 0.7 against 9 ns)
+   * - T26
+     - At power-up, with every register unknown, the core reset was released after 7 ns while the converter stayed in reset until 50 ns. The core's known low acknowledge lasted about three core cycles, which the converter clock missed, so the converter's request stayed unknown, and so did the core's. read_valid of the input FIFO stayed unknown for 405 core edges. The baseband FIFO does the same with the baseband released first.
+     - low
+     - The interface asks for 20 ns of rst_core_n and rst_baseband_n at power-up with the clocks running. A shorter first reset settles from random register values, as in silicon, and only a four-state simulation stays unknown.
+     - four-state simulation, which holds those resets for 40 ns (passes); the review's case, which breaks the rule, stays unknown

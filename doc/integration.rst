@@ -118,7 +118,7 @@ Flat through the routed tiles, the sinks are reached from 263.5 to 324.6 ps at S
 Resets
 ------
 
-Each domain has an active-low reset input, which asserts asynchronously and is released inside the slice by a two-stage synchronizer on the domain's clock. The chip may drive the four resets from any source. The constraints bound each reset input's path to its synchronizer by one period of its clock, with no hold check. What a reset of one domain alone does is given in "Stowage-DFE interface", section Clocks and resets, and the register ring's rule after a reset in its section Register ring. In short:
+Each domain has an active-low reset input, which asserts asynchronously and is released inside the slice by a two-stage synchronizer on the domain's clock. The chip may drive the four resets from any source. At power-up, rst_core_n and rst_baseband_n must be held low for at least 20 ns with every clock running, so that a four-state simulation of the chip settles (design review T26). The constraints bound each reset input's path to its synchronizer by one period of its clock, with no hold check. What a reset of one domain alone does is given in "Stowage-DFE interface", section Clocks and resets, and the register ring's rule after a reset in its section Register ring. In short:
 
 .. list-table::
    :header-rows: 1

@@ -107,6 +107,8 @@ Clocks and resets
 
 The four clocks are asynchronous to each other. Each reset input asserts asynchronously and is released inside the block by a two-stage synchronizer on its own clock. A domain leaves reset at the second rising edge of its clock after its reset input rises, so the third rising edge is the first that takes a transfer. A transfer offered at that edge is accepted exactly as at any later edge. No port accepts a transfer while the logic behind it is in reset. Inside the core domain each unit takes a registered copy of the synchronized reset, so core units leave reset one edge later. No port sees that edge, because the core domain has no data port and its FIFO sides use the same copies.
 
+At power-up, rst_core_n and rst_baseband_n must be held low for at least 20 ns with every clock running. A shorter first reset still settles in silicon, but in a four-state simulation the flush handshake of the FIFO that the domain reads can stay unknown when the writing domain is still in reset.
+
 A reset of one domain alone does the following.
 
 .. list-table::

@@ -430,8 +430,8 @@ Each domain has an active-low reset input. It clears that domain's reset_sync as
 
 A reset of one domain alone clears that domain and flushes both sides of every FIFO and handshake that it borders. The domain's synchronized reset is passed to each neighbour through a sync_2ff, and the neighbour holds its side of the crossing empty while it sees the reset. What each reset does at the ports is given in the interface section Clocks and resets. The implementation adds these points:
 
-- A converter reset freezes the input FIFO's published write pointer until the core has seen the reset and acknowledged it. Words taken after the converter leaves reset are stored meanwhile and published in order once the handshake ends, so the first word after a reset pulse of any width is kept, and the core restarts the streams before it reads that word. After a short pulse the published pointer trails the stored words by up to three entries, and it catches up by one entry in each converter cycle without a word. The write pointers are cleared only while the flush requests of both sides are up, which also sets them at power-up.
-- Either side of a FIFO raises a new flush request only after it has seen the acknowledge of the previous flush fall, because a stale acknowledge would end the new flush before the other side has stopped writing. The read side holds its side empty from its reset until its request has fallen. It also raises its request while it sees the write side's own request, because the write side publishes nothing then and drops what it has not published once it sees the read request. At power-up, with every register unknown, that is how the read request first becomes known.
+- A converter reset freezes the input FIFO's published write pointer until the core has seen the reset and acknowledged it. Words taken after the converter leaves reset are stored meanwhile and published in order once the handshake ends, so the first word after a reset pulse of any width is kept, and the core restarts the streams before it reads that word. After a short pulse the published pointer trails the stored words by up to three entries, or four when a second converter reset comes during the first one's handshake. It catches up by one entry in each converter cycle without a word, so with a word in every cycle the lag lasts until the next reset. The write side then counts at most seven of the eight entries in use, and the FIFO still never fills. The write pointers are cleared only while the flush requests of both sides are up, which also sets them at power-up.
+- Either side of a FIFO raises a new flush request only after it has seen the acknowledge of the previous flush fall, because a stale acknowledge would end the new flush before the other side has stopped writing. The read side holds its side empty from its reset until its request has fallen. It also raises its request while it sees the write side's own request, because the write side publishes nothing then and drops what it has not published once it sees the read request. At power-up, with every register unknown, that is how the read request first becomes known. It needs the read side to stay in reset until the write side has raised its request, about four read cycles and three write cycles (16 ns for the input FIFO), so the interface asks for 20 ns of rst_core_n and rst_baseband_n at power-up. The wrapper is only used where the read clock is at most 1.41 times slower than the write clock (clk_baseband against clk_core), and at 13 times slower a write reset during a read flush was seen to end both flushes on an acknowledge from before the pointer clear.
 - The baseband side of baseband_port keeps the kind and stream of each open packet. It can then close them with abort beats while the core side is still in reset.
 - The core makes a register write in one cycle. The request passes a sync_2ff and the bridge's idle, decode and access states, so a global register is written at the fifth core edge after the edge that first samples the request, and a tile register, which takes its write a cycle after the strobe, at the sixth. That is well before the next ring edge (10 ns). A ring reset therefore finds the write either not yet requested or complete, and the abandoned access is atomic.
 - The ring node sees the core's synchronized reset through a sync_2ff and answers accesses during a core reset itself.

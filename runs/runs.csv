@@ -87,3 +87,5 @@ ci-15,2026-12-24,processing_tile,global placement,,,,,,,,2ec3add,".ci/run from a
 ci-16,2026-12-24,processing_tile,global placement,,,,,,,,7ea83bf,".ci/run from a fresh clone with an empty HOME passes in 16 min 5 s beside the release-10 flow on eight threads; bench 18 of 18 (twelve runs, 15 cases), coverage, mutants 30 of 30 and 17 of 20 (survivors 90, 93, 106)"
 release-10,2026-12-24,stowage_dfe,sign-off,17.8,0,6.9,0,,,,5053381,"make signoff in a clone moved from 033168b to 5053381 after the tile's flow; tile SIGNOFF PASS (setup +9.5 ps, hold +5.9 ps at FF); top fails clocks: clock slew 64.3 ps at TT on 16 of 9725 pins, one ring clock gate 35 um from its 24 registers; every other top check passes (28 of 29, DRC and record included); every project step passes (FLAT +15.2/+6.4 ps, CLOCKS clk_core skew 77.0 ps, delay-line -14.5 ps); not a release"
 ci-17,2026-12-24,processing_tile,global placement,,,,,,,,d178bd4,".ci/run from a fresh clone with an empty HOME passes in 17 min 48 s beside the release-10 sign-off; mutants 30 of 30 and 17 of 20 (survivors 90, 93, 106)"
+ci-18,2026-12-24,processing_tile,global placement,,,,,,,,9e40b69,".ci/run from a fresh clone with an empty HOME passes in 14 min 32 s beside the release-11 tile flow on eight threads; bench 18 of 18 (twelve runs, 16 cases, reset_baseband_double added; the runs take 61 s in all), coverage, mutants 30 of 30 and 17 of 20 (survivors 90, 93, 106)"
+release-11,2026-12-25,stowage_dfe,sign-off,19.8,0,6.0,0,,,46680,cd5610c,"flow of make signoff in a clone of cd5610c to GDS, then sign-off by hand; tile SIGNOFF FAIL on IR only (0.545%/0.522% against 0.5%, eight context span gates placed around the clock root); top --only without drc/equiv/rtl/gatesim/bench: clocks pass (slew 56.96 ps at TT), slack, IR 2.12%, routing, LVS pass, levels fails on the tile; FLAT +10.0/+5.4 ps; CLOCKS fails (clk_core skew 91.4 ps, 2 accumulator pins 15.3 ps off plan); not a release"

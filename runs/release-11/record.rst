@@ -97,7 +97,7 @@ Run by hand in the release build::
    FLAT PASS: setup func slow +10.0 ps (inside tiles[2]), hold func fast +5.4 ps, hold shift fast +5.4 ps (inside tiles[1])
    CLOCKS FAIL: clk_core 243.5 to 334.9 ps, skew 91.4 ps (limit 80); delay_line_read -6.0 to +7.4 ps, accumulator -15.3 to +12.1 ps from the mean, 2 of 280 pins outside 15 ps
 
-The clock report fails the specification's skew and schedule targets, which sign-off's own clocks check, judged at port registers, does not see. Four registers of lines[1] (bank_enable and bank_write) arrive at 243.5 to 243.9 ps, 13 ps before the next sink, and registers.tile_addresses[1] at up to 334.9 ps. Without the four early registers the skew is 78.2 ps, against 77.0 ps in release-10, so the new gate placement moved the tree's extremes apart and the clock report's margin was already thin. The miss stands in signoff/pending under clock_report. Its cause in the tree (which leaf and gate feed the early registers) was not traced in this session.
+The clock report fails the specification's skew and schedule targets, which sign-off's own clocks check, judged at port registers, does not see. Four registers of lines[1] (bank_enable and bank_write) arrive at 243.5 to 243.9 ps, 13 ps before the next sink, and registers.tile_addresses[1] at up to 334.9 ps. Without the four early registers the skew is 78.2 ps, against 77.0 ps in release-10, so the new gate placement moved the tree's extremes apart and the clock report's margin was already thin. The miss stands in signoff/pending under clock_report. The four early registers hang on lines[1].line.gate.icg_clone2, a clone of the delay line's own clock gate, which sits on the fixed-shape tree of the delay-line SRAM pins and drives only these four registers, 4 um from them. The late ones hang on _79137__clone6, with 17 registers. Why the clone of the SRAM gate comes 13 ps before every other register, and whether it did so in release-10, was not traced in this session.
 
 Not run or not finished
 -----------------------

@@ -50,7 +50,7 @@ Open or thin. Only the first two stand in signoff/pending:
 - The tile of the current commit is not signed off: static IR drop 0.545% against its 0.5% share at the clock root buffer (release-11, signoff/pending). The next step is to leave the tile's clock gates where global placement puts them unless they stand far from their registers, or to space them around the root, and to run the release again. That rebuilds the tile and the top from its floorplan.
 - The clock report of the current commit fails: clk_core skew 91.4 ps against 80 ps, from four early registers of lines[1] on a clone of that delay line's SRAM clock gate at 243.5 ps and late ones in registers.tile_addresses[1] at 334.9 ps, and two accumulator pins 15.3 ps early against a 15 ps window (release-11). Why that clone comes 13 ps before every other register was not traced. It is to be judged together with the tile's gate placement, which changed the same trees.
 - Two core resets a few nanoseconds apart are not tested at the ports, because a converter word lost after the second leaves no trace there (test plan, Known weaknesses). The FIFO wrapper holds its flush rules only where its read clock is at most about 1.4 times slower than its write clock (design review T25), and a four-state simulation needs 20 ns of rst_core_n and rst_baseband_n at power-up (T26).
-- The flat hold at FF has 2.6 ps of margin, and the tile's own hold at FF 2.7 ps, on a path inside the tile (metric.product_metric into metric.compare_metric). The tile was not changed in this release. Its ECO runs only the slew and setup swaps of flow/eco.tcl, and the hold swaps of flow/eco_hold.tcl, which the top runs, would be the next step there. That rebuilds every level.
+- In release 1.5 the flat hold at FF has 2.6 ps of margin, and the tile's own hold at FF 2.7 ps, on a path inside the tile (metric.product_metric into metric.compare_metric). Release-11 gives +5.4 ps for both, on another path inside the tile. Release 1.5 did not change the tile. Its ECO runs only the slew and setup swaps of flow/eco.tcl, and the hold swaps of flow/eco_hold.tcl, which the top runs, would be the next step there. That rebuilds every level.
 - The results rest on the placement and route reproducing at eight threads, as they did in release-9 for the tile and for the top up to the tree.
 - The bench's twelve runs take about 61 s on this machine (ci-18), over the 40 s that design.json states, which sign-off notes because gatesim and mutants then take longer.
 - Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5. On the current bench the top's three are the same mutants, numbered 90, 93 and 106 (ci-18).

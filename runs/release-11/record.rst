@@ -40,7 +40,7 @@ Cause of the tile's IR miss
 
 The worst drop sits at the same cell as in release-10, the tile's clock root buffer clkbuf_3_0__f_clk near the south-west corner (2.76 mV, 0.39%, in release-10). In release-11 the flow places a clock gate that keeps all its registers at their mean (flow/clock_gates.tcl), as it already did with clones. The eight span gates of the context registers (ICGx8DC, SLVT), whose registers sit together beside the root buffer, moved in around it. Within 8 um of the buffer there are now 19 clock cells, against 8 in release-10, and 13 instances drop more than 2.5 mV, against 2. The gate move that cleared the top's clock slew miss therefore raised the tile's local current density above what its grid carries within the 0.5% share.
 
-The next step is to keep the tile's gates where global placement leaves them unless they are far from their registers (the top's ring gate was 36 um away, no tile gate more than 16 um), or to space the clock gates around the tile's root, and to run the release again. Both rebuild the tile and then the top from its floorplan, which did not fit in this session. The miss stands in signoff/pending.
+The next step is to keep the gates where global placement leaves them unless they are far from their registers. In release-10's detailed placement no tile gate was more than 15.6 um from its registers' mean, and only three top gates more than 20 um (36.4, 25.5 and 24.7 um), so a 20 um threshold would move only those three. The tile would then be placed as in release-10, whose tile IR (0.39%) passed, and the top's trees as there apart from the three gates and the FIFO change, where the clock report passed with 77.0 ps of skew. Another way is to space the clock gates around the tile's root. Either is then run as a whole release again. Both rebuild the tile and then the top from its floorplan, which did not fit in this session. The miss stands in signoff/pending.
 
 Timing and layout of the top
 ----------------------------

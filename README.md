@@ -75,7 +75,7 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 14 min 32 s on 15 cores in its last recorded run (ci-18, commit 9e40b69), from a fresh clone with an empty HOME, beside the release-11 tile flow. On this machine the bench alone takes about 61 s.
+It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 14 min 38 s on 15 cores in its last recorded run (ci-19, commit 9a24478), from a fresh clone with an empty HOME. On this machine the bench alone takes about 61 s.
 
 Other targets:
 - `make model` runs the reference model's self-test and the load model.

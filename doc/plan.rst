@@ -488,7 +488,7 @@ Clock gates use the clock_gate wrapper around the kit's ICG, with the test enabl
 
 Every functional gate is held open while the core's synchronized reset is asserted, so that the reset reaches the registers behind it. Configuration registers, enables, the update counters and the ring-facing logic stay on the ungated clock. A context written while its tile is disabled keeps its value. A unit clears its working state in its first cycle after its enable rises, and no state from before a disable survives.
 
-In the layout no register is more than one gate below its clock port. A gate that sits behind another gate (a synthesis gate behind the tile's own gate, for example) is moved up to the parent's clock after placement, and its enable is ANDed with the parent's enable. The function is the same, because both enables are latched in the same low phase of the clock. A gate with more than 30 registers is then cloned by location, about 24 registers to a clone, and every gate is the SLVT ICGx8DC, which drives its registers without a tree below it. Any clone that the clustering leaves with more than 30 registers is split again on its own, because one tile clone of 55 registers came 33 ps after its clock input, against about 20 ps for clones of 16 to 30, and set the late end of the tile's accumulators (release-4). The numbers that this gives are in "Clock tree" below.
+In the layout no register is more than one gate below its clock port. A gate that sits behind another gate (a synthesis gate behind the tile's own gate, for example) is moved up to the parent's clock after placement, and its enable is ANDed with the parent's enable. The function is the same, because both enables are latched in the same low phase of the clock. A gate with more than 30 registers is then cloned by location, about 24 registers to a clone, and every gate is the SLVT ICGx8DC, which drives its registers without a tree below it. A gate that keeps all its registers is moved to their mean when placement left it more than 20 um away. The move is kept to such gates because a ring gate 36 um from its registers missed the clock slew limit (release-10), while moving every gate, however close, crowded the tile's register-bank gates around its clock root and raised the tile's IR drop there from 0.39% to 0.55% (release-11). Any clone that the clustering leaves with more than 30 registers is split again on its own, because one tile clone of 55 registers came 33 ps after its clock input, against about 20 ps for clones of 16 to 30, and set the late end of the tile's accumulators (release-4). The numbers that this gives are in "Clock tree" below.
 
 A tile that serves a disabled stream can be left with a read request to the stopped memory tile. The request stays held and is granted once the clock runs again. The stream has restarted by then, and the tile discards the word by its tag.
 

@@ -143,6 +143,7 @@ set spread_limit 0
 if {[info exists ::env(GATE_SPREAD_MAX)]} {
   set spread_limit [expr {$::env(GATE_SPREAD_MAX) * [$block getDbUnitsPerMicron]}]
 }
+set move_min [expr {$::env(GATE_MOVE_MIN) * [$block getDbUnitsPerMicron]}]
 set clones 0
 set centred 0
 set gates {}
@@ -218,8 +219,11 @@ foreach gate $gates {
       set split 1
     }
   }
-  # A gate that keeps all its sinks goes to their mean too. Global placement left one ring gate
-  # of the top 36 um from its 24 registers, and its net missed the clock slew limit (release-10).
+  # A gate that keeps all its sinks goes to their mean when it lies farther than GATE_MOVE_MIN
+  # from it. Global placement left one ring gate of the top 36 um from its 24 registers, and its
+  # net missed the clock slew limit (release-10). Moving every such gate, however close, put the
+  # tile's register-bank gates around its clock root, and its IR drop rose from 0.39% to 0.55%
+  # there (release-11).
   if {$groups == 1} {
     set sum_x 0
     set sum_y 0
@@ -229,8 +233,13 @@ foreach gate $gates {
       set sum_y [expr {$sum_y + $y}]
     }
     if {$count > 0} {
-      $gate setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
-      incr centred
+      set mean_x [expr {int($sum_x / $count)}]
+      set mean_y [expr {int($sum_y / $count)}]
+      lassign [$gate getLocation] gate_x gate_y
+      if {abs($gate_x - $mean_x) + abs($gate_y - $mean_y) > $move_min} {
+        $gate setLocation $mean_x $mean_y
+        incr centred
+      }
     }
     continue
   }

@@ -39,6 +39,7 @@ export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/place_post.tcl
 export CLOCK_GATE_CELL        = ICGx8DC_ASAP7_75t_SL
 export GATE_SINKS             = 24
 export GATE_SINKS_MAX         = 30
+export GATE_MOVE_MIN          = 20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 

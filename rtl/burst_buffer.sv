@@ -126,7 +126,9 @@ module burst_buffer #(
   // sees them one cycle old. That is safe because h_next only grows, and the
   // word just below h_oldest stays intact until the next write, which never
   // shares a cycle with a read. A restart or a disable answers a waiting
-  // request as not held.
+  // request, or one that arrives with it, as not held. The engine can fetch
+  // in the cycle in which the scheduler sees the restart, and that request
+  // would otherwise wait for the new sequence to reach the old index.
   logic        request_valid;
   logic [29:0] request_word;
   logic        request_checked;
@@ -154,7 +156,7 @@ module burst_buffer #(
   // The sign of the full difference is the upper half's sign after the borrow.
   assign request_written = next_distance[14] ^ (next_borrow && next_distance[13:0] == '0);
   assign request_held    = !(oldest_distance[14] ^ (oldest_borrow && oldest_distance[13:0] == '0));
-  assign request_cancel  = request_valid && (restart_seen || !stream_enable);
+  assign request_cancel  = (request_valid || read_request) && (restart_seen || !stream_enable);
   assign read_now        = request_valid && request_checked && request_written && !write_now && !request_cancel;
 
   always_ff @(posedge gated_clk) begin
@@ -163,7 +165,7 @@ module burst_buffer #(
       request_checked   <= 1'b0;
       read_return_valid <= 1'b0;
     end else begin
-      if (read_request) begin
+      if (read_request && !request_cancel) begin
         request_valid <= 1'b1;
       end else if (read_now || request_cancel) begin
         request_valid <= 1'b0;

@@ -160,11 +160,20 @@ module output_scheduler #(
   // READ-OUT START
   // The start is the first crossing less the look-back, clamped to a copy of
   // h_oldest. Both subtractions are split into 16-bit halves over three
-  // register stages. A decision waits five cycles after a restart of the
-  // stream and then takes a fresh copy, so the copy never predates the burst
-  // buffer's reset of its held range. Only this sequence starts an engine,
-  // so an engine seen idle in REPORT_CLAMP is still idle in REPORT_DECIDE.
-  logic [3:0]  restart_delay [4];
+  // register stages. Capture and an active read-out are judged in
+  // REPORT_TAKEN. Only this sequence starts an engine, so an engine seen idle
+  // there is still idle in REPORT_DECIDE.
+  //
+  // A report whose stream restarts from five cycles before it is taken until
+  // its decision belongs to the old sequence and starts nothing. The
+  // tiles empty their slots three cycles after the restart reaches this
+  // block, and the first report of a new sequence needs at least 32 samples.
+  // A decision waits while the previous read-out still has a fetch in flight,
+  // which a baseband reset can leave, and then takes a fresh copy.
+  localparam int RESTART_HISTORY = 6;
+
+  logic [3:0]  restart_delay [RESTART_HISTORY];
+  logic [3:0]  restart_recent;
   logic [9:0]  lookback_value;
   logic [31:0] start_candidate;
   logic        offset_borrow;
@@ -173,17 +182,26 @@ module output_scheduler #(
   logic [15:0] clamp_high;                   // upper half of start_candidate - oldest_copy
   logic [31:0] start_index;
   logic        start_clamped;
-  logic        capture_enabled;            // registered in REPORT_CLAMP, as are the two below
+  logic        capture_enabled;            // registered in REPORT_TAKEN, as is stream_active
   logic        stream_active;
-  logic        stream_settling;
+  logic        report_restarted;
+  logic        fetch_pending;              // registered in REPORT_CLAMP
   logic        decide_retry;
   logic        decide_start;
 
   assign clamp_high = start_candidate[31:16] - oldest_copy[31:16] - 16'(clamp_borrow);
 
-  assign decide_retry    = capture_enabled && !stream_active && (stream_settling || stream_restart[report_stream]);
+  assign decide_retry    = capture_enabled && !stream_active && !report_restarted && !stream_restart[report_stream] &&
+                           fetch_pending;
   assign decide_start    = report_state == REPORT_DECIDE && !baseband_reset && !decide_retry &&
-                           capture_enabled && !stream_active;
+                           capture_enabled && !stream_active && !report_restarted && !stream_restart[report_stream];
+
+  always_comb begin
+    restart_recent = stream_restart;
+    for (int delay = 0; delay < RESTART_HISTORY; delay++) begin
+      restart_recent = restart_recent | restart_delay[delay];
+    end
+  end
 
   always_comb begin
     for (int stream = 0; stream < 4; stream++) begin
@@ -193,12 +211,12 @@ module output_scheduler #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      for (int delay = 0; delay < 4; delay++) begin
+      for (int delay = 0; delay < RESTART_HISTORY; delay++) begin
         restart_delay[delay] <= '0;
       end
     end else begin
       restart_delay[0] <= stream_restart;
-      for (int delay = 1; delay < 4; delay++) begin
+      for (int delay = 1; delay < RESTART_HISTORY; delay++) begin
         restart_delay[delay] <= restart_delay[delay - 1];
       end
     end
@@ -206,7 +224,12 @@ module output_scheduler #(
 
   always_ff @(posedge clk) begin
     if (report_state == REPORT_TAKEN) begin
-      lookback_value <= lookback[report_stream];
+      lookback_value   <= lookback[report_stream];
+      capture_enabled  <= report_capture && stream_enable[report_stream];
+      stream_active    <= engine_state[report_stream] != ENGINE_IDLE;
+      report_restarted <= restart_recent[report_stream];
+    end else if (stream_restart[report_stream]) begin
+      report_restarted <= 1'b1;
     end
     if (report_state == REPORT_OFFSET) begin
       {offset_borrow, start_candidate[15:0]} <= {1'b0, report_first[15:0]} - {7'd0, lookback_value};
@@ -219,11 +242,7 @@ module output_scheduler #(
     if (report_state == REPORT_CLAMP) begin
       start_clamped   <= clamp_high >= 16'h8000;
       start_index     <= clamp_high >= 16'h8000 ? oldest_copy : start_candidate;
-      capture_enabled <= report_capture && stream_enable[report_stream];
-      stream_active   <= engine_state[report_stream] != ENGINE_IDLE;
-      stream_settling <= stream_restart[report_stream] || restart_delay[0][report_stream] ||
-                         restart_delay[1][report_stream] || restart_delay[2][report_stream] ||
-                         restart_delay[3][report_stream] || engine_pending[report_stream];
+      fetch_pending   <= engine_pending[report_stream];
     end
     if (report_state == REPORT_DECIDE) begin
       report_started <= decide_start;

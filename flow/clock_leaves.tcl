@@ -106,36 +106,59 @@ puts [format "clock: %d late leaves moved, median leaf inputs %s" $moved $median
 # FAR SINKS
 # The tree builder can give a leaf a few scattered sinks, and one leaf that spanned 97 um drove six
 # registers over the 60 ps clock slew limit at TT (release-3). Its neighbours each hold the full
-# CTS_CLUSTER_SIZE, so the registers further than LEAF_SINK_REACH from their leaf buffer get a leaf
+# CTS_CLUSTER_SIZE, so the sinks further than LEAF_SINK_REACH from their leaf buffer get a leaf
 # buffer of their own instead, one for each group within that reach of each other. The new buffer
 # is a sibling of the on-time leaf nearest to the group, on that leaf's input net, because a
 # sibling of the old leaf put one register 97 um from its buffer's input net and 6 ps over the
-# 335 ps planned for every sink (sram-tree-1). Clock gates stay where they are.
+# 335 ps planned for every sink (sram-tree-1).
+#
+# Clock gates count as sinks here. A gate 72 um from its leaf put its 17 registers at up to
+# 334.9 ps, 20 ps after any other top register (release-11). A gate or register that the tree
+# hung on a branch buffer above the leaves is treated the same way, because one gate there put
+# its four registers at 243.5 ps, 13 ps before every other sink (release-11).
 set reach [expr {round($::env(LEAF_SINK_REACH) * [$block getDbUnitsPerMicron])}]
-set far 0
-set split 0
+proc clock_sinks_of {net} {
+  set sinks {}
+  foreach sink [$net getITerms] {
+    if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
+      lappend sinks $sink
+    }
+  }
+  return $sinks
+}
+set far_sinks {}
 foreach leaf $leaves {
   lassign $leaf inst tree arrival x y
   if {$inst in $late_insts} {
     continue
   }
-  set far_sinks {}
-  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
-    set master [[$sink getInst] getMaster]
-    if {![$sink isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
-    }
+  foreach sink [clock_sinks_of [[$inst findITerm Y] getNet]] {
     lassign [$sink getAvgXY] - sink_x sink_y
     if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {
-      lappend far_sinks [list $sink $sink_x $sink_y]
+      dict lappend far_sinks $tree [list $sink $sink_x $sink_y]
     }
   }
-  incr far [llength $far_sinks]
-  while {[llength $far_sinks] > 0} {
-    lassign [lindex $far_sinks 0] - seed_x seed_y
+}
+set far [llength [concat {*}[dict values $far_sinks]]]
+set branch 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_\d+_\d+_\S*?(clk_core_entry\S*)$} [$inst getName] -> tree]} {
+    continue
+  }
+  foreach sink [clock_sinks_of [[$inst findITerm Y] getNet]] {
+    lassign [$sink getAvgXY] - sink_x sink_y
+    dict lappend far_sinks $tree [list $sink $sink_x $sink_y]
+    incr branch
+  }
+}
+
+set split 0
+dict for {tree tree_sinks} $far_sinks {
+  while {[llength $tree_sinks] > 0} {
+    lassign [lindex $tree_sinks 0] - seed_x seed_y
     set group {}
     set rest {}
-    foreach entry $far_sinks {
+    foreach entry $tree_sinks {
       lassign $entry sink sink_x sink_y
       if {abs($sink_x - $seed_x) + abs($sink_y - $seed_y) <= $reach} {
         lappend group $entry
@@ -143,7 +166,7 @@ foreach leaf $leaves {
         lappend rest $entry
       }
     }
-    set far_sinks $rest
+    set tree_sinks $rest
     set sum_x 0
     set sum_y 0
     foreach entry $group {
@@ -152,7 +175,7 @@ foreach leaf $leaves {
     }
     set centre_x [expr {$sum_x / [llength $group]}]
     set centre_y [expr {$sum_y / [llength $group]}]
-    set sibling $inst
+    set sibling ""
     set sibling_distance inf
     foreach other $leaves {
       lassign $other other_inst other_tree - other_x other_y
@@ -165,7 +188,10 @@ foreach leaf $leaves {
         set sibling_distance $distance
       }
     }
-    set buffer [odb::dbInst_create $block [$inst getMaster] clock_leaf_split_$split]
+    if {$sibling eq ""} {
+      utl::error FLW 922 "clock: no on-time leaf of $tree for [llength $group] far sinks"
+    }
+    set buffer [odb::dbInst_create $block [$sibling getMaster] clock_leaf_split_$split]
     $buffer setLocation $centre_x $centre_y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block clock_leaf_split_${split}_net]
@@ -180,4 +206,4 @@ foreach leaf $leaves {
     incr split
   }
 }
-puts "clock: $far registers beyond $::env(LEAF_SINK_REACH) um of their leaf buffer, given $split leaf buffers of their own"
+puts "clock: $far sinks beyond $::env(LEAF_SINK_REACH) um of their leaf buffer and $branch on branch buffers, given $split leaf buffers of their own"

@@ -44,12 +44,12 @@ ci: model
 	$(MAKE) --no-print-directory check-cells-processing_tile CELLS_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory check-cells-bad
 
-# Every level from a clean build to GDS, then the sign-off command on each, tile first, the
-# project's own checks and the hand-off views. Every step runs, and the target fails at the end
-# if any step failed.
+# Every level from a clean build to GDS, then the sign-off command on each with the release bars,
+# tile first, the project's own checks and the hand-off views. Every step runs, and the target
+# fails at the end if any step failed, so it passes only when nothing is left open.
 SIGNOFF_STEPS = \
-  "signoff run signoff/processing_tile.toml -j $(SIGNOFF_CORES) --out build/signoff/processing_tile" \
-  "signoff run signoff/stowage_dfe.toml -j $(SIGNOFF_CORES) --out build/signoff/stowage_dfe" \
+  "signoff run signoff/processing_tile.toml -j $(SIGNOFF_CORES) --release --out build/signoff/processing_tile" \
+  "signoff run signoff/stowage_dfe.toml -j $(SIGNOFF_CORES) --release --out build/signoff/stowage_dfe" \
   "$(MAKE) --no-print-directory check-floorplan-processing_tile CHECK_STAGE=6_final" \
   "$(MAKE) --no-print-directory check-floorplan-stowage_dfe CHECK_STAGE=6_final" \
   "$(MAKE) --no-print-directory check-cells-processing_tile CELLS_STAGE=6_final" \

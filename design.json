@@ -92,7 +92,7 @@
       "+test=workload",
       "+test=mix +seed=1",
       "+test=mix +seed=2",
-      "+test=reset_converter+reset_converter_short",
+      "+test=reset_converter+reset_converter_short+reset_converter_fetch",
       "+test=reset_core",
       "+test=reset_baseband+reset_short+reset_baseband_double",
       "+test=reset_ring",

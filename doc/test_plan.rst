@@ -22,10 +22,10 @@ A run may play several cases in turn, named in its +test plusarg and joined by +
      - bench run
      - NR, LTE and Wi-Fi streams at once, one of them split over two tiles (seven contexts in the first), with captures. Wi-Fi bursts start with an STF at noise levels that move the peak across the plateau, and the first 640 read-out samples are checked against the model. The Wi-Fi resampler output (RATE 3.072) is checked sample by sample.
      - Resampling, Burst read-out, R4, C3, C4
-   * - reset_converter+reset_converter_short
-     - bench run, two cases
-     - The case reset_converter puts rst_converter_n alone in mid-traffic. Converter words are ignored, every enabled stream restarts, an active read-out ends with status 2, and the word taken at the first edge after the reset carries x[0] of every enabled stream. Context 7 of every tile crosses at its first armed sample after each restart. The case reset_converter_short then runs stream 0 at RATE 1.0 with a word counter below the quantizer's step, and after each restart a burst makes a capture report whose read-out starts at sample 0. rst_converter_n is pulsed for 1.25 ns with no converter edge inside, early and late in the period, and with one edge inside near either end of the pulse, and a pulse of ten cycles is the control. The word taken at the third rising edge after each pulse must come out as sample 0 of the new sequence.
-     - Clocks and resets, Converter input, Stream restart
+   * - reset_converter+reset_converter_short+reset_converter_fetch
+     - bench run, three cases
+     - The case reset_converter puts rst_converter_n alone in mid-traffic. Converter words are ignored, every enabled stream restarts, an active read-out ends with status 2, and the word taken at the first edge after the reset carries x[0] of every enabled stream. Context 7 of every tile crosses at its first armed sample after each restart. The case reset_converter_short then runs stream 0 at RATE 1.0 with a word counter below the quantizer's step, and after each restart a burst makes a capture report whose read-out starts at sample 0. rst_converter_n is pulsed for 1.25 ns with no converter edge inside, early and late in the period, and with one edge inside near either end of the pulse, and a pulse of ten cycles is the control. The word taken at the third rising edge after each pulse must come out as sample 0 of the new sequence. The case reset_converter_fetch then restarts stream 0 by 22 pulses of 1.25 ns while its read-out is fetching. The pulses start 0.2 ns to 17 ns after a converter edge in steps of 0.8 ns, which spans a word period of the stream at RATE 1.0. baseband_ready is high one cycle in seven, so that the read-out stays a few words behind the writer and its fetches meet the restart in many different core cycles. Each read-out must end with status 2 at the next pulse, after exact samples. The capture report of each new sequence must start its read-out at once, so its report and header must leave within 120 words of the restart. Stream 1 makes one report in each sequence, which must leave before the next pulse. Each sequence is shorter than the one before, so that a fetch left waiting for its old index is never answered by the new sequence.
+     - Clocks and resets, Converter input, Stream restart, Where requests meet
    * - reset_core
      - bench run
      - rst_core_n alone with a report packet and read-outs open. The offered beat is held until taken, every open packet is closed by an abort beat, ring accesses during the reset answer status 1, registers read their reset values, and no later report carries an index from before the reset.

@@ -1278,17 +1278,17 @@ def counter_traffic(number, seed):
     return traffic
 
 
-def sequence_reports(case, first, last):
-    """The one report of stream 0 restarted at word first, with the input stopped at word last."""
+def sequence_reports(case, first, last, stream=0, capture=True):
+    """The one report of a stream restarted at word first, with the input stopped at word last."""
     worker = model.Stream(RATE_INPUT, COUNTER_SHIFT)
-    worker.extend(case.traffic.inputs[0][first:last])
+    worker.extend(case.traffic.inputs[stream][first:last])
     made = [model.sample_word(*output) for output in worker.outputs]
-    table = [model.sample_word(*output) for output in case.worker(0).outputs[first:first + len(made)]]
+    table = [model.sample_word(*output) for output in case.worker(stream).outputs[first:first + len(made)]]
     if made != table:
-        raise Ambiguous(f"{case.name}: stream 0 restarted at word {first} does not repeat the table")
-    reports = model.correlate(worker.quantized, 16, 16, PULSE_THRESHOLD, True, 0)
+        raise Ambiguous(f"{case.name}: stream {stream} restarted at word {first} does not repeat the table")
+    reports = model.correlate(worker.quantized, 16, 16, PULSE_THRESHOLD, capture, 0)
     if len(reports) != 1:
-        raise Ambiguous(f"{case.name}: the sequence from word {first} makes {len(reports)} reports")
+        raise Ambiguous(f"{case.name}: stream {stream} from word {first} makes {len(reports)} reports")
     return reports[0]
 
 
@@ -1323,6 +1323,113 @@ def case_reset_converter_short(traffic):
                           f"read-out from {start}")
     case.status_expect = status_clamp(0)
     case.params[P_EVENT + 0] = len(points)
+    for k, point in enumerate(points):
+        for field, value in enumerate(point):
+            case.params[P_EVENT + P_PULSE_POINT + 4 * k + field] = value
+    return case
+
+
+# RESTART DURING A FETCH
+# Pulses of rst_converter_n start at offsets from 0.2 to 17 ns after E0 in steps of 0.8 ns, across a word period of
+# stream 0 at RATE 1.0 (16.276 ns), while a read-out of stream 0 is fetching. A read-out that has caught up with the
+# writer fetches about ten core cycles after each word is written, and the converter reset stops the words more than
+# 30 core cycles before the restart reaches the scheduler, so its fetches never meet the restart. baseband_ready is
+# therefore high one clk_baseband cycle in seven, a word every 17.5 ns, and the read-out stays a few words behind the
+# writer. Its fetches then follow the baseband port, and the restarts meet them in 16 of the 20 core cycles of their
+# period, twice in the cycle of a fetch. These cycles were read from a trace of the scheduler, so they move if a clock of
+# the bench, a synchronizer or FETCH_LONGEST changes.
+#
+# Each sequence is 12 words shorter than the one before, so that a fetch left waiting for its old index is not answered
+# by the new sequence. The report and read-out header of stream 0 must leave by FETCH_CHECK words after each restart,
+# and stream 1 makes one report in every sequence after that of stream 0, so that reports of another stream must keep
+# leaving.
+FETCH_POINTS = 22
+FETCH_FIRST_PS = 200
+FETCH_STEP_PS = 800
+FETCH_PULSE_PS = 1250
+FETCH_LONGEST = 466          # words from a restart to the E0 of the next pulse, before its offset
+FETCH_SHORTEN = 12
+FETCH_LAST = 720             # words after the last restart
+FETCH_LOOKBACK = 16
+FETCH_LENGTH = 512
+FETCH_OTHER_LEAD = 80        # words from a restart to the burst of stream 1
+FETCH_CHECK = 120
+FETCH_READY_LOW = 6          # clk_baseband cycles with baseband_ready low after each high one
+
+
+def fetch_plan():
+    """(E0 word, offset, width, restart word) of every pulse, after the first sequence from word 0."""
+    points = []
+    restart = 0
+    for k in range(FETCH_POINTS):
+        delay = FETCH_FIRST_PS + FETCH_STEP_PS * k
+        before = restart + FETCH_LONGEST - FETCH_SHORTEN * k + delay // CONVERTER_PERIOD_PS
+        offset = delay % CONVERTER_PERIOD_PS
+        restart = before + 3 + edges_inside(offset, FETCH_PULSE_PS, CONVERTER_PERIOD_PS)
+        points.append((before, offset, FETCH_PULSE_PS, restart))
+    return points
+
+
+def fetch_traffic(number, seed):
+    starts = [0] + [restart for _, _, _, restart in fetch_plan()]
+    length = starts[-1] + FETCH_LAST
+    scale = 1 << COUNTER_SHIFT
+    generator = np.random.default_rng(seed)
+    levels = np.zeros((2, length, 2), dtype=np.int64)
+    for start in starts:
+        for stream, lead in ((0, PULSE_BURST_LEAD), (1, FETCH_OTHER_LEAD)):
+            pattern = generator.choice([-PULSE_LEVEL, PULSE_LEVEL], size=(PULSE_PERIOD, 2))
+            first = start + lead
+            levels[stream, first:first + PULSE_BURST] = np.tile(pattern, (PULSE_BURST // PULSE_PERIOD, 1))
+    words = np.arange(length)
+    inputs = []
+    for stream in range(2):
+        in_phase = levels[stream, :, 0] * scale + (words & 0xFF)
+        quadrature = levels[stream, :, 1] * scale + (words >> 8 & 0xFF)
+        inputs.append(list(zip(in_phase.tolist(), quadrature.tolist())))
+    silent = [(0, 0)] * length
+    standard = [(RATE_INPUT, COUNTER_SHIFT)] * 2 + [(model.RATE_NR, 0)] * 2
+    traffic = Traffic(number, inputs + [silent, silent], standard)
+    traffic.features["capture_streams"] = (0,)
+    return traffic
+
+
+def case_reset_converter_fetch(traffic):
+    case = Case("reset_converter_fetch", traffic, 100)
+    case.stream(0, RATE_INPUT, COUNTER_SHIFT, FETCH_LOOKBACK, FETCH_LENGTH)
+    case.stream(1, RATE_INPUT, COUNTER_SHIFT)
+    case.context(0, 0, 16, 16, PULSE_THRESHOLD, capture=True)
+    case.context(1, 0, 16, 16, PULSE_THRESHOLD, stream=1)
+    for plan in case.plans:
+        plan["intervals"] = []
+    case.enable()
+    case.status_mask = STATUS_CHECKED
+    points = fetch_plan()
+    starts = [0] + [restart for _, _, _, restart in points]
+    stops = [before for before, _, _, _ in points] + [case.play_words]
+    for segment, (first, last) in enumerate(zip(starts, stops)):
+        epochs = (2 * segment, 2 * segment)
+        report = sequence_reports(case, first, last)
+        if report.end_index + 24 > FETCH_CHECK:
+            raise Ambiguous(f"{case.name}: the report from word {first} ends too close to its check")
+        start, clamped = model.readout_start(report.first_index, FETCH_LOOKBACK, report.end_index + TAKE_EARLY_SAMPLES)
+        ending = COMPLETE if segment == len(points) else STOPPED
+        if ending == STOPPED and start + FETCH_LENGTH < last - first + 64:
+            raise Ambiguous(f"{case.name}: the read-out from word {first} ends before the next pulse")
+        if ending == COMPLETE and start + FETCH_LENGTH + 64 > last - first:
+            raise Ambiguous(f"{case.name}: the last read-out cannot end before the run does")
+        case.appended.append(readout_entry(start, clamped, first, ending, FETCH_LENGTH, epochs))
+        case.appended.append([entry_descriptor(1, 0, 0, 0, epochs=epochs)] + model.report_beats(report, 0, 0, True, False))
+        other = sequence_reports(case, first, last, stream=1, capture=False)
+        if not report.end_index + 16 < other.first_index < other.end_index + 48 < last - first:
+            raise Ambiguous(f"{case.name}: the stream 1 report from word {first} is not between the capture and the pulse")
+        case.appended.append([entry_descriptor(1, 1, 1, 0, epochs=(2 * segment, 2 * segment + 1))]
+                             + model.report_beats(other, 1, 1, False, False))
+        case.notes.append(f"sequence from word {first} to {last}: report from {report.first_index} to {report.end_index}, "
+                          f"read-out from {start}, stream 1 report from {other.first_index}")
+    case.params[P_EVENT + 0] = len(points)
+    case.params[P_EVENT + 1] = FETCH_CHECK
+    case.params[P_EVENT + 2] = FETCH_READY_LOW
     for k, point in enumerate(points):
         for field, value in enumerate(point):
             case.params[P_EVENT + P_PULSE_POINT + 4 * k + field] = value
@@ -1644,6 +1751,7 @@ def main():
     counted = counter_traffic(4, 5)
     churned = churn_traffic(5)
     doubled = double_traffic(6, 13)
+    fetched = fetch_traffic(7, 17)
     cases = [
         lambda: case_workload(nr_only, 16),
         lambda: case_mix(first, 1),
@@ -1661,8 +1769,9 @@ def main():
         lambda: case_reset_short(counted),
         lambda: case_context_enable(churned),
         lambda: case_reset_baseband_double(doubled),
+        lambda: case_reset_converter_fetch(fetched),
     ]
-    for traffic in (nr_only, first, second, loaded, counted, churned, doubled):
+    for traffic in (nr_only, first, second, loaded, counted, churned, doubled, fetched):
         traffic.write()
     for make in cases:
         case = make()

@@ -1327,6 +1327,37 @@ module stowage_dfe_tb;
     finish_case();
   endtask
 
+  // The capture report of each sequence and its read-out header must leave within a set number of words after the
+  // restart, and the epoch moves on at that word.
+  task automatic test_reset_converter_fetch();
+    int point;
+    int restart;
+    standard_start();
+    baseband.set_ready(baseband.READY_PERIODIC, 0, 1, event_word(2));
+    restart = 0;
+    for (int k = 0; k < event_word(0); k++) begin
+      point = P_PULSE_POINT + 4 * k;
+      wait_word(restart + event_word(1));
+      baseband.epoch = 2 * k + 1;
+      wait_taken(event_word(point));
+      baseband.epoch = 2 * k + 2;
+      #(event_word(point + 1) / 1000.0);
+      rst_converter_n = 0;
+      #(event_word(point + 2) / 1000.0);
+      rst_converter_n = 1;
+
+      repeat (3) @(posedge clk_converter);
+      if (converter.position - 1 != event_word(point + 3)) begin
+        fail($sformatf("pulse %0d: word %0d is taken at the third edge after it, the case has %0d", k,
+                       converter.position - 1, event_word(point + 3)));
+      end
+      restart = event_word(point + 3);
+    end
+    wait_word(restart + event_word(1));
+    baseband.epoch = 2 * event_word(0) + 1;
+    finish_case();
+  endtask
+
   task automatic test_reset_short();
     int point;
     int segment;
@@ -1525,6 +1556,7 @@ module stowage_dfe_tb;
       "config": test_config();
       "remap": test_remap();
       "reset_converter_short": test_reset_converter_short();
+      "reset_converter_fetch": test_reset_converter_fetch();
       "reset_short": test_reset_short();
       "context_enable": test_context_enable();
       "reset_baseband_double": test_reset_baseband_double();

@@ -63,6 +63,9 @@ module baseband_monitor #(
   int missing_reports [8];        // optional reports of each tile that never came
   logic [3:0] overrun_streams;    // streams whose read-out ended with an overrun
   int most_open_readouts;
+  int captures_started [4];       // matched reports with the capture started flag
+  int captures_busy [4];
+  int readouts_started [4];       // matched read-out headers
 
   // Packet in progress
   bit report_open;
@@ -125,6 +128,9 @@ module baseband_monitor #(
       readout_open[s] = 0;
       sample_base[s] = 0;
       sample_limit[s] = 0;
+      captures_started[s] = 0;
+      captures_busy[s] = 0;
+      readouts_started[s] = 0;
     end
     for (int k = 0; k < 5; k++) begin
       readout_endings[k] = 0;
@@ -240,6 +246,8 @@ module baseband_monitor #(
           && beat2 == expected[offset + 3]) begin
         void'(report_queue[key].pop_front());
         reports_matched++;
+        captures_started[key[7:6]] += beat0[51];
+        captures_busy[key[7:6]] += beat0[50];
         return;
       end
       if (!entry_optional(offset) && !entry_expired(offset)) begin
@@ -284,6 +292,7 @@ module baseband_monitor #(
         readout_entry[stream] = offset;
         readout_start[stream] = start;
         readout_sent[stream] = 0;
+        readouts_started[stream]++;
         open_readouts++;
         if (open_readouts > most_open_readouts) begin
           most_open_readouts = open_readouts;

@@ -1078,9 +1078,11 @@ def case_load(traffic):
 # RESTART SWEEP
 # After the load section streams 0 and 2 restart in turn. Before each restart a capture report of the old sequence waits
 # in its slot behind a baseband reset, which is released at a different time after the write that restarts the stream,
-# so that the report reaches the output scheduler at a different core cycle around the restart. A read-out judged before
-# the restart starts at the old h_oldest and is stopped by it, since READOUT_LENGTH exceeds the held range. One judged
-# after it starts at zero in the new sequence.
+# so that the report reaches the output scheduler at a different core cycle around the restart. A read-out that starts
+# before the restart starts at the old h_oldest and is stopped by it, since READOUT_LENGTH exceeds the held range. A
+# report that starts nothing has both flags clear, and no read-out of the new sequence may start from it. A burst
+# SWEEP_EARLY_LEAD words after each restart makes the first capture report of the new sequence, which must start its
+# read-out at once. That read-out runs until the next baseband reset cuts it.
 SWEEP_STREAMS = (0, 2)
 SWEEP_CONTEXTS = {0: (0, 2), 2: (2, 1)}       # the L 16, W 16 context of each stream's tile in the load section
 SWEEP_SHAPE = (16, 16)
@@ -1095,7 +1097,8 @@ SWEEP_BURST = 32
 SWEEP_PERIOD = 16
 SWEEP_LEVEL = 5
 SWEEP_HOLD_LEAD = 90         # the baseband reset starts this many words before the restart
-SWEEP_TAIL = 60
+SWEEP_TAIL = 320
+SWEEP_EARLY_LEAD = 200
 SWEEP_CUT_WORDS = 40
 
 # Release of the baseband reset after the last byte of the write that restarts each point's stream, in ps. The points take
@@ -1128,8 +1131,8 @@ def sweep_inputs(start, shifts, seed):
             pattern = generator.choice([-SWEEP_LEVEL, SWEEP_LEVEL], size=(SWEEP_PERIOD, 2)) * scale + scale // 2
             for word, restarted in restarts:
                 if restarted == stream:
-                    first = word - SWEEP_BURST_LEAD - start
-                    total[first:first + SWEEP_BURST] = np.tile(pattern, (SWEEP_BURST // SWEEP_PERIOD, 1))
+                    for first in (word - SWEEP_BURST_LEAD - start, word + SWEEP_EARLY_LEAD - start):
+                        total[first:first + SWEEP_BURST] = np.tile(pattern, (SWEEP_BURST // SWEEP_PERIOD, 1))
         inputs.append(list(zip(total[:, 0].tolist(), total[:, 1].tolist())))
     return inputs
 
@@ -1174,8 +1177,10 @@ def restart_sweep(case):
                 report = context.update(index, *worker.quantized[index], worker.quantized)
                 if report is not None:
                     reports.append(report)
-            if len(reports) != (1 if last < words else 0):
+            if len(reports) != int(k > 0) + int(last < words):
                 raise Ambiguous(f"load: stream {stream} sequence from word {first} makes {len(reports)} sweep reports")
+            if k > 0:
+                sweep_first_capture(case, stream, first, reports.pop(0), restarts)
             if not reports:
                 continue
             report = reports[0]
@@ -1185,17 +1190,12 @@ def restart_sweep(case):
             case.appended.append([entry_descriptor(1, stream, tile, hypothesis, optional=True, capture_free=True, epochs=epochs)]
                                  + model.report_beats(report, stream, tile, True, False))
 
-            # judged before the restart, or after it
+            # started before the restart, or nothing
             old_start, old_clamped = model.readout_start(report.first_index, SWEEP_LOOKBACK, len(worker.outputs))
-            new_start, new_clamped = model.readout_start(report.first_index, SWEEP_LOOKBACK, 0)
-            if (old_start, old_clamped) == (new_start, new_clamped):
-                raise Ambiguous(f"load: stream {stream} restart at word {last} leaves one read-out start")
             case.appended.append([entry_descriptor(2, stream, optional=True, epochs=epochs), old_start << 32 | old_start,
                                   int(old_clamped) << 63 | first << 48 | STOPPED << 32 | SWEEP_LENGTH])
-            case.appended.append([entry_descriptor(2, stream, optional=True, epochs=epochs), new_start << 32 | new_start,
-                                  int(new_clamped) << 63 | last << 48 | (COMPLETE | CUT | STOPPED) << 32 | SWEEP_LENGTH])
             case.notes.append(f"stream {stream} restart at word {last}: report from {report.first_index} to "
-                              f"{report.end_index}, read-out from {old_start} before it or {new_start} after it")
+                              f"{report.end_index}, read-out from {old_start} or none")
     case.status_mask &= ~(status_clamp(0) | status_clamp(2))
 
     case.params[P_EVENT + 0] = len(setup)
@@ -1209,6 +1209,25 @@ def restart_sweep(case):
         case.params[P_EVENT + P_SWEEP_POINT + 4 * k + 2] = stream
         case.params[P_EVENT + P_SWEEP_POINT + 4 * k + 3] = SWEEP_RELEASE_PS[k]
     case.limit_us = int(words / WORDS_PER_US + 80)
+
+
+def sweep_first_capture(case, stream, first, report, restarts):
+    """Entries of the first capture report after a restart at word first, and of the read-out that it starts."""
+    tile, hypothesis = SWEEP_CONTEXTS[stream]
+    made = first + report.first_index - 8
+    left = first + report.end_index + 48
+    for word, _ in restarts:
+        if word - SWEEP_HOLD_LEAD <= left and made <= word + 30:
+            raise Ambiguous(f"load: the first capture report after word {first} meets the sweep point at word {word}")
+    epoch = sum(1 for word, _ in restarts if word - SWEEP_HOLD_LEAD <= made)
+    epochs = (epoch, epoch)
+    start, clamped = model.readout_start(report.first_index, SWEEP_LOOKBACK, report.end_index + TAKE_EARLY_SAMPLES)
+    case.appended.append([entry_descriptor(2, stream, epochs=epochs), start << 32 | start,
+                          int(clamped) << 63 | first << 48 | CUT << 32 | SWEEP_LENGTH])
+    case.appended.append([entry_descriptor(1, stream, tile, hypothesis, epochs=epochs)]
+                         + model.report_beats(report, stream, tile, True, False))
+    case.notes.append(f"stream {stream} first capture after word {first}: report from {report.first_index} to "
+                      f"{report.end_index}, read-out from {start}")
 
 
 def load_traffic(base):

@@ -562,6 +562,23 @@ module stowage_dfe_tb;
   // fixed time after that byte, so that one point's release does not move the clock phases of the next.
   localparam real SWEEP_PAUSE_NS = 80.0;
 
+  // Every report that left with the capture started flag has a read-out header, and none is busy.
+  task automatic check_capture_flags(input logic [3:0] streams, input string when);
+    for (int s = 0; s < 4; s++) begin
+      if (!streams[s]) begin
+        continue;
+      end
+      if (baseband.captures_started[s] != baseband.readouts_started[s]) begin
+        fail($sformatf("%s: stream %0d has %0d reports with capture started and %0d read-outs", when, s,
+                       baseband.captures_started[s], baseband.readouts_started[s]));
+      end
+      if (baseband.captures_busy[s] != 0) begin
+        fail($sformatf("%s: stream %0d has %0d reports with capture busy, and no read-out was active", when, s,
+                       baseband.captures_busy[s]));
+      end
+    end
+  endtask
+
   task automatic restart_sweep();
     int first;
     int point;
@@ -579,6 +596,7 @@ module stowage_dfe_tb;
       restarted = 4'b1 << event_word(point + 2);
       converter.play(converter.position, event_word(point));
       wait_word(event_word(point + 1));
+      check_capture_flags(enabled, $sformatf("before sweep point %0d", k));
       @(negedge clk_baseband);
       rst_baseband_n = 0;
       baseband.epoch = k + 1;
@@ -609,6 +627,7 @@ module stowage_dfe_tb;
     rst_baseband_n = 0;
     repeat (4) @(negedge clk_baseband);
     release_baseband();
+    check_capture_flags(enabled, "after the sweep");
   endtask
 
   // CONVERTER RESET

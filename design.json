@@ -100,7 +100,7 @@
       "+test=ring",
       "+test=config+context_enable",
       "+test=remap",
-      "+test=load"
+      "+test=load+restart_capture"
     ]
   },
   "spec": "doc/interface.rst",

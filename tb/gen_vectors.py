@@ -1297,8 +1297,8 @@ def counter_traffic(number, seed):
     return traffic
 
 
-def sequence_reports(case, first, last, stream=0, capture=True):
-    """The one report of a stream restarted at word first, with the input stopped at word last."""
+def sequence_reports(case, first, last, stream=0, capture=True, count=1):
+    """The reports of a stream restarted at word first, with the input stopped at word last, or the one report."""
     worker = model.Stream(RATE_INPUT, COUNTER_SHIFT)
     worker.extend(case.traffic.inputs[stream][first:last])
     made = [model.sample_word(*output) for output in worker.outputs]
@@ -1306,9 +1306,9 @@ def sequence_reports(case, first, last, stream=0, capture=True):
     if made != table:
         raise Ambiguous(f"{case.name}: stream {stream} restarted at word {first} does not repeat the table")
     reports = model.correlate(worker.quantized, 16, 16, PULSE_THRESHOLD, capture, 0)
-    if len(reports) != 1:
-        raise Ambiguous(f"{case.name}: stream {stream} from word {first} makes {len(reports)} reports")
-    return reports[0]
+    if len(reports) != count:
+        raise Ambiguous(f"{case.name}: stream {stream} from word {first} makes {len(reports)} reports, not {count}")
+    return reports[0] if count == 1 else reports
 
 
 def pulse_configuration(case, lookback, length):
@@ -1449,6 +1449,157 @@ def case_reset_converter_fetch(traffic):
     case.params[P_EVENT + 0] = len(points)
     case.params[P_EVENT + 1] = FETCH_CHECK
     case.params[P_EVENT + 2] = FETCH_READY_LOW
+    for k, point in enumerate(points):
+        for field, value in enumerate(point):
+            case.params[P_EVENT + P_PULSE_POINT + 4 * k + field] = value
+    return case
+
+
+# HELD CAPTURE AROUND A RESTART
+# Stream 0 restarts by pulses of rst_converter_n while a capture report of the old sequence waits in its slot, and the
+# hold ends at a different time after each pulse, so that the scheduler takes the report at a different core cycle
+# around the restart. A burst after each restart makes a capture report whose read-out must start at once. On a point
+# of kind HOLD_RESET a baseband reset cuts that read-out and holds the report. The report may then start a read-out
+# from its old index, which the restart must stop with status 2, or start nothing with both flags clear. On a point of
+# kind HOLD_READY baseband_ready is low instead, so that the read-out stays active with the baseband FIFO full. A report
+# of stream 1 waits in the scheduler for room, and the capture report of stream 0 waits in its slot behind it. The
+# capture report must then be sent with capture busy or with both flags clear, and the restart stops the read-out.
+# No read-out of the new sequence may start from a report of the old one.
+HOLD_RESET = 0
+HOLD_READY = 1
+HELD_EARLY_LEAD = 24          # words from a restart to the burst of its first capture report
+HELD_HOLD_LEAD = 120          # words from a restart to the hold
+HELD_OTHER_LEAD = 130         # words from a restart to the burst of stream 1, on HOLD_READY points
+HELD_BURST_LEAD = 160         # words from a restart to the burst of the held report
+HELD_SEQUENCE = 260           # words from a restart to the E0 of the next pulse
+HELD_LAST = 300
+HELD_LOOKBACK = 16
+HELD_LENGTH = 2000
+HELD_PULSE = (300, 1250)      # offset and width in ps from E0, with no converter edge inside
+
+# Kind of each point and the end of its hold in ps after E0. The comment gives the core cycle in which the scheduler takes
+# the held report, from the cycle in which the restart reaches it. The points cover -8 to +3 with a baseband reset and
+# -7 to +3 with baseband_ready low. The times were read from a trace of the scheduler, so they move if a clock of the
+# bench or a synchronizer changes.
+HELD_POINTS = [
+    (HOLD_RESET, 20625),  # -5
+    (HOLD_READY, 25625),  # +3
+    (HOLD_RESET, 28125),  # +3
+    (HOLD_READY, 22500),  # +0
+    (HOLD_RESET, 27500),  # +2
+    (HOLD_READY, 25000),  # +2
+    (HOLD_RESET, 26250),  # +1
+    (HOLD_READY, 19375),  # -4
+    (HOLD_RESET, 23125),  # -2
+    (HOLD_READY, 21875),  # -1
+    (HOLD_RESET, 24375),  # -1
+    (HOLD_READY, 23750),  # +1
+    (HOLD_RESET, 22500),  # -3
+    (HOLD_READY, 17500),  # -6
+    (HOLD_RESET, 18750),  # -8
+    (HOLD_READY, 17500),  # -7
+    (HOLD_RESET, 25625),  # +0
+    (HOLD_READY, 21875),  # -2
+    (HOLD_RESET, 19375),  # -6
+    (HOLD_READY, 20625),  # -3
+    (HOLD_RESET, 21250),  # -4
+    (HOLD_READY, 18750),  # -5
+    (HOLD_RESET, 18750),  # -7
+]
+
+
+def held_plan():
+    """(E0 word, restart word, kind, release ps) of every point, after the first sequence from word 0."""
+    points = []
+    restart = 0
+    for kind, release in HELD_POINTS:
+        before = restart + HELD_SEQUENCE
+        restart = before + 3 + edges_inside(*HELD_PULSE, CONVERTER_PERIOD_PS)
+        points.append((before, restart, kind, release))
+    return points
+
+
+def held_traffic(number, seed):
+    points = held_plan()
+    starts = [0] + [restart for _, restart, _, _ in points]
+    kinds = [kind for _, _, kind, _ in points] + [None]
+    length = starts[-1] + HELD_LAST
+    scale = 1 << COUNTER_SHIFT
+    generator = np.random.default_rng(seed)
+    levels = np.zeros((2, length, 2), dtype=np.int64)
+    for start, kind in zip(starts, kinds):
+        bursts = [(0, HELD_EARLY_LEAD)]
+        if kind is not None:
+            bursts.append((0, HELD_BURST_LEAD))
+        if kind == HOLD_READY:
+            bursts.append((1, HELD_OTHER_LEAD))
+        for stream, lead in bursts:
+            pattern = generator.choice([-PULSE_LEVEL, PULSE_LEVEL], size=(PULSE_PERIOD, 2))
+            first = start + lead
+            levels[stream, first:first + PULSE_BURST] = np.tile(pattern, (PULSE_BURST // PULSE_PERIOD, 1))
+    words = np.arange(length)
+    inputs = []
+    for stream in range(2):
+        in_phase = levels[stream, :, 0] * scale + (words & 0xFF)
+        quadrature = levels[stream, :, 1] * scale + (words >> 8 & 0xFF)
+        inputs.append(list(zip(in_phase.tolist(), quadrature.tolist())))
+    silent = [(0, 0)] * length
+    standard = [(RATE_INPUT, COUNTER_SHIFT)] * 2 + [(model.RATE_NR, 0)] * 2
+    traffic = Traffic(number, inputs + [silent, silent], standard)
+    traffic.features["capture_streams"] = (0,)
+    return traffic
+
+
+def case_restart_capture(traffic):
+    case = Case("restart_capture", traffic, 100)
+    case.stream(0, RATE_INPUT, COUNTER_SHIFT, HELD_LOOKBACK, HELD_LENGTH)
+    case.stream(1, RATE_INPUT, COUNTER_SHIFT)
+    case.context(0, 0, 16, 16, PULSE_THRESHOLD, capture=True)
+    case.context(1, 0, 16, 16, PULSE_THRESHOLD, stream=1)
+    for plan in case.plans:
+        plan["intervals"] = []
+    case.enable()
+    case.status_mask = STATUS_CHECKED
+    points = held_plan()
+    starts = [0] + [restart for _, restart, _, _ in points]
+    stops = [before for before, _, _, _ in points] + [case.play_words]
+    kinds = [kind for _, _, kind, _ in points] + [None]
+    for segment, (first, last, kind) in enumerate(zip(starts, stops, kinds)):
+        reports = sequence_reports(case, first, last, count=1 if kind is None else 2)
+        early = reports if kind is None else reports[0]
+        if early.end_index + 24 > HELD_HOLD_LEAD:
+            raise Ambiguous(f"{case.name}: the first capture report from word {first} ends too close to the hold")
+        start, clamped = model.readout_start(early.first_index, HELD_LOOKBACK, early.end_index + TAKE_EARLY_SAMPLES)
+        ending = {None: CUT, HOLD_RESET: CUT, HOLD_READY: STOPPED}[kind]
+        epochs = (segment, segment)
+        case.appended.append(readout_entry(start, clamped, first, ending, HELD_LENGTH, epochs))
+        case.appended.append([entry_descriptor(1, 0, 0, 0, epochs=epochs)] + model.report_beats(early, 0, 0, True, False))
+        notes = f"sequence from word {first} to {last}: report from {early.first_index}, read-out from {start}"
+        if kind is None:
+            case.notes.append(notes)
+            continue
+
+        held = reports[1]
+        epochs = (segment + 1, segment + 1)
+        if not HELD_HOLD_LEAD + 8 < held.first_index < held.end_index + 24 < last - first:
+            raise Ambiguous(f"{case.name}: the held report from word {first} is not between the hold and the pulse")
+        case.appended.append([entry_descriptor(1, 0, 0, 0, optional=True, capture_free=True, epochs=epochs)]
+                             + model.report_beats(held, 0, 0, False, False))
+        if kind == HOLD_RESET:
+            old_start, old_clamped = model.readout_start(held.first_index, HELD_LOOKBACK, held.end_index)
+            entry = readout_entry(old_start, old_clamped, first, STOPPED, HELD_LENGTH, epochs)
+            entry[0] = entry_descriptor(2, 0, optional=True, epochs=epochs)
+            case.appended.append(entry)
+        else:
+            other = sequence_reports(case, first, last, stream=1, capture=False)
+            if not HELD_HOLD_LEAD < other.first_index < other.end_index + 8 < held.end_index:
+                raise Ambiguous(f"{case.name}: the stream 1 report from word {first} does not come before the held one")
+            case.appended.append([entry_descriptor(1, 1, 1, 0, epochs=epochs)] + model.report_beats(other, 1, 1, False, False))
+        case.notes.append(f"{notes}, held report from {held.first_index} to {held.end_index}")
+    case.params[P_EVENT + 0] = len(points)
+    case.params[P_EVENT + 1] = HELD_SEQUENCE - HELD_HOLD_LEAD
+    case.params[P_EVENT + 2] = HELD_PULSE[0]
+    case.params[P_EVENT + 3] = HELD_PULSE[1]
     for k, point in enumerate(points):
         for field, value in enumerate(point):
             case.params[P_EVENT + P_PULSE_POINT + 4 * k + field] = value
@@ -1771,6 +1922,7 @@ def main():
     churned = churn_traffic(5)
     doubled = double_traffic(6, 13)
     fetched = fetch_traffic(7, 17)
+    held = held_traffic(8, 19)
     cases = [
         lambda: case_workload(nr_only, 16),
         lambda: case_mix(first, 1),
@@ -1789,8 +1941,9 @@ def main():
         lambda: case_context_enable(churned),
         lambda: case_reset_baseband_double(doubled),
         lambda: case_reset_converter_fetch(fetched),
+        lambda: case_restart_capture(held),
     ]
-    for traffic in (nr_only, first, second, loaded, counted, churned, doubled, fetched):
+    for traffic in (nr_only, first, second, loaded, counted, churned, doubled, fetched, held):
         traffic.write()
     for make in cases:
         case = make()

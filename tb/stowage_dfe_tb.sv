@@ -562,8 +562,11 @@ module stowage_dfe_tb;
   // fixed time after that byte, so that one point's release does not move the clock phases of the next.
   localparam real SWEEP_PAUSE_NS = 80.0;
 
-  // Every report that left with the capture started flag has a read-out header, and none is busy.
-  task automatic check_capture_flags(input logic [3:0] streams, input string when);
+  // Every report that left with the capture started flag has a read-out header. Capture busy may be set on at most
+  // busy_allowed reports since the last check.
+  int busy_seen [4];
+
+  task automatic check_capture_flags(input logic [3:0] streams, input int busy_allowed, input string when);
     for (int s = 0; s < 4; s++) begin
       if (!streams[s]) begin
         continue;
@@ -572,10 +575,11 @@ module stowage_dfe_tb;
         fail($sformatf("%s: stream %0d has %0d reports with capture started and %0d read-outs", when, s,
                        baseband.captures_started[s], baseband.readouts_started[s]));
       end
-      if (baseband.captures_busy[s] != 0) begin
-        fail($sformatf("%s: stream %0d has %0d reports with capture busy, and no read-out was active", when, s,
-                       baseband.captures_busy[s]));
+      if (baseband.captures_busy[s] - busy_seen[s] > busy_allowed) begin
+        fail($sformatf("%s: stream %0d has %0d new reports with capture busy, at most %0d expected", when, s,
+                       baseband.captures_busy[s] - busy_seen[s], busy_allowed));
       end
+      busy_seen[s] = baseband.captures_busy[s];
     end
   endtask
 
@@ -590,13 +594,14 @@ module stowage_dfe_tb;
       write_register(setup[first + k][47:32], setup[first + k][31:0]);
     end
     enabled = event_word(2);
+    busy_seen = '{default: 0};
 
     for (int k = 0; k < event_word(1); k++) begin
       point = P_SWEEP_POINT + 4 * k;
       restarted = 4'b1 << event_word(point + 2);
       converter.play(converter.position, event_word(point));
       wait_word(event_word(point + 1));
-      check_capture_flags(enabled, $sformatf("before sweep point %0d", k));
+      check_capture_flags(enabled, 0, $sformatf("before sweep point %0d", k));
       @(negedge clk_baseband);
       rst_baseband_n = 0;
       baseband.epoch = k + 1;
@@ -627,7 +632,7 @@ module stowage_dfe_tb;
     rst_baseband_n = 0;
     repeat (4) @(negedge clk_baseband);
     release_baseband();
-    check_capture_flags(enabled, "after the sweep");
+    check_capture_flags(enabled, 0, "after the sweep");
   endtask
 
   // CONVERTER RESET
@@ -1377,6 +1382,69 @@ module stowage_dfe_tb;
     finish_case();
   endtask
 
+  // HELD CAPTURE AROUND A RESTART
+  // A point gives E0, the restart word, the kind of hold and the end of the hold in ps after E0. The hold starts a fixed
+  // number of words before E0.
+  localparam int HOLD_RESET = 0;
+  localparam int HOLD_READY = 1;
+
+  task automatic test_restart_capture();
+    int point;
+    int kind;
+    int previous_kind;
+    standard_start();
+    busy_seen = '{default: 0};
+    previous_kind = HOLD_RESET;
+    for (int k = 0; k < event_word(0); k++) begin
+      point = P_PULSE_POINT + 4 * k;
+      kind = event_word(point + 2);
+      wait_word(event_word(point) - event_word(1));
+      check_capture_flags(4'b0001, previous_kind == HOLD_READY, $sformatf("before point %0d", k));
+      if (kind == HOLD_RESET) begin
+        @(negedge clk_baseband);
+        rst_baseband_n = 0;
+      end else begin
+        baseband.set_ready(baseband.READY_LOW, 0, 1, 0);
+      end
+      baseband.epoch = k + 1;
+
+      wait_taken(event_word(point));
+      fork
+        begin
+          #(event_word(2) / 1000.0);
+          rst_converter_n = 0;
+          #(event_word(3) / 1000.0);
+          rst_converter_n = 1;
+          repeat (3) @(posedge clk_converter);
+          if (converter.position - 1 != event_word(point + 1)) begin
+            fail($sformatf("point %0d: word %0d is taken at the third edge after the pulse, the case has %0d", k,
+                           converter.position - 1, event_word(point + 1)));
+          end
+        end
+        begin
+          #(event_word(point + 3) / 1000.0);
+          if (kind == HOLD_RESET) begin
+            release_baseband();
+          end else begin
+            restore_ready();
+          end
+        end
+      join
+      previous_kind = kind;
+    end
+
+    // the last read-out ends at a baseband reset
+    while (!converter.finished()) begin
+      @(negedge clk_converter);
+    end
+    @(negedge clk_baseband);
+    rst_baseband_n = 0;
+    repeat (4) @(negedge clk_baseband);
+    release_baseband();
+    check_capture_flags(4'b0001, previous_kind == HOLD_READY, "at the end");
+    finish_case();
+  endtask
+
   task automatic test_reset_short();
     int point;
     int segment;
@@ -1576,6 +1644,7 @@ module stowage_dfe_tb;
       "remap": test_remap();
       "reset_converter_short": test_reset_converter_short();
       "reset_converter_fetch": test_reset_converter_fetch();
+      "restart_capture": test_restart_capture();
       "reset_short": test_reset_short();
       "context_enable": test_context_enable();
       "reset_baseband_double": test_reset_baseband_double();

@@ -24,7 +24,7 @@ A run may play several cases in turn, named in its +test plusarg and joined by +
      - Resampling, Burst read-out, R4, C3, C4
    * - reset_converter+reset_converter_short+reset_converter_fetch
      - bench run, three cases
-     - The case reset_converter puts rst_converter_n alone in mid-traffic. Converter words are ignored, every enabled stream restarts, an active read-out ends with status 2, and the word taken at the first edge after the reset carries x[0] of every enabled stream. Context 7 of every tile crosses at its first armed sample after each restart. The case reset_converter_short then runs stream 0 at RATE 1.0 with a word counter below the quantizer's step, and after each restart a burst makes a capture report whose read-out starts at sample 0. rst_converter_n is pulsed for 1.25 ns with no converter edge inside, early and late in the period, and with one edge inside near either end of the pulse, and a pulse of ten cycles is the control. The word taken at the third rising edge after each pulse must come out as sample 0 of the new sequence. The case reset_converter_fetch then restarts stream 0 by 22 pulses of 1.25 ns while its read-out is fetching. The pulses start 0.2 ns to 17 ns after a converter edge in steps of 0.8 ns, which spans a word period of the stream at RATE 1.0. baseband_ready is high one cycle in seven, so that the read-out stays a few words behind the writer and its fetches meet the restart in many different core cycles. Each read-out must end with status 2 at the next pulse, after exact samples. The capture report of each new sequence must start its read-out at once, so its report and header must leave within 120 words of the restart. Stream 1 makes one report in each sequence, which must leave before the next pulse. Each sequence is shorter than the one before, so that a fetch left waiting for its old index is never answered by the new sequence.
+     - The case reset_converter puts rst_converter_n alone in mid-traffic. Converter words are ignored, every enabled stream restarts, an active read-out ends with status 2, and the word taken at the first edge after the reset carries x[0] of every enabled stream. Context 7 of every tile crosses at its first armed sample after each restart. The case reset_converter_short then runs stream 0 at RATE 1.0 with a word counter below the quantizer's step, and after each restart a burst makes a capture report whose read-out starts at sample 0. rst_converter_n is pulsed for 1.25 ns with no converter edge inside, early and late in the period, and with one edge inside near either end of the pulse, and a pulse of ten cycles is the control. The word taken at the third rising edge after each pulse must come out as sample 0 of the new sequence. The case reset_converter_fetch then restarts stream 0 by 30 pulses of 1.25 ns while its read-out is fetching. The pulses start 0.2 ns to 16.7 ns after a converter edge in steps of 0.57 ns, which spans a word period of the stream at RATE 1.0. baseband_ready is high one cycle in seven, so that the read-out stays a few words behind the writer and fetches about every 20 core cycles. The restarts reach the scheduler in each of these 20 cycles after a fetch, and twice in the cycle of a fetch. Each read-out must end with status 2 at the next pulse, after exact samples. The capture report of each new sequence must start its read-out at once, so its report and header must leave within 120 words of the restart. Stream 1 makes one report in each sequence, which must leave before the next pulse.
      - Clocks and resets, Converter input, Stream restart, Where requests meet
    * - reset_core
      - bench run
@@ -139,6 +139,7 @@ We know of these gaps in the bench.
 - The second case of a run starts with the memories and the registers without reset as the first case left them, not unknown. The first case of every run still starts from an unknown state, at RTL and in the gate-level runs from random starts and from all ones.
 - No case holds baseband_ready low with beats queued across a core reset, so the discard of the beats left in the baseband FIFO is not checked.
 - A report or read-out that was written before a baseband reset and still leaves whole after it cannot be told at the ports from one written after the reset. The case reset_baseband_double therefore finds a stale beat only when it breaks a packet. Because a zero-delay simulation resolves the synchronizer only at coincident clock edges, the case shows the fault of design review T21 at those edges alone.
-- In reset_converter_fetch the restarts meet the read-out's fetches in 16 of the 20 core cycles of their period, two of them in the cycle of a fetch. The cycles were read from a trace, and they move when a clock of the bench or a synchronizer changes.
-- The take cycles of restart_capture were also read from a trace. The case allows either outcome on every point, because the ports do not show the cycle in which a read-out would have started, so it cannot tell a report judged one cycle early from one judged in time.
+- The cycles in which reset_converter_fetch and restart_capture place a restart or a take were read from a trace of the scheduler. They move when a clock of the bench or a synchronizer changes, and the cases then still pass without covering every cycle.
+- A read-out that has caught up with the writer fetches about ten core cycles after each word is written, and the converter reset stops the words more than 30 core cycles before the restart reaches the scheduler. No converter reset can therefore meet such a fetch, and reset_converter_fetch keeps its read-out behind the writer.
+- restart_capture allows either outcome on every point, because the ports do not show the cycle in which a read-out would have started. It cannot tell a report judged one cycle early from one judged in time.
 - Two rst_core_n pulses a few nanoseconds apart, which can drop a converter word after the core has left reset (design review T21), are not tested. The core reset clears STREAM_ENABLE, and a stream that is enabled again restarts with the next sample as x[0], so a word lost before that write leaves no trace at the ports.

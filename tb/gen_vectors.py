@@ -1349,48 +1349,49 @@ def case_reset_converter_short(traffic):
 
 
 # RESTART DURING A FETCH
-# Pulses of rst_converter_n start at offsets from 0.2 to 17 ns after E0 in steps of 0.8 ns, across a word period of
+# Pulses of rst_converter_n start at offsets from 0.2 to 16.7 ns after E0 in steps of 0.57 ns, across a word period of
 # stream 0 at RATE 1.0 (16.276 ns), while a read-out of stream 0 is fetching. A read-out that has caught up with the
 # writer fetches about ten core cycles after each word is written, and the converter reset stops the words more than
 # 30 core cycles before the restart reaches the scheduler, so its fetches never meet the restart. baseband_ready is
 # therefore high one clk_baseband cycle in seven, a word every 17.5 ns, and the read-out stays a few words behind the
-# writer. Its fetches then follow the baseband port, and the restarts meet them in 16 of the 20 core cycles of their
-# period, twice in the cycle of a fetch. These cycles were read from a trace of the scheduler, so they move if a clock of
-# the bench, a synchronizer or FETCH_LONGEST changes.
+# writer. Its fetches then follow the baseband port, about 20 core cycles apart.
 #
-# Each sequence is 12 words shorter than the one before, so that a fetch left waiting for its old index is not answered
-# by the new sequence. The report and read-out header of stream 0 must leave by FETCH_CHECK words after each restart,
-# and stream 1 makes one report in every sequence after that of stream 0, so that reports of another stream must keep
-# leaving.
-FETCH_POINTS = 22
+# FETCH_SHIFT moves each E0 by a few words, so that the restarts meet the fetches in each of those core cycles, two of
+# them in the cycle of a fetch. The shifts were read from a trace of the scheduler, so they move if a clock of the bench,
+# a synchronizer or an earlier point changes. The capture report of stream 0 and its read-out header must leave by
+# FETCH_CHECK words after each restart, long before the new sequence reaches the index of a fetch that the restart left
+# waiting. Stream 1 makes one report in every sequence after that of stream 0, so that reports of another stream must
+# keep leaving.
+FETCH_POINTS = 30
 FETCH_FIRST_PS = 200
-FETCH_STEP_PS = 800
+FETCH_STEP_PS = 570
 FETCH_PULSE_PS = 1250
-FETCH_LONGEST = 466          # words from a restart to the E0 of the next pulse, before its offset
-FETCH_SHORTEN = 12
+FETCH_LONGEST = 468          # words from a restart to the E0 of the next pulse, before its offset
+FETCH_SHORTEN = 8
 FETCH_LAST = 720             # words after the last restart
 FETCH_LOOKBACK = 16
 FETCH_LENGTH = 512
 FETCH_OTHER_LEAD = 80        # words from a restart to the burst of stream 1
 FETCH_CHECK = 120
 FETCH_READY_LOW = 6          # clk_baseband cycles with baseband_ready low after each high one
+FETCH_SHIFT = [1, 0, 0, 0, 1, 1, 0, 1, 1, 1, 2, 0, 0, 4, 2, -1, 2, 0, 3, 4, 0, 2, 0, 0, 1, 0, 0, 0, 0, 0]
 
 
 def fetch_plan():
-    """(E0 word, offset, width, restart word) of every pulse, after the first sequence from word 0."""
+    """(E0 word, offset, restart word) of every pulse, after the first sequence from word 0."""
     points = []
     restart = 0
     for k in range(FETCH_POINTS):
         delay = FETCH_FIRST_PS + FETCH_STEP_PS * k
-        before = restart + FETCH_LONGEST - FETCH_SHORTEN * k + delay // CONVERTER_PERIOD_PS
+        before = restart + FETCH_LONGEST - FETCH_SHORTEN * k + FETCH_SHIFT[k] + delay // CONVERTER_PERIOD_PS
         offset = delay % CONVERTER_PERIOD_PS
         restart = before + 3 + edges_inside(offset, FETCH_PULSE_PS, CONVERTER_PERIOD_PS)
-        points.append((before, offset, FETCH_PULSE_PS, restart))
+        points.append((before, offset, restart))
     return points
 
 
 def fetch_traffic(number, seed):
-    starts = [0] + [restart for _, _, _, restart in fetch_plan()]
+    starts = [0] + [restart for _, _, restart in fetch_plan()]
     length = starts[-1] + FETCH_LAST
     scale = 1 << COUNTER_SHIFT
     generator = np.random.default_rng(seed)
@@ -1424,8 +1425,8 @@ def case_reset_converter_fetch(traffic):
     case.enable()
     case.status_mask = STATUS_CHECKED
     points = fetch_plan()
-    starts = [0] + [restart for _, _, _, restart in points]
-    stops = [before for before, _, _, _ in points] + [case.play_words]
+    starts = [0] + [restart for _, _, restart in points]
+    stops = [before for before, _, _ in points] + [case.play_words]
     for segment, (first, last) in enumerate(zip(starts, stops)):
         epochs = (2 * segment, 2 * segment)
         report = sequence_reports(case, first, last)
@@ -1449,9 +1450,10 @@ def case_reset_converter_fetch(traffic):
     case.params[P_EVENT + 0] = len(points)
     case.params[P_EVENT + 1] = FETCH_CHECK
     case.params[P_EVENT + 2] = FETCH_READY_LOW
+    case.params[P_EVENT + 3] = FETCH_PULSE_PS
     for k, point in enumerate(points):
         for field, value in enumerate(point):
-            case.params[P_EVENT + P_PULSE_POINT + 4 * k + field] = value
+            case.params[P_EVENT + P_PULSE_POINT + 3 * k + field] = value
     return case
 
 

@@ -1352,7 +1352,8 @@ module stowage_dfe_tb;
   endtask
 
   // The capture report of each sequence and its read-out header must leave within a set number of words after the
-  // restart, and the epoch moves on at that word.
+  // restart, and the epoch moves on at that word. A point gives E0, the pulse's offset from it in ps and the restart
+  // word, and all pulses have the same width.
   task automatic test_reset_converter_fetch();
     int point;
     int restart;
@@ -1360,22 +1361,22 @@ module stowage_dfe_tb;
     baseband.set_ready(baseband.READY_PERIODIC, 0, 1, event_word(2));
     restart = 0;
     for (int k = 0; k < event_word(0); k++) begin
-      point = P_PULSE_POINT + 4 * k;
+      point = P_PULSE_POINT + 3 * k;
       wait_word(restart + event_word(1));
       baseband.epoch = 2 * k + 1;
       wait_taken(event_word(point));
       baseband.epoch = 2 * k + 2;
       #(event_word(point + 1) / 1000.0);
       rst_converter_n = 0;
-      #(event_word(point + 2) / 1000.0);
+      #(event_word(3) / 1000.0);
       rst_converter_n = 1;
 
       repeat (3) @(posedge clk_converter);
-      if (converter.position - 1 != event_word(point + 3)) begin
+      if (converter.position - 1 != event_word(point + 2)) begin
         fail($sformatf("pulse %0d: word %0d is taken at the third edge after it, the case has %0d", k,
-                       converter.position - 1, event_word(point + 3)));
+                       converter.position - 1, event_word(point + 2)));
       end
-      restart = event_word(point + 3);
+      restart = event_word(point + 2);
     end
     wait_word(restart + event_word(1));
     baseband.epoch = 2 * event_word(0) + 1;

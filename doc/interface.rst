@@ -212,7 +212,7 @@ A write to THRESHOLD takes effect at the next update and restarts nothing.
 Stream restart
 --------------
 
-A stream restarts when its STREAM_ENABLE bit rises, and when the converter domain leaves reset while the stream is enabled. The resampler history, position, sample index and write position start again, the burst buffer counts as empty, every window on the stream restarts, and an active read-out of the stream ends with status 2. Clearing a STREAM_ENABLE bit stops the stream's samples, ends its read-out with status 2, and stops its memory clocks after that status beat has been queued.
+A stream restarts when its STREAM_ENABLE bit rises, and when the converter domain leaves reset while the stream is enabled. The resampler history, position, sample index and write position start again, the burst buffer counts as empty, every window on the stream restarts, and an active read-out of the stream ends with status 2. The restart reaches the burst buffer, the read-outs and the reports in order with the samples, after the last output of the old sequence, so a read-out that starts before then reads the old sequence. Clearing a STREAM_ENABLE bit stops the stream's samples, ends its read-out with status 2, and stops its memory clocks after that status beat has been queued.
 
 Throughput and latency
 ----------------------
@@ -226,7 +226,7 @@ Burst read-out
 
 Each stream writes every resampler output at full precision ({yI, yQ}, 32 bits) into its burst buffer, four samples to a 128-bit word, 1,024 samples deep. A sample is held once its word is written, and samples are written in whole words, so the held samples are those with index h_oldest <= i < h_next, where h_next is the stream's output count rounded down to a multiple of four and h_oldest = max(0, h_next - 1,020). The four samples below h_oldest are not offered because their word is the next to be overwritten.
 
-A report from a context with its capture bit set starts a read-out of its stream when none is active there. The start is the first-crossing index minus LOOKBACK. If that is below h_oldest (or below zero), the start is h_oldest and the header beat is flagged as clamped. The clamp is judged again when the first word is read, because the writer can pass the start in between, so a start can also move up then. A capture report that meets an active read-out of its stream is sent with its capture-busy flag set and starts nothing. A report's capture bit, and whether a read-out of its stream is active, are judged when the report leaves its slot. A capture report of a stream that is disabled when it leaves its slot starts nothing and has both flags clear. A capture report whose stream restarts before its read-out would start also starts nothing and has both flags clear, unless it met an active read-out, so a report of the old sequence never starts a read-out of the new one. This covers the last reports of the old sequence that leave their slots in the few cycles before the restart clears them.
+A report from a context with its capture bit set starts a read-out of its stream when none is active there. The start is the first-crossing index minus LOOKBACK. If that is below h_oldest (or below zero), the start is h_oldest and the header beat is flagged as clamped. The clamp is judged again when the first word is read, because the writer can pass the start in between, so a start can also move up then. A capture report that meets an active read-out of its stream is sent with its capture-busy flag set and starts nothing. A report's capture bit, and whether a read-out of its stream is active, are judged in the core cycle after the report leaves its slot. A capture report of a stream that is disabled then starts nothing and has both flags clear. A capture report whose stream restarts or is disabled before its read-out would start also starts nothing and has both flags clear, unless it met an active read-out, so a report of the old sequence never starts a read-out of the new one. This covers the last reports of the old sequence, which can leave their slots up to three core cycles after the restart reaches them.
 
 LOOKBACK and READOUT_LENGTH are sampled when the read-out starts. The read-out sends READOUT_LENGTH samples (bit 0 ignored, so an even number, and zero gives the header and a complete status only) in index order, two to a beat, waiting for the writer when it reaches h_next. It ends with a status beat. If the next sample to send falls below h_oldest, the read-out ends at once with an overrun status. Read-outs of different streams are interleaved beat by beat.
 
@@ -496,9 +496,11 @@ Where requests meet
    * - Stream disabled during its read-out
      - The read-out ends with status 2, sent before the burst buffer's clock stops.
    * - Stream restart or disable while a read-out fetches a word, in any cycle
-     - The read-out ends with status 2 and the fetch is dropped. The stream's next capture report starts its read-out, and reports of every stream keep leaving.
+     - The read-out ends with status 2 and the fetch is dropped. The stream's next capture report that meets the rules under Burst read-out starts its read-out, and reports of every stream keep leaving.
    * - Capture report leaving its slot around its stream's restart
      - A report whose read-out started before the restart has it ended with status 2. Any other starts nothing, as under Burst read-out.
+   * - rst_baseband_n while a read-out waits for the writer
+     - The read-out ends without further beats and its fetch is dropped. The reports still pending leave after the reset, also while the converter is stopped.
    * - Ring response and a packet to forward
      - Cannot meet under the one-access rule. If they do, the arriving packet is discarded.
 

@@ -17,6 +17,7 @@ module burst_buffer #(
 
   // READ PORT
   input  logic         read_request,
+  input  logic         read_cancel,         // the engine has gone idle
   input  logic [29:0]  read_word,           // sample index bits 31 to 2
   output logic         read_return_valid,
   output logic         read_return_held,
@@ -125,10 +126,11 @@ module burst_buffer #(
   // checks are split into 15-bit halves and registered, so the macro enable
   // sees them one cycle old. That is safe because h_next only grows, and the
   // word just below h_oldest stays intact until the next write, which never
-  // shares a cycle with a read. A restart or a disable answers a waiting
-  // request, or one that arrives with it, as not held. The engine can fetch
-  // in the cycle in which the scheduler sees the restart, and that request
-  // would otherwise wait for the new sequence to reach the old index.
+  // shares a cycle with a read. A restart, a disable or a cancel answers a
+  // waiting request, or one that arrives with it, as not held. The engine
+  // can fetch in the cycle in which the scheduler sees the restart, and a
+  // baseband reset idles the engine with its fetch in flight. Such a request
+  // would otherwise wait for the writer, without bound once it stops.
   logic        request_valid;
   logic [29:0] request_word;
   logic        request_checked;
@@ -156,7 +158,7 @@ module burst_buffer #(
   // The sign of the full difference is the upper half's sign after the borrow.
   assign request_written = next_distance[14] ^ (next_borrow && next_distance[13:0] == '0);
   assign request_held    = !(oldest_distance[14] ^ (oldest_borrow && oldest_distance[13:0] == '0));
-  assign request_cancel  = (request_valid || read_request) && (restart_seen || !stream_enable);
+  assign request_cancel  = (request_valid || read_request) && (restart_seen || !stream_enable || read_cancel);
   assign read_now        = request_valid && request_checked && request_written && !write_now && !request_cancel;
 
   always_ff @(posedge gated_clk) begin

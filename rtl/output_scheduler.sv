@@ -21,6 +21,7 @@ module output_scheduler #(
   // BURST BUFFERS
   output logic [3:0]                  readout_active,
   output logic [3:0]                  read_request,
+  output logic [3:0]                  read_cancel,      // fetch of an idle engine
   output logic [3:0][29:0]            read_word,
   input  logic [3:0]                  read_return_valid,
   input  logic [3:0]                  read_return_held,
@@ -165,11 +166,12 @@ module output_scheduler #(
   // there is still idle in REPORT_DECIDE.
   //
   // A report whose stream restarts from five cycles before it is taken until
-  // its decision belongs to the old sequence and starts nothing. The
-  // tiles empty their slots three cycles after the restart reaches this
-  // block, and the first report of a new sequence needs at least 32 samples.
-  // A decision waits while the previous read-out still has a fetch in flight,
-  // which a baseband reset can leave, and then takes a fresh copy.
+  // its decision belongs to the old sequence and starts nothing, and so does
+  // one whose stream is disabled before its decision. The tiles empty their
+  // slots three cycles after the restart reaches this block, and the first
+  // report of a new sequence needs at least 32 samples. A decision waits
+  // while the previous read-out still has a fetch in flight, which the burst
+  // buffer answers within three cycles, and then takes a fresh copy.
   localparam int RESTART_HISTORY = 6;
 
   logic [3:0]  restart_delay [RESTART_HISTORY];
@@ -184,17 +186,18 @@ module output_scheduler #(
   logic        start_clamped;
   logic        capture_enabled;            // registered in REPORT_TAKEN, as is stream_active
   logic        stream_active;
-  logic        report_restarted;
+  logic        start_blocked;              // restart or disable since the take
   logic        fetch_pending;              // registered in REPORT_CLAMP
+  logic        decide_blocked;
   logic        decide_retry;
   logic        decide_start;
 
   assign clamp_high = start_candidate[31:16] - oldest_copy[31:16] - 16'(clamp_borrow);
 
-  assign decide_retry    = capture_enabled && !stream_active && !report_restarted && !stream_restart[report_stream] &&
-                           fetch_pending;
+  assign decide_blocked  = start_blocked || stream_restart[report_stream] || !stream_enable[report_stream];
+  assign decide_retry    = capture_enabled && !stream_active && !decide_blocked && fetch_pending;
   assign decide_start    = report_state == REPORT_DECIDE && !baseband_reset && !decide_retry &&
-                           capture_enabled && !stream_active && !report_restarted && !stream_restart[report_stream];
+                           capture_enabled && !stream_active && !decide_blocked;
 
   always_comb begin
     restart_recent = stream_restart;
@@ -227,9 +230,9 @@ module output_scheduler #(
       lookback_value   <= lookback[report_stream];
       capture_enabled  <= report_capture && stream_enable[report_stream];
       stream_active    <= engine_state[report_stream] != ENGINE_IDLE;
-      report_restarted <= restart_recent[report_stream];
-    end else if (stream_restart[report_stream]) begin
-      report_restarted <= 1'b1;
+      start_blocked    <= restart_recent[report_stream];
+    end else if (stream_restart[report_stream] || !stream_enable[report_stream]) begin
+      start_blocked    <= 1'b1;
     end
     if (report_state == REPORT_OFFSET) begin
       {offset_borrow, start_candidate[15:0]} <= {1'b0, report_first[15:0]} - {7'd0, lookback_value};
@@ -396,6 +399,7 @@ module output_scheduler #(
                              engine_state[stream] == ENGINE_DATA && !engine_stop[stream];
 
       readout_active[stream] = engine_state[stream] != ENGINE_IDLE || engine_pending[stream];
+      read_cancel[stream]    = engine_state[stream] == ENGINE_IDLE && engine_pending[stream];
     end
   end
 

@@ -278,6 +278,7 @@ module stowage_dfe (
   // BURST BUFFERS
   logic [3:0]         readout_active;
   logic [3:0]         burst_read_request;
+  logic [3:0]         burst_read_cancel;
   logic [3:0][29:0]   burst_read_word;
   logic [3:0]         burst_return_valid;
   logic [3:0]         burst_return_held;
@@ -299,6 +300,7 @@ module stowage_dfe (
       .resampled_offset  (resampled_index[9:0]),
       .stream_restart    (stream_restart[stream]),
       .read_request      (burst_read_request[stream]),
+      .read_cancel       (burst_read_cancel[stream]),
       .read_word         (burst_read_word[stream]),
       .read_return_valid (burst_return_valid[stream]),
       .read_return_held  (burst_return_held[stream]),
@@ -478,6 +480,7 @@ module stowage_dfe (
     .readout_length    (readout_length),
     .readout_active    (readout_active),
     .read_request      (burst_read_request),
+    .read_cancel       (burst_read_cancel),
     .read_word         (burst_read_word),
     .read_return_valid (burst_return_valid),
     .read_return_held  (burst_return_held),

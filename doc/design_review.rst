@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Rows T9 to T14 come from the same kind of review of three more changes: clock gate clones split again when over 30 registers, twice the minimum spacing on the trunk nets, and a 10 ps late-leaf margin with donors within 50 um for leaves that drive clock gates. It found no fault in the first two. Rows T15 to T19 come from the same kind of review of the sixth attempt: clock gates of their own on a tree of fixed shape for the 12 delay-line SRAM pins, a delay stage in front of the spaced trunk and the flat mean read with a route bias. Row T20 comes from the same kind of review of two margins for release 1.5: converter inputs that arrive 20 ps early for hold in the flow's mode, and hold swaps on the routed database that may not take the worst setup slack below 10 ps. It found no fault in the first. Rows T21 to T23 come from the same kind of review of the input FIFO's new flush, which keeps the words written after a write-side reset and publishes them once the handshake ends. It found no fault in the write-side reset path itself, and it did not cover the change to the tile's latency check made with it. Rows T24 to T26 come from two reviews of the FIFO read side's new flush rule. The first reviewed a form that also kept the write side from acknowledging in its own reset, which was dropped because the bench then lost the first converter words after a reset, and it found no fault in the new placement of clock gates among their registers, which it read but did not run. The second reviewed the form that stands. Both ran the wrapper alone in simulation, at the block's clock ratios and others, and found the three faults below, all present before the change too. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Rows R1 to R12 are their findings. Rows C1 to C6 were found later by reading the plan and the requirements, and nothing was run to find them. Rows K1 to K7 come from a review of the revised clock entry and clock plan by a reviewer who had no part in it and was given only the requirements and the changed plan. Rows T1 to T5 come from the same kind of review of three later changes: a buffer at each tile clock pin on the trunk, three delay stages in front of the top's register trees, and a named port buffer in place of the HB3xp67 delay cell. Rows T6 to T8 come from the same kind of review of a fourth delay stage, leaf buffers for registers far from their leaf, and scan inputs that arrive 30 ps early for hold in the flow's mode. It found no fault in the third change. Rows T9 to T14 come from the same kind of review of three more changes: clock gate clones split again when over 30 registers, twice the minimum spacing on the trunk nets, and a 10 ps late-leaf margin with donors within 50 um for leaves that drive clock gates. It found no fault in the first two. Rows T15 to T19 come from the same kind of review of the sixth attempt: clock gates of their own on a tree of fixed shape for the 12 delay-line SRAM pins, a delay stage in front of the spaced trunk and the flat mean read with a route bias. Row T20 comes from the same kind of review of two margins for release 1.5: converter inputs that arrive 20 ps early for hold in the flow's mode, and hold swaps on the routed database that may not take the worst setup slack below 10 ps. It found no fault in the first. Rows T21 to T23 come from the same kind of review of the input FIFO's new flush, which keeps the words written after a write-side reset and publishes them once the handshake ends. It found no fault in the write-side reset path itself, and it did not cover the change to the tile's latency check made with it. Rows T24 to T26 come from two reviews of the FIFO read side's new flush rule. The first reviewed a form that also kept the write side from acknowledging in its own reset, which was dropped because the bench then lost the first converter words after a reset, and it found no fault in the new placement of clock gates among their registers, which it read but did not run. The second reviewed the form that stands. Both ran the wrapper alone in simulation, at the block's clock ratios and others, and found the three faults below, all present before the change too. Rows T27 and T28 are faults of the read-out path that simulations at the ports showed after release-11, with legal input. Rows T29 to T34 come from the same kind of review of their mends and of two clock changes: unsplit clock gates moved to their registers only from more than 20 um away, and leaf buffers for clock gates far from their leaf and for sinks on branch buffers. It ran the scheduler and a burst buffer in a bench of its own, read the tree databases of release-11 and of cts-leaves-1, and found no fault in the first clock change. Every fix below is in the plan or the interface. A test marked planned does not exist yet. A test marked open has been run and still misses, and every other test named here has been run and passes.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +267,43 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The interface asks for 20 ns of rst_core_n and rst_baseband_n at power-up with the clocks running. A shorter first reset settles from random register values, as in silicon, and only a four-state simulation stays unknown.
      - four-state simulation, which holds those resets for 40 ns (passes); the review's case, which breaks the rule, stays unknown
+   * - T27
+     - A converter reset while a read-out of the stream fetches. The scheduler saw the restart and the engine raised a fetch at the same edge, and the fetch reached the burst buffer in the cycle of its registered restart, when only a waiting request was cancelled. It waited for the new sequence to reach the old index, and the stream's next capture report then held the report sequence, so no report of any stream left for up to 59 us.
+     - high
+     - The burst buffer answers a request that arrives with a restart or a disable as not held, as it does a waiting one.
+     - reset_converter_fetch (fails on a153ad9, passes now)
+   * - T28
+     - A capture report taken from its slot in the cycle in which the scheduler saw its stream's restart was decided after the restart had settled. It started a read-out at its old index on the new sequence, whose header came 19 us later, and every capture report of the stream meanwhile was sent with capture busy.
+     - high
+     - Capture and an active read-out are judged in the cycle after the take, and a capture report whose stream restarts from five cycles before the take until the decision starts nothing, with both flags clear unless it met an active read-out. The interface states the rule under Burst read-out.
+     - load (its restart sweep no longer allows a read-out of the new sequence) and restart_capture (both fail on a153ad9, pass now)
+   * - T29
+     - STREAM_ENABLE rises, and a capture report of the old sequence leaves its slot within the 15 core cycles before the restart reaches the scheduler. Its read-out starts at the old index and ends with status 2 when the restart arrives, while the interface said that a report whose stream restarts before its read-out starts starts nothing. A converter reset does the same over about 19 cycles.
+     - low
+     - None in the RTL. The read-out reads the old sequence, which the burst buffer still holds. The interface now says that the restart reaches the read-outs in order with the samples, after the last output of the old sequence.
+     - the review's scheduler bench; no case at the ports
+   * - T30
+     - A read-out caught up with the writer, the converter stopped, then rst_baseband_n. The engine went idle with its fetch waiting for the writer, and the decision of the stream's next capture report waited for that fetch, so no report of any stream left until the converter ran again. Present before the mend of T27 too.
+     - medium
+     - The scheduler raises read_cancel for an idle engine with a fetch in flight, and the burst buffer answers the fetch as not held.
+     - planned
+   * - T31
+     - A capture report taken while its stream is enabled waits in REPORT_DECIDE for a fetch as in T30, and the stream is disabled meanwhile. The read-out started on the disabled stream and ended with status 2, where the check before the mend of T28 had kept it from starting.
+     - low
+     - A disable since the take blocks the start as a restart does, and the report has both flags clear.
+     - planned
+   * - T32
+     - Capture and an active read-out were said to be judged when the report leaves its slot, but the scheduler reads them one cycle later. A report taken in the cycle before the enable rises starts a read-out, and one taken while its stream's engine pushes its status beat starts a new read-out rather than being sent with capture busy.
+     - low
+     - The interface now says that both are judged in the core cycle after the report leaves its slot.
+     - the review's scheduler bench; the ports cannot show the cycle of the take
+   * - T33
+     - The new row for a restart during a fetch said that the stream's next capture report starts its read-out, which is false while the stream stays disabled, or for a report of the old sequence inside the restart window.
+     - low
+     - The row now names the next capture report that meets the rules under Burst read-out.
+     - reading
+   * - T34
+     - The plan said that every register and gate more than 30 um from its leaf buffer gets a leaf buffer of its own, but the rule skips the sinks of late leaves, which are moved whole, and a group spans 30 um from its first member. In cts-leaves-1 four registers stayed 44.9 to 70.9 um from a moved late leaf, and one new leaf drives a register 36.2 um away, at 43 to 49 ps of clock slew at TT against 60 ps.
+     - low
+     - The plan now states the rule as the flow applies it.
+     - cts-leaves-1, read by the review; the clock checks of the release run

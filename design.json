@@ -94,7 +94,7 @@
       "+test=mix +seed=2",
       "+test=reset_converter+reset_converter_short+reset_converter_fetch",
       "+test=reset_core",
-      "+test=reset_baseband+reset_short+reset_baseband_double",
+      "+test=reset_baseband+reset_short+reset_baseband_double+reset_baseband_wait",
       "+test=reset_ring",
       "+test=backpressure",
       "+test=ring",

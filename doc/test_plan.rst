@@ -30,10 +30,10 @@ A run may play several cases in turn, named in its +test plusarg and joined by +
      - bench run
      - rst_core_n alone with a report packet and read-outs open. The offered beat is held until taken, every open packet is closed by an abort beat, ring accesses during the reset answer status 1, registers read their reset values, and no later report carries an index from before the reset.
      - Clocks and resets, R2, C5
-   * - reset_baseband+reset_short+reset_baseband_double
-     - bench run, three cases
-     - The case reset_baseband puts rst_baseband_n alone during a report packet and during read-outs. The partly sent report is dropped, the first beat after the reset starts a packet, and reports pending in the tiles are sent afterwards. The case reset_short then gives pulses of rst_baseband_n and rst_core_n shorter than a clock period, with no rising edge or one inside, during read-outs. A baseband pulse cuts the read-out and the next capture starts a packet of its own. A core pulse closes the read-out with an abort beat and leaves the registers at their reset values, and the traffic then plays again from word 0. No beat is lost or doubled beyond what the reset rules allow. The case reset_baseband_double runs four streams at RATE 2.0 with capture, holds baseband_ready low until the read-outs fill the baseband FIFO and reports wait in the tiles, and then gives two pulses of 0.2 ns, neither with a clk_baseband edge inside. The second pulse ends 75 ps before a rising edge of clk_baseband that falls on the same picosecond as a rising edge of clk_core, because only there can the baseband synchronizer take the acknowledge of the first flush in a zero-delay simulation. The case fails if the two clocks do not rise there together. The gap between the two pulses steps from 5 ns to 10 ns by 0.25 ns over 21 stalls. Every report packet must have its three beats with the header first, every read-out must open with its header, and the report and read-out of a burst after each pair must come whole. A report header in place of a second beat is reported as a one-beat report, whose first beat was written before the reset that emptied the FIFO.
-     - Clocks and resets, Baseband stream, C5, T21
+   * - reset_baseband+reset_short+reset_baseband_double+reset_baseband_wait
+     - bench run, four cases
+     - The case reset_baseband puts rst_baseband_n alone during a report packet and during read-outs. The partly sent report is dropped, the first beat after the reset starts a packet, and reports pending in the tiles are sent afterwards. The case reset_short then gives pulses of rst_baseband_n and rst_core_n shorter than a clock period, with no rising edge or one inside, during read-outs. A baseband pulse cuts the read-out and the next capture starts a packet of its own. A core pulse closes the read-out with an abort beat and leaves the registers at their reset values, and the traffic then plays again from word 0. No beat is lost or doubled beyond what the reset rules allow. The case reset_baseband_double runs four streams at RATE 2.0 with capture, holds baseband_ready low until the read-outs fill the baseband FIFO and reports wait in the tiles, and then gives two pulses of 0.2 ns, neither with a clk_baseband edge inside. The second pulse ends 75 ps before a rising edge of clk_baseband that falls on the same picosecond as a rising edge of clk_core, because only there can the baseband synchronizer take the acknowledge of the first flush in a zero-delay simulation. The case fails if the two clocks do not rise there together. The gap between the two pulses steps from 5 ns to 10 ns by 0.25 ns over 21 stalls. Every report packet must have its three beats with the header first, every read-out must open with its header, and the report and read-out of a burst after each pair must come whole. A report header in place of a second beat is reported as a one-beat report, whose first beat was written before the reset that emptied the FIFO. The case reset_baseband_wait runs stream 0 at RATE 8.0 with a word counter, so that its read-out keeps up with the writer and waits in the burst buffer for the next word. At each of four points rst_baseband_n falls while the read-out waits, after the last word written and before the point's burst ends its excursion, and the converter stops before the waited word is complete. The capture report of stream 0 and a report of stream 1 are made during the reset and wait in their slots. Within 1.5 us of the release, with the converter still stopped, both reports must leave, and the report of stream 0 must start its read-out from a held index and send its header. After the converter resumes, that read-out sends exact samples until the next point's reset cuts it. At the last point stream 0 is disabled 400 ns after the release, and no read-out of stream 0 may start after that write begins.
+     - Clocks and resets, Baseband stream, Burst read-out, Where requests meet, C5, T21
    * - reset_ring
      - bench run
      - rst_ring_n at each byte of a passing packet and of a request to this node. No register changes in part, the packet that leaves the slice is whole or followed by an idle cycle, and the node takes the first packet after the reset. A read-out clamped to the oldest sample held (LOOKBACK 1023).
@@ -142,4 +142,5 @@ We know of these gaps in the bench.
 - The cycles in which reset_converter_fetch and restart_capture place a restart or a take were read from a trace of the scheduler. They move when a clock of the bench or a synchronizer changes, and the cases then still pass without covering every cycle.
 - A read-out that has caught up with the writer fetches about ten core cycles after each word is written, and the converter reset stops the words more than 30 core cycles before the restart reaches the scheduler. No converter reset can therefore meet such a fetch, and reset_converter_fetch keeps its read-out behind the writer.
 - restart_capture allows either outcome on every point, because the ports do not show the cycle in which a read-out would have started. It cannot tell a report judged one cycle early from one judged in time.
+- reset_baseband_wait places each baseband reset from the model's word times, ten words after the last written sample of stream 0 came in. The reset meets the waiting fetch when it falls six to twelve words after that sample. If the latency from the converter port to the burst buffer or the scheduler changes by more than a few words, the case still passes without covering the wait.
 - Two rst_core_n pulses a few nanoseconds apart, which can drop a converter word after the core has left reset (design review T21), are not tested. The core reset clears STREAM_ENABLE, and a stream that is enabled again restarts with the next sample as x[0], so a word lost before that write leaves no trace at the ports.

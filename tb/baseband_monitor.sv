@@ -65,6 +65,7 @@ module baseband_monitor #(
   int most_open_readouts;
   int captures_started [4];       // matched reports with the capture started flag
   int captures_busy [4];
+  int reports_by_stream [4];      // matched reports
   int readouts_started [4];       // matched read-out headers
 
   // Packet in progress
@@ -130,6 +131,7 @@ module baseband_monitor #(
       sample_limit[s] = 0;
       captures_started[s] = 0;
       captures_busy[s] = 0;
+      reports_by_stream[s] = 0;
       readouts_started[s] = 0;
     end
     for (int k = 0; k < 5; k++) begin
@@ -248,6 +250,7 @@ module baseband_monitor #(
         reports_matched++;
         captures_started[key[7:6]] += beat0[51];
         captures_busy[key[7:6]] += beat0[50];
+        reports_by_stream[key[7:6]]++;
         return;
       end
       if (!entry_optional(offset) && !entry_expired(offset)) begin

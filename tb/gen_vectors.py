@@ -1608,6 +1608,170 @@ def case_restart_capture(traffic):
     return case
 
 
+# BASEBAND RESET WHILE A READ-OUT WAITS
+# Stream 0 runs at RATE 8.0 with a word counter below the quantizer's step, so its read-out keeps up with the writer and
+# waits in the burst buffer for the next word. The burst buffer writes whole words of four samples, so up to three
+# samples of stream 0 can be made after the last word written, 24 converter words at this rate. The burst of each point
+# ends its excursion on the second or third of these samples. The bench pulls rst_baseband_n low WAIT_HOLD_AFTER words
+# after the last written sample has come in, when the read-out waits for the next word, and the converter stops before
+# the sample that would complete that word. The reset meets the waiting fetch from six to twelve words after that input
+# in this bench, which WAIT_HOLD_AFTER splits. The capture report of stream 0 and a report of stream 1 are made during
+# the reset and wait in their slots. A report of stream 1 earlier in the point makes tile 1 the last served, so that the
+# scheduler takes the report of stream 0 first after the release.
+#
+# The bench releases the reset with the converter stopped, and both reports and the header of the new read-out must
+# leave within WAIT_BOUND_NS. The read-out starts at a held index and sends the held samples, and after the converter
+# resumes it sends the next ones exactly until the next point's reset cuts it. At the last point the bench disables
+# stream 0 WAIT_DISABLE_NS after the release, and no read-out of stream 0 may start after that write begins.
+WAIT_RATE = model.RATE_LTE
+WAIT_POINTS = 4
+WAIT_FIRST = 64              # words before the first burst of stream 0
+WAIT_BURST = 48              # output samples of a burst of stream 0
+WAIT_GAP = 320               # words from a point's stop to the next burst of stream 0
+WAIT_OTHER_LEAD = 64         # words from a burst of stream 0 to the early burst of stream 1
+WAIT_HOLD_AFTER = 10
+WAIT_OTHER_AFTER = 4         # words from the hold to the input that ends the excursion of stream 1
+WAIT_STOP_BEFORE = 4         # words of margin before the input that would complete the waited word
+WAIT_TAIL = 64
+WAIT_LOOKBACK = 16
+WAIT_LENGTH = 2000
+WAIT_SETTLE_NS = 200
+WAIT_BOUND_NS = 1500
+WAIT_DISABLE_NS = 400
+P_WAIT_POINT = 4
+
+
+def counter_inputs(levels, words):
+    in_phase = levels[:, 0] * (1 << COUNTER_SHIFT) + (words & 0xFF)
+    quadrature = levels[:, 1] * (1 << COUNTER_SHIFT) + (words >> 8 & 0xFF)
+    return list(zip(in_phase.tolist(), quadrature.tolist()))
+
+
+def words_for(counts, index):
+    """Converter words after which a stream has made the output of an index."""
+    return int(np.searchsorted(counts, index + 1))
+
+
+def wait_traffic(number, seed):
+    generator = np.random.default_rng(seed)
+    patterns = [[generator.choice([-PULSE_LEVEL, PULSE_LEVEL], size=(PULSE_PERIOD, 2)) for _ in range(2 * WAIT_POINTS + 1)]
+                for _ in range(2)]
+    step = WAIT_RATE >> 24
+    length = WAIT_FIRST + (WAIT_BURST * step + WAIT_GAP + 64) * (WAIT_POINTS + 1) + WAIT_TAIL
+    words = np.arange(length)
+    levels = np.zeros((2, length, 2), dtype=np.int64)
+
+    def place(stream, first, pattern, repeat, samples):
+        burst = np.tile(np.repeat(pattern, repeat, axis=0), (samples // PULSE_PERIOD, 1))
+        levels[stream, first:first + len(burst)] = burst
+
+    def reports(stream, rate):
+        worker = model.Stream(rate, COUNTER_SHIFT)
+        counts = [0]
+        for i, q in counter_inputs(levels[stream], words):
+            worker.push(i, q)
+            counts.append(worker.count)
+        return model.correlate(worker.quantized, 16, 16, PULSE_THRESHOLD, stream == 0, 0), np.array(counts)
+
+    place(0, WAIT_FIRST, patterns[0][0], step, WAIT_BURST)
+    found, counts = reports(0, WAIT_RATE)
+    points = []
+    stop = words_for(counts, found[0].end_index)
+    for k in range(WAIT_POINTS):
+        # burst of stream 0
+        first = stop + WAIT_GAP
+        for shift in range(4):
+            levels[0, first:first + WAIT_BURST * step + 4 * step] = 0
+            place(0, first + shift * step, patterns[0][k + 1], step, WAIT_BURST)
+            found, counts = reports(0, WAIT_RATE)
+            if len(found) == k + 2 and found[-1].end_index % 4 == 1 + k % 2:
+                break
+        else:
+            raise Ambiguous(f"reset_baseband_wait: no burst of stream 0 after word {first} ends where point {k} needs")
+        end = found[-1].end_index
+        waited = end & ~3
+        hold = words_for(counts, waited - 1) + WAIT_HOLD_AFTER
+        stop = words_for(counts, waited + 3) - WAIT_STOP_BEFORE
+        if not hold + 4 <= words_for(counts, end) <= stop:
+            raise Ambiguous(f"reset_baseband_wait: point {k} leaves no room between the hold and the stop")
+
+        # reports of stream 1
+        place(1, first + WAIT_OTHER_LEAD, patterns[1][2 * k], 1, PULSE_BURST)
+        trial = hold + WAIT_OTHER_AFTER - PULSE_BURST - 8
+        place(1, trial, patterns[1][2 * k + 1], 1, PULSE_BURST)
+        others, other_counts = reports(1, RATE_INPUT)
+        late = words_for(other_counts, others[-1].end_index)
+        levels[1, trial:trial + PULSE_BURST] = 0
+        place(1, trial + hold + WAIT_OTHER_AFTER - late, patterns[1][2 * k + 1], 1, PULSE_BURST)
+        others, other_counts = reports(1, RATE_INPUT)
+        if len(others) != 2 * k + 2 or words_for(other_counts, others[-1].end_index) != hold + WAIT_OTHER_AFTER:
+            raise Ambiguous(f"reset_baseband_wait: the reports of stream 1 at point {k} are not where they belong")
+        points.append((hold, stop))
+
+    length = stop + WAIT_TAIL
+    inputs = [counter_inputs(levels[stream, :length], words[:length]) for stream in range(2)]
+    silent = [(0, 0)] * length
+    standard = [(WAIT_RATE, COUNTER_SHIFT), (RATE_INPUT, COUNTER_SHIFT)] + [(model.RATE_NR, 0)] * 2
+    traffic = Traffic(number, inputs + [silent, silent], standard)
+    traffic.features["capture_streams"] = (0,)
+    traffic.features["wait_points"] = points
+    return traffic
+
+
+def case_reset_baseband_wait(traffic):
+    points = traffic.features["wait_points"]
+    case = Case("reset_baseband_wait", traffic, 100)
+    case.stream(0, WAIT_RATE, COUNTER_SHIFT, WAIT_LOOKBACK, WAIT_LENGTH)
+    case.stream(1, RATE_INPUT, COUNTER_SHIFT)
+    case.context(0, 0, 16, 16, PULSE_THRESHOLD, capture=True)
+    case.context(1, 0, 16, 16, PULSE_THRESHOLD, stream=1)
+    for plan in case.plans:
+        plan["intervals"] = []
+    case.enable()
+    case.status_mask = STATUS_CHECKED
+    captures = model.correlate(case.worker(0).quantized, 16, 16, PULSE_THRESHOLD, True, 0)
+    others = model.correlate(case.worker(1).quantized, 16, 16, PULSE_THRESHOLD, False, 0)
+    if len(captures) != WAIT_POINTS + 1 or len(others) != 2 * WAIT_POINTS:
+        raise Ambiguous(f"{case.name}: {len(captures)} reports of stream 0 and {len(others)} of stream 1")
+
+    holds = [hold for hold, _ in points]
+    stops = [stop for _, stop in points]
+    for k, report in enumerate(captures):
+        epochs = (0, 0) if k == 0 else (2 * k - 1, 2 * k - 1)
+        made = case.count_at(0, stops[k - 1]) if k else report.end_index + TAKE_EARLY_SAMPLES
+        start, clamped = model.readout_start(report.first_index, WAIT_LOOKBACK, made)
+        if clamped or start + WAIT_LENGTH < case.count_at(0, stops[-1]) + 64:
+            raise Ambiguous(f"{case.name}: the read-out from {start} is clamped or ends before its point")
+        ending = STOPPED if k == WAIT_POINTS else CUT
+        case.appended.append(readout_entry(start, clamped, 0, ending, WAIT_LENGTH, epochs))
+        case.appended.append([entry_descriptor(1, 0, 0, 0, epochs=epochs)] + model.report_beats(report, 0, 0, True, False))
+        if k:
+            case.notes.append(f"point {k - 1}: hold at word {holds[k - 1]}, stop at word {stops[k - 1]}, report from "
+                              f"{report.first_index} to {report.end_index}, read-out from {start}")
+    for k, report in enumerate(others):
+        point = k // 2
+        end_word = case.word_of(1, report.end_index)
+        early = k % 2 == 0
+        if early and not (point == 0 or stops[point - 1] < end_word) or early and end_word + 64 > holds[point]:
+            raise Ambiguous(f"{case.name}: the early report of stream 1 at point {point} ends at word {end_word}")
+        epochs = (2 * point, 2 * point) if early else (2 * point + 1, 2 * point + 1)
+        case.appended.append([entry_descriptor(1, 1, 1, 0, epochs=epochs)] + model.report_beats(report, 1, 1, False, False))
+
+    case.play_words = stops[0]
+    case.params[P_PLAY_WORDS] = stops[0]
+    case.params[P_EVENT + 0] = WAIT_POINTS
+    case.params[P_EVENT + 1] = WAIT_BOUND_NS
+    case.params[P_EVENT + 2] = WAIT_SETTLE_NS
+    case.params[P_EVENT + 3] = WAIT_DISABLE_NS
+    for k, (hold, stop) in enumerate(points):
+        last = k == WAIT_POINTS - 1
+        field = P_EVENT + P_WAIT_POINT + 8 * k
+        case.params[field:field + 8] = [hold, stop, len(traffic.words) if last else stops[k + 1], k + 2, 2 * k + 2, k + 2,
+                                        int(last), case.enabled_streams & ~1]
+    case.limit_us = int(len(traffic.words) / WORDS_PER_US + WAIT_POINTS * (WAIT_BOUND_NS + WAIT_SETTLE_NS) / 1000 + 20)
+    return case
+
+
 # Baseband pulses at the read-outs of bursts 1 and 2 and a core pulse at that of burst 3, then after each core reset the
 # traffic plays again from word 0 and a core pulse meets the read-out of its burst 1. The pulses are given as the word
 # taken before them, a clock (0 baseband, 1 core), an offset and a width in ps from a rising edge of that clock.
@@ -1925,6 +2089,7 @@ def main():
     doubled = double_traffic(6, 13)
     fetched = fetch_traffic(7, 17)
     held = held_traffic(8, 19)
+    waiting = wait_traffic(9, 23)
     cases = [
         lambda: case_workload(nr_only, 16),
         lambda: case_mix(first, 1),
@@ -1944,8 +2109,9 @@ def main():
         lambda: case_reset_baseband_double(doubled),
         lambda: case_reset_converter_fetch(fetched),
         lambda: case_restart_capture(held),
+        lambda: case_reset_baseband_wait(waiting),
     ]
-    for traffic in (nr_only, first, second, loaded, counted, churned, doubled, fetched, held):
+    for traffic in (nr_only, first, second, loaded, counted, churned, doubled, fetched, held, waiting):
         traffic.write()
     for make in cases:
         case = make()

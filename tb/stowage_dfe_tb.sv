@@ -1446,6 +1446,57 @@ module stowage_dfe_tb;
     finish_case();
   endtask
 
+  // BASEBAND RESET WHILE A READ-OUT WAITS
+  // A point gives the hold word, the stop word, the word to play to after the check, the reports of streams 0 and 1
+  // and the read-outs of stream 0 that must have left by the check, and whether stream 0 is then disabled, with the
+  // value written to STREAM_ENABLE.
+  localparam int P_WAIT_POINT = 4;
+
+  task automatic test_reset_baseband_wait();
+    int point;
+    int headers;
+    real released;
+    standard_start();
+    for (int k = 0; k < event_word(0); k++) begin
+      point = P_WAIT_POINT + 8 * k;
+      wait_word(event_word(point));
+      @(negedge clk_baseband);
+      rst_baseband_n = 0;
+      baseband.epoch = 2 * k + 1;
+      while (!converter.finished()) begin
+        @(negedge clk_converter);
+      end
+      if (converter.position != event_word(point + 1)) begin
+        fail($sformatf("point %0d: the converter stopped at word %0d, the case has %0d", k, converter.position,
+                       event_word(point + 1)));
+      end
+      #(event_word(2) * 1.0);
+      release_baseband();
+      released = $realtime;
+
+      headers = -1;
+      if (event_word(point + 6)) begin
+        #(event_word(3) * 1.0);
+        headers = baseband.readouts_started[0];
+        write_register(STREAM_ENABLE, event_word(point + 7));
+      end
+      #(released + event_word(1) - $realtime);
+      if (baseband.reports_by_stream[0] != event_word(point + 3) || baseband.reports_by_stream[1] != event_word(point + 4)
+          || baseband.readouts_started[0] != event_word(point + 5)) begin
+        fail($sformatf("point %0d: %0.1f us after the baseband reset, with the converter stopped, %0d reports of stream 0, %0d of stream 1 and %0d read-outs of stream 0 have left, expected %0d, %0d and %0d",
+                       k, event_word(1) / 1000.0, baseband.reports_by_stream[0], baseband.reports_by_stream[1],
+                       baseband.readouts_started[0], event_word(point + 3), event_word(point + 4), event_word(point + 5)));
+      end
+      if (headers >= 0 && baseband.readouts_started[0] != headers) begin
+        fail($sformatf("point %0d: %0d read-outs of stream 0 started after the write that disables it", k,
+                       baseband.readouts_started[0] - headers));
+      end
+      baseband.epoch = 2 * k + 2;
+      converter.play(converter.position, event_word(point + 2));
+    end
+    finish_case();
+  endtask
+
   task automatic test_reset_short();
     int point;
     int segment;
@@ -1646,6 +1697,7 @@ module stowage_dfe_tb;
       "reset_converter_short": test_reset_converter_short();
       "reset_converter_fetch": test_reset_converter_fetch();
       "restart_capture": test_restart_capture();
+      "reset_baseband_wait": test_reset_baseband_wait();
       "reset_short": test_reset_short();
       "context_enable": test_context_enable();
       "reset_baseband_double": test_reset_baseband_double();

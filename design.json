@@ -100,7 +100,7 @@
       "+test=ring",
       "+test=config+context_enable",
       "+test=remap",
-      "+test=load+restart_capture"
+      "+test=load+restart_capture+disable_capture"
     ]
   },
   "spec": "doc/interface.rst",

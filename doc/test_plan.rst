@@ -54,9 +54,9 @@ A run may play several cases in turn, named in its +test plusarg and joined by +
      - bench run
      - A tile disabled and enabled again during an excursion, and with a report offered while baseband_ready is low, a remap with samples queued, and a stream disabled during its read-out. No report leaves twice or carries an index from before the event.
      - Window restart, Where requests meet, R2, C1
-   * - load+restart_capture
-     - bench run, two cases
-     - The case load puts tiles near their limits, with every report checked against the model and STATUS.DROP clear. Tile 3 carries three contexts on a stream at the input rate whose thresholds sit within 2^15 of T x E^2, so that the compare is decided in its low bits. Tiles 2 and 0 run one and two contexts on streams at the input rate, so that a tile goes idle between samples that can come four core cycles apart. Tile 1 carries five contexts at RATE 1.125, 97% of its updates, and the cycle model shows its queue at two samples at most. Then streams 0 and 2 restart eleven times by STREAM_ENABLE, each with a capture report of the old sequence held behind a baseband reset and released from six core cycles before the restart to three after it. The held report may start a read-out from the old h_oldest, which the restart must stop with status 2, or start nothing with both flags clear. No read-out of the new sequence may start from it. Before each point and at the end, every stream 0 or 2 report with the capture started flag must have had its read-out header, and no report may have capture busy. A burst 200 words after each restart makes the first capture report of the new sequence, which must start its read-out at once, with the exact first samples, until the next baseband reset cuts it. The run's final status check leaves out the sticky clamp bits of streams 0 and 2, because the sweep sets them on some points and not others. The clamp flag of each read-out's first beat is still checked. The case restart_capture then restarts stream 0 by 23 pulses of rst_converter_n, so that the stream stays enabled, while a capture report of the old sequence waits in its slot. On 12 points a baseband reset holds the report, and the scheduler takes it from eight core cycles before the restart reaches it to three after. The report may start a read-out from its old index, which the restart must stop with status 2, or start nothing with both flags clear. On 11 points baseband_ready is low instead, so that the read-out of the sequence stays active with the baseband FIFO full, a report of stream 1 waits in the scheduler, and the capture report waits in its slot behind it from seven cycles before the restart to three after. That report must leave with capture busy or with both flags clear, and the restart must stop the read-out with status 2. On every point no read-out of the new sequence may start from the held report, every report with capture started must have its read-out header, and the first capture report of the new sequence must start its read-out at once.
+   * - load+restart_capture+disable_capture
+     - bench run, three cases
+     - The case load puts tiles near their limits, with every report checked against the model and STATUS.DROP clear. Tile 3 carries three contexts on a stream at the input rate whose thresholds sit within 2^15 of T x E^2, so that the compare is decided in its low bits. Tiles 2 and 0 run one and two contexts on streams at the input rate, so that a tile goes idle between samples that can come four core cycles apart. Tile 1 carries five contexts at RATE 1.125, 97% of its updates, and the cycle model shows its queue at two samples at most. Then streams 0 and 2 restart eleven times by STREAM_ENABLE, each with a capture report of the old sequence held behind a baseband reset and released from six core cycles before the restart to three after it. The held report may start a read-out from the old h_oldest, which the restart must stop with status 2, or start nothing with both flags clear. No read-out of the new sequence may start from it. Before each point and at the end, every stream 0 or 2 report with the capture started flag must have had its read-out header, and no report may have capture busy. A burst 200 words after each restart makes the first capture report of the new sequence, which must start its read-out at once, with the exact first samples, until the next baseband reset cuts it. The run's final status check leaves out the sticky clamp bits of streams 0 and 2, because the sweep sets them on some points and not others. The clamp flag of each read-out's first beat is still checked. The case restart_capture then restarts stream 0 by 23 pulses of rst_converter_n, so that the stream stays enabled, while a capture report of the old sequence waits in its slot. On 12 points a baseband reset holds the report, and the scheduler takes it from eight core cycles before the restart reaches it to three after. The report may start a read-out from its old index, which the restart must stop with status 2, or start nothing with both flags clear. On 11 points baseband_ready is low instead, so that the read-out of the sequence stays active with the baseband FIFO full, a report of stream 1 waits in the scheduler, and the capture report waits in its slot behind it from seven cycles before the restart to three after. That report must leave with capture busy or with both flags clear, and the restart must stop the read-out with status 2. On every point no read-out of the new sequence may start from the held report, every report with capture started must have its read-out header, and the first capture report of the new sequence must start its read-out at once. The case disable_capture then clears bit 0 of STREAM_ENABLE by a ring write on 16 points, while a capture report of stream 0 waits in its slot behind a baseband reset. The release of the reset moves the take from eight core cycles before the disable reaches the scheduler to three after. The report may start a read-out from its index, which the disable must stop with status 2, or start nothing with both flags clear, and it may never have capture busy. Every report with capture started must have its read-out header. A second write enables the stream again while the converter is stopped, and the first capture report of the new sequence must start its read-out at once.
      - Correlation, Peak detector and reports, Tile queue, Throughput and latency, Burst read-out, Where requests meet
    * - model/dfe_model.py
      - model
@@ -139,8 +139,9 @@ We know of these gaps in the bench.
 - The second case of a run starts with the memories and the registers without reset as the first case left them, not unknown. The first case of every run still starts from an unknown state, at RTL and in the gate-level runs from random starts and from all ones.
 - No case holds baseband_ready low with beats queued across a core reset, so the discard of the beats left in the baseband FIFO is not checked.
 - A report or read-out that was written before a baseband reset and still leaves whole after it cannot be told at the ports from one written after the reset. The case reset_baseband_double therefore finds a stale beat only when it breaks a packet. Because a zero-delay simulation resolves the synchronizer only at coincident clock edges, the case shows the fault of design review T21 at those edges alone.
-- The cycles in which reset_converter_fetch and restart_capture place a restart or a take were read from a trace of the scheduler. They move when a clock of the bench or a synchronizer changes, and the cases then still pass without covering every cycle.
+- The cycles in which reset_converter_fetch, restart_capture and disable_capture place a restart, a disable or a take were read from a trace of the scheduler. They move when a clock of the bench or a synchronizer changes, and the cases then still pass without covering every cycle.
 - A read-out that has caught up with the writer fetches about ten core cycles after each word is written, and the converter reset stops the words more than 30 core cycles before the restart reaches the scheduler. No converter reset can therefore meet such a fetch, and reset_converter_fetch keeps its read-out behind the writer.
 - restart_capture allows either outcome on every point, because the ports do not show the cycle in which a read-out would have started. It cannot tell a report judged one cycle early from one judged in time.
+- disable_capture cannot tell a read-out started just before the disable from one started just after it, because both send a header and then status 2 with no sample. Only the last point of reset_baseband_wait, where the start would wait for a fetch, shows a read-out started on a disabled stream.
 - reset_baseband_wait places each baseband reset from the model's word times, ten words after the last written sample of stream 0 came in. The reset meets the waiting fetch when it falls six to twelve words after that sample. If the latency from the converter port to the burst buffer or the scheduler changes by more than a few words, the case still passes without covering the wait.
 - Two rst_core_n pulses a few nanoseconds apart, which can drop a converter word after the core has left reset (design review T21), are not tested. The core reset clears STREAM_ENABLE, and a stream that is enabled again restarts with the next sample as x[0], so a word lost before that write leaves no trace at the ports.

@@ -1772,6 +1772,112 @@ def case_reset_baseband_wait(traffic):
     return case
 
 
+# DISABLE AROUND A HELD CAPTURE
+# Stream 0 is disabled by a ring write while a capture report of its sequence waits in its slot behind a baseband
+# reset, and the reset ends at a different time after the write's last byte on each point, so that the scheduler takes
+# the report at a different core cycle around the disable. The report may start a read-out from its index, which the
+# disable must stop with status 2, or start nothing with both flags clear. The converter stays stopped until a second
+# write enables the stream again, which restarts it, and a burst after each restart makes a capture report whose
+# read-out must start at once. The next point's baseband reset cuts that read-out.
+DISABLE_EARLY_LEAD = 24      # words from a restart to the burst of its first capture report
+DISABLE_HOLD_LEAD = 120      # words from a restart to the hold
+DISABLE_BURST_LEAD = 160     # words from a restart to the burst of the held report
+DISABLE_SEQUENCE = 260       # words from a restart to the stop
+DISABLE_LAST = 300
+DISABLE_LOOKBACK = 16
+DISABLE_LENGTH = 2000
+DISABLE_PAUSE_NS = 300       # from the end of the disable write to the enable write
+
+# End of the hold in ps after the last byte of the disable write. The comment gives the core cycle in which the scheduler
+# takes the held report, from the cycle in which the disable reaches it. The times were read from a trace of the
+# scheduler, so they move if a clock of the bench, a synchronizer or the ring node changes.
+DISABLE_RELEASE_PS = [
+    15000,  # -8
+    18750,  # -4
+    20000,  # -2
+    18750,  # -3
+    16250,  # -6
+    21250,  # 0
+    22500,  # +1
+    15000,  # -7
+    21250,  # -1
+    17500,  # -5
+    18750,  # -4
+    25000,  # +3
+    21250,  # -1
+    23750,  # +2
+    20000,  # -2
+    15000,  # -8
+]
+
+
+def disable_traffic(number, seed):
+    points = len(DISABLE_RELEASE_PS)
+    length = DISABLE_SEQUENCE * points + DISABLE_LAST
+    generator = np.random.default_rng(seed)
+    levels = np.zeros((length, 2), dtype=np.int64)
+    for k in range(points + 1):
+        leads = (DISABLE_EARLY_LEAD, DISABLE_BURST_LEAD) if k < points else (DISABLE_EARLY_LEAD,)
+        for lead in leads:
+            pattern = generator.choice([-PULSE_LEVEL, PULSE_LEVEL], size=(PULSE_PERIOD, 2))
+            first = DISABLE_SEQUENCE * k + lead
+            levels[first:first + PULSE_BURST] = np.tile(pattern, (PULSE_BURST // PULSE_PERIOD, 1))
+    silent = [(0, 0)] * length
+    standard = [(RATE_INPUT, COUNTER_SHIFT)] + [(model.RATE_NR, 0)] * 3
+    traffic = Traffic(number, [counter_inputs(levels, np.arange(length)), silent, silent, silent], standard)
+    traffic.features["capture_streams"] = (0,)
+    return traffic
+
+
+def case_disable_capture(traffic):
+    points = len(DISABLE_RELEASE_PS)
+    case = Case("disable_capture", traffic, 100)
+    case.stream(0, RATE_INPUT, COUNTER_SHIFT, DISABLE_LOOKBACK, DISABLE_LENGTH)
+    case.context(0, 0, 16, 16, PULSE_THRESHOLD, capture=True)
+    case.plans[-1]["intervals"] = []
+    case.enable()
+    case.status_mask = STATUS_CHECKED
+    starts = [DISABLE_SEQUENCE * k for k in range(points + 1)]
+    stops = starts[1:] + [len(traffic.words)]
+    for segment, (first, last) in enumerate(zip(starts, stops)):
+        held = segment < points
+        reports = sequence_reports(case, first, last, count=2 if held else 1)
+        early = reports[0] if held else reports
+        if early.end_index + 24 > DISABLE_HOLD_LEAD:
+            raise Ambiguous(f"{case.name}: the first capture report from word {first} ends too close to the hold")
+        start, clamped = model.readout_start(early.first_index, DISABLE_LOOKBACK, early.end_index + TAKE_EARLY_SAMPLES)
+        epochs = (segment, segment)
+        case.appended.append(readout_entry(start, clamped, first, CUT, DISABLE_LENGTH, epochs))
+        case.appended.append([entry_descriptor(1, 0, 0, 0, epochs=epochs)] + model.report_beats(early, 0, 0, True, False))
+        notes = f"sequence from word {first} to {last}: report from {early.first_index}, read-out from {start}"
+        if not held:
+            case.notes.append(notes)
+            continue
+
+        report = reports[1]
+        epochs = (segment + 1, segment + 1)
+        if not DISABLE_HOLD_LEAD + 8 < report.first_index < report.end_index + 24 < last - first:
+            raise Ambiguous(f"{case.name}: the held report from word {first} is not between the hold and the stop")
+        case.appended.append([entry_descriptor(1, 0, 0, 0, capture_free=True, epochs=epochs)]
+                             + model.report_beats(report, 0, 0, False, False))
+        old_start, old_clamped = model.readout_start(report.first_index, DISABLE_LOOKBACK, last - first)
+        entry = readout_entry(old_start, old_clamped, first, STOPPED, DISABLE_LENGTH, epochs)
+        entry[0] = entry_descriptor(2, 0, optional=True, epochs=epochs)
+        case.appended.append(entry)
+        case.notes.append(f"{notes}, held report from {report.first_index} to {report.end_index}")
+
+    case.play_words = stops[0]
+    case.params[P_PLAY_WORDS] = stops[0]
+    case.params[P_EVENT + 0] = points
+    case.params[P_EVENT + 1] = DISABLE_SEQUENCE - DISABLE_HOLD_LEAD
+    case.params[P_EVENT + 2] = DISABLE_PAUSE_NS
+    case.params[P_EVENT + 3] = case.enabled_streams
+    for k, release in enumerate(DISABLE_RELEASE_PS):
+        case.params[P_EVENT + P_PULSE_POINT + 2 * k] = stops[k]
+        case.params[P_EVENT + P_PULSE_POINT + 2 * k + 1] = release
+    return case
+
+
 # Baseband pulses at the read-outs of bursts 1 and 2 and a core pulse at that of burst 3, then after each core reset the
 # traffic plays again from word 0 and a core pulse meets the read-out of its burst 1. The pulses are given as the word
 # taken before them, a clock (0 baseband, 1 core), an offset and a width in ps from a rising edge of that clock.
@@ -2090,6 +2196,7 @@ def main():
     fetched = fetch_traffic(7, 17)
     held = held_traffic(8, 19)
     waiting = wait_traffic(9, 23)
+    disabled = disable_traffic(10, 29)
     cases = [
         lambda: case_workload(nr_only, 16),
         lambda: case_mix(first, 1),
@@ -2110,8 +2217,9 @@ def main():
         lambda: case_reset_converter_fetch(fetched),
         lambda: case_restart_capture(held),
         lambda: case_reset_baseband_wait(waiting),
+        lambda: case_disable_capture(disabled),
     ]
-    for traffic in (nr_only, first, second, loaded, counted, churned, doubled, fetched, held, waiting):
+    for traffic in (nr_only, first, second, loaded, counted, churned, doubled, fetched, held, waiting, disabled):
         traffic.write()
     for make in cases:
         case = make()

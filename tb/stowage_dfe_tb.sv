@@ -1497,6 +1497,49 @@ module stowage_dfe_tb;
     finish_case();
   endtask
 
+  // DISABLE AROUND A HELD CAPTURE
+  // A point gives the stop word and the end of the hold in ps after the last byte of the disable write. The hold starts
+  // a fixed number of words before the stop.
+  task automatic test_disable_capture();
+    int point;
+    standard_start();
+    busy_seen = '{default: 0};
+    for (int k = 0; k < event_word(0); k++) begin
+      point = P_PULSE_POINT + 2 * k;
+      wait_word(event_word(point) - event_word(1));
+      check_capture_flags(4'b0001, 0, $sformatf("before point %0d", k));
+      @(negedge clk_baseband);
+      rst_baseband_n = 0;
+      baseband.epoch = k + 1;
+      while (!converter.finished()) begin
+        @(negedge clk_converter);
+      end
+
+      fork
+        write_register(STREAM_ENABLE, event_word(3) & ~32'h1);
+        begin
+          wait (ring.byte_index == 6);
+          #(event_word(point + 1) / 1000.0);
+          release_baseband();
+        end
+      join
+      #(event_word(2) * 1.0);
+      write_register(STREAM_ENABLE, event_word(3));
+      converter.play(converter.position, k + 1 < event_word(0) ? event_word(point + 2) : params[P_WORD_COUNT]);
+    end
+
+    // the last read-out ends at a baseband reset
+    while (!converter.finished()) begin
+      @(negedge clk_converter);
+    end
+    @(negedge clk_baseband);
+    rst_baseband_n = 0;
+    repeat (4) @(negedge clk_baseband);
+    release_baseband();
+    check_capture_flags(4'b0001, 0, "at the end");
+    finish_case();
+  endtask
+
   task automatic test_reset_short();
     int point;
     int segment;
@@ -1698,6 +1741,7 @@ module stowage_dfe_tb;
       "reset_converter_fetch": test_reset_converter_fetch();
       "restart_capture": test_restart_capture();
       "reset_baseband_wait": test_reset_baseband_wait();
+      "disable_capture": test_disable_capture();
       "reset_short": test_reset_short();
       "context_enable": test_context_enable();
       "reset_baseband_double": test_reset_baseband_double();

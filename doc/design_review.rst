@@ -286,12 +286,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A read-out caught up with the writer, the converter stopped, then rst_baseband_n. The engine went idle with its fetch waiting for the writer, and the decision of the stream's next capture report waited for that fetch, so no report of any stream left until the converter ran again. Present before the mend of T27 too.
      - medium
      - The scheduler raises read_cancel for an idle engine with a fetch in flight, and the burst buffer answers the fetch as not held.
-     - planned
+     - reset_baseband_wait (fails on 784426c, where the pending reports of both streams are still held 1.5 us after the reset, passes now)
    * - T31
      - A capture report taken while its stream is enabled waits in REPORT_DECIDE for a fetch as in T30, and the stream is disabled meanwhile. The read-out started on the disabled stream and ended with status 2, where the check before the mend of T28 had kept it from starting.
      - low
      - A disable since the take blocks the start as a restart does, and the report has both flags clear.
-     - planned
+     - the last point of reset_baseband_wait (a read-out starts after the disabling write on 784426c, whose RTL is that of d449906; passes now); disable_capture sweeps the take around a disable without the wait and passes on both, because the ports cannot tell a start one cycle after the disable from one just before it
    * - T32
      - Capture and an active read-out were said to be judged when the report leaves its slot, but the scheduler reads them one cycle later. A report taken in the cycle before the enable rises starts a read-out, and one taken while its stream's engine pushes its status beat starts a new read-out rather than being sent with capture busy.
      - low

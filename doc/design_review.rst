@@ -305,5 +305,5 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T34
      - The plan said that every register and gate more than 30 um from its leaf buffer gets a leaf buffer of its own, but the rule skips the sinks of late leaves, which are moved whole, and a group spans 30 um from its first member. In cts-leaves-1 four registers stayed 44.9 to 70.9 um from a moved late leaf, and one new leaf drives a register 36.2 um away, at 43 to 49 ps of clock slew at TT against 60 ps.
      - low
-     - The plan now states the rule as the flow applies it.
-     - cts-leaves-1, read by the review; the clock checks of the release run
+     - The rule now covers the sinks of late leaves too, since the first attempt of release-12 put switch.sample_valid[0] 83 um from a moved late leaf and 11 ps after every other top register at the tree. The plan states the group's reach as the flow applies it.
+     - cts-leaves-1, read by the review; the tree of release-12; the clock report of the release run

@@ -637,7 +637,7 @@ The routed arrival of a scheduled sink may differ from its plan by up to 15 ps, 
 Tree structure
 ~~~~~~~~~~~~~~
 
-Each level builds one tree per clock port, down to the clock gates, the ungated registers and any SRAM clock pin on an ungated net. No tree is built under a gate, since every gate drives its registers straight (see "Clock gating"). The top's trees use BUFx16f and BUFx12f, 100 um apart, with leaves of up to 20 sinks within 40 um, and its clocks route on M6 and M7. Leaves of 30 sinks within 60 um gave a shorter tree in the trials, but a leaf of that size spread over 86 um after legalization and left nine registers at up to 82.3 ps of clock slew at TT against 60 ps (route-top-3). Registers and clock gates more than 30 um from an on-time leaf buffer get a leaf buffer of their own, one for each group within 30 um of its first member, because one leaf of nine registers spread over 97 um put six of them at up to 79.3 ps of clock slew at TT (release-3). The same holds for a register or gate that the tree hung on a branch buffer above the leaves. In release-11 a gate 72 um from its leaf put its 17 registers at up to 334.9 ps, 20 ps after any other top register, and a gate on a branch buffer put its four registers at 243.5 ps, 13 ps before every other sink, which together gave 91.4 ps of clk_core skew. On release-11's placement the rule gave those sinks leaf buffers of their own, and the top's registers then spanned 203.5 to 244.7 ps at the tree against 188.3 to 248.4 ps before (cts-leaves-1, placement parasitics). The new buffer hangs on the input net of the on-time leaf nearest to the group, because a sibling of the old leaf put one register 110 um from its buffer's input net and at 341.0 ps (sram-tree-1). Inside the tile one gate level without a tree under it brought the slowest register from 339 to 235 ps (cts-tile-2), and the routed tile's view gives 164 to 166 ps from its clock pin (route-tile-4).
+Each level builds one tree per clock port, down to the clock gates, the ungated registers and any SRAM clock pin on an ungated net. No tree is built under a gate, since every gate drives its registers straight (see "Clock gating"). The top's trees use BUFx16f and BUFx12f, 100 um apart, with leaves of up to 20 sinks within 40 um, and its clocks route on M6 and M7. Leaves of 30 sinks within 60 um gave a shorter tree in the trials, but a leaf of that size spread over 86 um after legalization and left nine registers at up to 82.3 ps of clock slew at TT against 60 ps (route-top-3). Registers and clock gates more than 30 um from their leaf buffer, late leaves included once their input has moved, get a leaf buffer of their own, one for each group within 30 um of its first member, because one leaf of nine registers spread over 97 um put six of them at up to 79.3 ps of clock slew at TT (release-3). The same holds for a register or gate that the tree hung on a branch buffer above the leaves. In release-11 a gate 72 um from its leaf put its 17 registers at up to 334.9 ps, 20 ps after any other top register, and a gate on a branch buffer put its four registers at 243.5 ps, 13 ps before every other sink, which together gave 91.4 ps of clk_core skew. On release-11's placement the rule gave those sinks leaf buffers of their own, and the top's registers then spanned 203.5 to 244.7 ps at the tree against 188.3 to 248.4 ps before (cts-leaves-1, placement parasitics). The new buffer hangs on the input net of the on-time leaf nearest to the group, because a sibling of the old leaf put one register 110 um from its buffer's input net and at 341.0 ps (sram-tree-1). Inside the tile one gate level without a tree under it brought the slowest register from 339 to 235 ps (cts-tile-2), and the routed tile's view gives 164 to 166 ps from its clock pin (route-tile-4).
 
 clk_core is built differently at the top, because a tile's registers sit 127 to 165 ps behind its clock pin (flat, route-tile-4 with the parasitics of signoff-tile-3, the tree builder's six latency-balancing buffers inside the tile included) and a top register sits behind nothing:
 

@@ -115,7 +115,9 @@ puts [format "clock: %d late leaves moved, median leaf inputs %s" $moved $median
 # Clock gates count as sinks here. A gate 72 um from its leaf put its 17 registers at up to
 # 334.9 ps, 20 ps after any other top register (release-11). A gate or register that the tree
 # hung on a branch buffer above the leaves is treated the same way, because one gate there put
-# its four registers at 243.5 ps, 13 ps before every other sink (release-11).
+# its four registers at 243.5 ps, 13 ps before every other sink (release-11). So are the sinks of
+# a late leaf, which keeps its place when its input moves: one register 83 um from such a leaf
+# came 11 ps after every other top register at the tree (release-12, stopped).
 set reach [expr {round($::env(LEAF_SINK_REACH) * [$block getDbUnitsPerMicron])}]
 proc clock_sinks_of {net} {
   set sinks {}
@@ -129,9 +131,6 @@ proc clock_sinks_of {net} {
 set far_sinks {}
 foreach leaf $leaves {
   lassign $leaf inst tree arrival x y
-  if {$inst in $late_insts} {
-    continue
-  }
   foreach sink [clock_sinks_of [[$inst findITerm Y] getNet]] {
     lassign [$sink getAvgXY] - sink_x sink_y
     if {abs($sink_x - $x) + abs($sink_y - $y) > $reach} {

@@ -91,3 +91,4 @@ ci-18,2026-12-24,processing_tile,global placement,,,,,,,,9e40b69,".ci/run from a
 release-11,2026-12-25,stowage_dfe,sign-off,19.8,0,6.0,0,,,46680,cd5610c,"flow of make signoff in a clone of cd5610c to GDS, then sign-off by hand; tile SIGNOFF FAIL on IR only (0.545%/0.522% against 0.5%, eight context span gates placed around the clock root); top --only without drc/equiv/rtl/gatesim/bench: clocks pass (slew 56.96 ps at TT), slack, IR 2.12%, routing, LVS pass, levels fails on the tile; FLAT +10.0/+5.4 ps; CLOCKS fails (clk_core skew 91.4 ps, 2 accumulator pins 15.3 ps off plan); not a release"
 ci-19,2026-12-25,processing_tile,global placement,,,,,,,,9a24478,".ci/run from a fresh clone with an empty HOME passes in 14 min 38 s after the release-11 runs; bench, coverage and mutants pass (survivors 90, 93, 106)"
 cts-leaves-1,2026-12-25,stowage_dfe,clock tree,,,,,,,,9da7ad2,tree stage of 9da7ad2 on release-11 placement: gates far from their leaf and sinks on branch buffers get leaf buffers; top registers span 203.5 to 244.7 ps at the tree against 188.3 to 248.4 ps (placement parasitics); not routed
+ci-20,2026-12-25,processing_tile,global placement,,,,,,,,13096bc,".ci/run from a fresh clone with an empty HOME passes in 16 min beside the release-12 top placement on eight threads; bench 18 of 18 (twelve runs, 20 cases; the runs take 67 s in all), coverage, mutants pass (survivors 90, 92, 105, the same three mutants as before under new numbers)"

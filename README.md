@@ -4,7 +4,7 @@ Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC.
 
 Release 1.5, commit 5336e8c (run release-9), is **signed off**. One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure in the table comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
 
-Commits 033168b, c91895b and 323b6ae then changed the RTL of the input and baseband FIFO wrapper and the tile's last-context latency assertion (see RTL freeze), and a19734d the flow's clock gate placement. The current commit is therefore **not signed off**. Its new layout, run release-11 (the flow of `make signoff` in a clone of cd5610c, then the sign-off steps by hand, see runs/release-11), clears release-10's clock slew miss at the top: the worst clock pin at TT is 56.96 ps against 60 ps, and the top's timing, IR, routing, LVS and clock checks pass (setup +19.8 ps at SS, hold +6.0 ps at FF, IR 2.12%), with DRC, equivalence and gate-level simulation of the top not run in that session. Flat timing passes (+10.0 ps setup, +5.4 ps hold), and so do the floorplan, cell-share, scan shift and four-state steps. The project's clock report fails: clk_core skew is 91.4 ps against 80 ps, and 2 of 280 accumulator pins are 15.3 ps from their plan. The tile fails one check: its static IR drop is 0.545% on VSS and 0.522% on VDD against its 0.5% share, at its clock root buffer, where the new gate placement moved eight clock gates in around it. Both misses stand in signoff/pending. `signoff run --release` was run on the tile only.
+Commits 033168b, c91895b and 323b6ae then changed the RTL of the input and baseband FIFO wrapper and the tile's last-context latency assertion, and d449906 and f09f149 the read-out path of the output scheduler and the burst buffers (see RTL freeze). The flow's clock gate placement and the top's leaf buffers changed too (a153ad9, 9da7ad2, 92a21fd). The current commit is therefore **not signed off**. Its release run, release-12, is one `make signoff` in a clone of the final commit. Its tile is release-10's tile bit for bit, and the tile's sign-off fails only on the two signoff/pending rows that this commit removes, because its IR drop now passes. The top had reached global routing at this commit, and release-11's clock report miss still stands in signoff/pending.
 
 ![Routed top, run release-9: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-9/final.png)
 
@@ -38,7 +38,7 @@ Power at TT on the bench's workload is 6.68 mW for the tile and 114.0 mW for the
 Closed, in release 1.5 (release-9) where a figure is given:
 - The specification (doc/plan.rst, doc/interface.rst), the design review table (doc/design_review.rst), the test plan (doc/test_plan.rst) and the integration notes (doc/integration.rst).
 - The reference model (model/), which shows 3.495 updates per cycle and a tile queue bound of one sample at full NR load.
-- The RTL of both levels. The self-checking testbench passes all twelve runs, which play 16 cases, four of them (reset_converter_short, reset_short, context_enable, reset_baseband_double) added with the RTL changes. reset_converter_short and context_enable fail on the RTL of release 1.5, and reset_baseband_double fails on a19734d with one-beat reports. Sign-off's coverage and mutant bars pass and are in CI. The four-state Icarus run passes.
+- The RTL of both levels. The self-checking testbench passes all twelve runs, which play 20 cases, eight of them added with the RTL changes since release 1.5. reset_converter_short and context_enable fail on the RTL of release 1.5, reset_baseband_double on a19734d, reset_converter_fetch, restart_capture and the load case's restart sweep on a153ad9, and reset_baseband_wait on 784426c. disable_capture passes before and after its mend, because the ports cannot show the cycle it guards. Sign-off's coverage and mutant bars pass and are in CI. The four-state Icarus run passes.
 - Sign-off of both levels in the release run: SIGNOFF PASS for the processing tile (26 checks) and the top (29 checks), and again under `signoff run --release`.
 - Flat timing through the routed tiles (flow/flat_timing.tcl): setup +10.6 ps at SS and hold +2.6 ps at FF in both modes, both inside tiles[2].
 - The clock report (flow/clock_report.tcl): clk_core spans 263.5 to 324.6 ps with 61.2 ps of skew, and every scheduled pin is within 15 ps of its plan.
@@ -46,14 +46,13 @@ Closed, in release 1.5 (release-9) where a figure is given:
 - The hand-off views (make handoff) of the release run: GDS, netlists, SPEF from sign-off's extraction, LEF and Liberty of both levels in three corners, SDC of both modes, scan chains, the skew schedule and the pin order. The integration notes take their figures from release-9, the path slacks and port-register spread through `make integration-timing`.
 - The thin margins of release 1.4. The converter inputs now arrive 20 ps early in the flow's own mode, as the scan inputs arrive 30 ps early, so the hold repair before routing gives their port registers a delay cell where needed (converter_data[102]: +0.27 ps in release-8, +49.0 ps now). The hold swaps on the routed database may no longer take the worst setup slack below 10 ps, and every path under 10 ps takes SLVT first (runs/port-hold-1, runs/eco-top-5, runs/release-9).
 
-Open or thin. Only the first two stand in signoff/pending:
-- The tile of the current commit is not signed off: static IR drop 0.545% against its 0.5% share at the clock root buffer (release-11, signoff/pending). The next step is to leave the tile's clock gates where global placement puts them unless they stand far from their registers, or to space them around the root, and to run the release again. That rebuilds the tile and the top from its floorplan.
-- The clock report of the current commit fails: clk_core skew 91.4 ps against 80 ps, from four early registers of lines[1] on a clone of that delay line's SRAM clock gate at 243.5 ps and late ones in registers.tile_addresses[1] at 334.9 ps, and two accumulator pins 15.3 ps early against a 15 ps window (release-11). Why that clone comes 13 ps before every other register was not traced. It is to be judged together with the tile's gate placement, which changed the same trees.
+Open or thin. Only the first stands in signoff/pending:
+- The current commit is not signed off until release-12 passes. Release-11's clock report failed on clk_core skew (91.4 ps against 80 ps) from a clock gate on a branch buffer and one 72 um from its leaf, which the flow now gives leaf buffers of their own (runs/cts-leaves-1), and that row stays in signoff/pending until the release run's clock report passes.
 - Two core resets a few nanoseconds apart are not tested at the ports, because a converter word lost after the second leaves no trace there (test plan, Known weaknesses). The FIFO wrapper holds its flush rules only where its read clock is at most about 1.4 times slower than its write clock (design review T25), and a four-state simulation needs 20 ns of rst_core_n and rst_baseband_n at power-up (T26).
 - In release 1.5 the flat hold at FF has 2.6 ps of margin, and the tile's own hold at FF 2.7 ps, on a path inside the tile (metric.product_metric into metric.compare_metric). Release-11 gives +5.4 ps for both, on another path inside the tile. Release 1.5 did not change the tile. Its ECO runs only the slew and setup swaps of flow/eco.tcl, and the hold swaps of flow/eco_hold.tcl, which the top runs, would be the next step there. That rebuilds every level.
 - The results rest on the placement and route reproducing at eight threads, as they did in release-9 for the tile and for the top up to the tree.
-- The bench's twelve runs take about 61 s on this machine (ci-18), over the 40 s that design.json states, which sign-off notes because gatesim and mutants then take longer.
-- Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5. On the current bench the top's three are the same mutants, numbered 90, 93 and 106 (ci-18).
+- The bench's twelve runs take about 67 s on this machine (ci-20), over the 40 s that design.json states, which sign-off notes because gatesim and mutants then take longer.
+- Four mutants survive within the bars (tile 30 of 30 and 19 of 20, top 30 of 30 and 17 of 20), each with its reason in runs/mutants-5. On the current bench the top's three are the same mutants, numbered 90, 92 and 105 (ci-20).
 - The DRC deck ran on sampled windows only (231 of 1,152 at the top, 36 of 96 in the tile), and the kit has no LVS deck, so LVS traces the metal to the cells' pins.
 
 ## RTL freeze
@@ -67,6 +66,8 @@ Changes since the freeze, the first four in the resampler's datapath (rtl/farrow
 - 065269b: the carry-save vectors are assigned by concatenation, the same logic, because the four-state Icarus run stopped on the part-selects (and sign-off's RTL check then passes on the top, signoff-top-1).
 - 033168b and c91895b: the input FIFO (rtl/async_fifo.sv) keeps the words written after a write-side reset and publishes them once the flush handshake ends, because a converter reset pulse with no converter edge inside it lost the words taken at the third and fourth edges (bench case reset_converter_short, x[0] two words late). The write pointers are cleared while both flush requests are up, so a converter reset that ends before the core's power-up flush settles in four-state simulation (four-state run +converter_first). Both change the top's netlist, so release-10 is a new layout of the top and not an ECO.
 - 323b6ae: the FIFO's read side raises a new flush request only after it has seen the previous acknowledge fall, and holds meanwhile, as the write side already did, because a second rst_baseband_n pulse a few nanoseconds after the first ended its flush on the first one's acknowledge and a beat written between them left after it (bench case reset_baseband_double, a one-beat report; design review T21). It also raises the request while it sees the write side's own request, which lets power-up settle in four-state simulation.
+- d449906: the burst buffer answers a read request that arrives with a restart or a disable as not held, because a fetch raised in the cycle in which the scheduler saw its stream's restart waited for the new sequence to reach the old index and then held every report of the slice (bench case reset_converter_fetch, design review T27). The output scheduler judges capture and an active read-out in the cycle after the take, and a capture report whose stream restarts before its decision starts nothing, because such a report started a read-out of the new sequence at its old index (bench cases load and restart_capture, T28).
+- f09f149: an idle engine with a fetch in flight cancels it (read_cancel), because a baseband reset with the converter stopped otherwise held every report (bench case reset_baseband_wait, T30), and a disable since the take blocks the start as a restart does (T31).
 - 033168b: the tile's last-context latency assertion (rtl/processing_tile.sv) takes the round's first context from the enables two cycles back, as the scheduler does, because a CONTROL write that enables the lowest context of a running tile fired it on a legal input (bench case context_enable). Synthesis drops the assertion and its registers.
 
 ## Building and testing
@@ -75,7 +76,7 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 14 min 38 s on 15 cores in its last recorded run (ci-19, commit 9a24478), from a fresh clone with an empty HOME. On this machine the bench alone takes about 61 s.
+It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took about 16 min on 15 cores in its last recorded run (ci-20, commit 13096bc), from a fresh clone with an empty HOME, beside a layout run. On this machine the bench alone takes about 67 s.
 
 Other targets:
 - `make model` runs the reference model's self-test and the load model.

@@ -21,7 +21,8 @@ DONT_USE   := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp
 TILE_VIEWS := $(FLOW_BUILD)/processing_tile/views
 TILE_ABSTRACT_STAGE ?= 6_final
 
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stages of one call run in order, also under make -j.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(PROJECT_ROOT)/$(FLOW_BUILD)/$(1) \
   PROJECT_ROOT=$(PROJECT_ROOT) \

@@ -17,6 +17,8 @@ model:
 
 # The mutant runs are single-threaded simulations and fill twelve of the machine's 15 cores.
 SIGNOFF_CORES ?= 12
+# The tile's sign-off runs beside the top's flow under make -j2.
+SIGNOFF_TILE_CORES ?= $(SIGNOFF_CORES)
 
 .PHONY: vectors bench mutants four-state ci signoff
 vectors:
@@ -45,28 +47,40 @@ ci: model
 	$(MAKE) --no-print-directory check-cells-bad
 
 # Every level from a clean build to GDS, then the sign-off command on each with the release bars,
-# tile first, the project's own checks and the hand-off views. Every step runs, and the target
-# fails at the end if any step failed, so it passes only when nothing is left open.
-SIGNOFF_STEPS = \
-  "signoff run signoff/processing_tile.toml -j $(SIGNOFF_CORES) --release --out build/signoff/processing_tile" \
-  "signoff run signoff/stowage_dfe.toml -j $(SIGNOFF_CORES) --release --out build/signoff/stowage_dfe" \
+# the project's own checks and the hand-off views. The tile's steps start once the tile is built,
+# beside the top's flow under make -j2, and the top's once both are, since the top's sign-off
+# reads the tile's. Every step runs, and the target fails at the end if any step failed, so it
+# passes only when nothing is left open.
+SIGNOFF_TILE_STEPS = \
+  "signoff run signoff/processing_tile.toml -j $(SIGNOFF_TILE_CORES) --release --out build/signoff/processing_tile" \
   "$(MAKE) --no-print-directory check-floorplan-processing_tile CHECK_STAGE=6_final" \
-  "$(MAKE) --no-print-directory check-floorplan-stowage_dfe CHECK_STAGE=6_final" \
   "$(MAKE) --no-print-directory check-cells-processing_tile CELLS_STAGE=6_final" \
-  "$(MAKE) --no-print-directory check-cells-stowage_dfe CELLS_STAGE=6_final" \
   "$(MAKE) --no-print-directory scan-shift-processing_tile SCAN_STAGE=6_final" \
+  "$(MAKE) --no-print-directory four-state"
+SIGNOFF_TOP_STEPS = \
+  "signoff run signoff/stowage_dfe.toml -j $(SIGNOFF_CORES) --release --out build/signoff/stowage_dfe" \
+  "$(MAKE) --no-print-directory check-floorplan-stowage_dfe CHECK_STAGE=6_final" \
+  "$(MAKE) --no-print-directory check-cells-stowage_dfe CELLS_STAGE=6_final" \
   "$(MAKE) --no-print-directory scan-shift-stowage_dfe SCAN_STAGE=6_final" \
-  "$(MAKE) --no-print-directory four-state" \
   "$(MAKE) --no-print-directory flat-timing" \
   "$(MAKE) --no-print-directory clock-report" \
   "$(MAKE) --no-print-directory handoff"
 
+run_steps = failed=0; \
+  for step in $(1); do \
+    echo "== $$step"; \
+    bash -c "$$step" || { failed=$$((failed + 1)); echo "== failed: $$step"; }; \
+  done
+
+.PHONY: signoff signoff-tile
+signoff-tile: $(call results,processing_tile)/6_final.gds $(TILE_VIEWS)/processing_tile.lef
+	mkdir -p build/signoff
+	$(call run_steps,$(SIGNOFF_TILE_STEPS)); \
+	echo $$failed > build/signoff/tile_steps.failed
+
 # The hand-off comes last, because it takes each level's parasitics from its sign-off run.
-signoff: $(call results,processing_tile)/6_final.gds $(call results,stowage_dfe)/6_final.gds
-	failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step"; \
-	  bash -c "$$step" || { failed=$$((failed + 1)); echo "== failed: $$step"; }; \
-	done; \
+signoff: signoff-tile $(call results,stowage_dfe)/6_final.gds
+	$(call run_steps,$(SIGNOFF_TOP_STEPS)); \
+	failed=$$((failed + $$(cat build/signoff/tile_steps.failed))); \
 	echo "== $$failed steps failed"; \
 	test $$failed -eq 0

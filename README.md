@@ -4,7 +4,7 @@ Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC.
 
 Release 1.5, commit 5336e8c (run release-9), is **signed off**. One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure in the table comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
 
-Commits 033168b, c91895b and 323b6ae then changed the RTL of the input and baseband FIFO wrapper and the tile's last-context latency assertion, and d449906 and f09f149 the read-out path of the output scheduler and the burst buffers (see RTL freeze). The flow's clock gate placement and the top's leaf buffers changed too (a153ad9, 9da7ad2, 92a21fd). The current commit is therefore **not signed off**. Its release run, release-12, is one `make signoff` in a clone of the final commit. Its tile is release-10's tile bit for bit, and the tile's sign-off fails only on the two signoff/pending rows that this commit removes, because its IR drop now passes. The top had reached global routing at this commit, and release-11's clock report miss still stands in signoff/pending.
+Commits 033168b, c91895b and 323b6ae then changed the RTL of the input and baseband FIFO wrapper and the tile's last-context latency assertion, and d449906 and f09f149 the read-out path of the output scheduler and the burst buffers (see RTL freeze). The flow's clock gate placement and the top's leaf buffers changed too (a153ad9, 9da7ad2, 92a21fd). The current commit is therefore **not signed off**. Its release run, release-12, is one `make signoff` in a clone of the final commit. Its tile is release-10's tile bit for bit, and the tile's sign-off fails only on the two signoff/pending rows that this commit removes, because its IR drop now passes. signoff/pending is empty, because the release run must show every check passing. Release-11's clock report miss is open until release-12's clock report passes.
 
 ![Routed top, run release-9: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-9/final.png)
 
@@ -46,8 +46,8 @@ Closed, in release 1.5 (release-9) where a figure is given:
 - The hand-off views (make handoff) of the release run: GDS, netlists, SPEF from sign-off's extraction, LEF and Liberty of both levels in three corners, SDC of both modes, scan chains, the skew schedule and the pin order. The integration notes take their figures from release-9, the path slacks and port-register spread through `make integration-timing`.
 - The thin margins of release 1.4. The converter inputs now arrive 20 ps early in the flow's own mode, as the scan inputs arrive 30 ps early, so the hold repair before routing gives their port registers a delay cell where needed (converter_data[102]: +0.27 ps in release-8, +49.0 ps now). The hold swaps on the routed database may no longer take the worst setup slack below 10 ps, and every path under 10 ps takes SLVT first (runs/port-hold-1, runs/eco-top-5, runs/release-9).
 
-Open or thin. Only the first stands in signoff/pending:
-- The current commit is not signed off until release-12 passes. Release-11's clock report failed on clk_core skew (91.4 ps against 80 ps) from a clock gate on a branch buffer and one 72 um from its leaf, which the flow now gives leaf buffers of their own (runs/cts-leaves-1), and that row stays in signoff/pending until the release run's clock report passes.
+Open or thin:
+- The current commit is not signed off until release-12 passes. Release-11's clock report failed on clk_core skew (91.4 ps against 80 ps) from a clock gate on a branch buffer and one 72 um from its leaf, which the flow now gives leaf buffers of their own (runs/cts-leaves-1).
 - Two core resets a few nanoseconds apart are not tested at the ports, because a converter word lost after the second leaves no trace there (test plan, Known weaknesses). The FIFO wrapper holds its flush rules only where its read clock is at most about 1.4 times slower than its write clock (design review T25), and a four-state simulation needs 20 ns of rst_core_n and rst_baseband_n at power-up (T26).
 - In release 1.5 the flat hold at FF has 2.6 ps of margin, and the tile's own hold at FF 2.7 ps, on a path inside the tile (metric.product_metric into metric.compare_metric). Release-11 gives +5.4 ps for both, on another path inside the tile. Release 1.5 did not change the tile. Its ECO runs only the slew and setup swaps of flow/eco.tcl, and the hold swaps of flow/eco_hold.tcl, which the top runs, would be the next step there. That rebuilds every level.
 - The results rest on the placement and route reproducing at eight threads, as they did in release-9 for the tile and for the top up to the tree.

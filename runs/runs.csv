@@ -92,3 +92,4 @@ release-11,2026-12-25,stowage_dfe,sign-off,19.8,0,6.0,0,,,46680,cd5610c,"flow of
 ci-19,2026-12-25,processing_tile,global placement,,,,,,,,9a24478,".ci/run from a fresh clone with an empty HOME passes in 14 min 38 s after the release-11 runs; bench, coverage and mutants pass (survivors 90, 93, 106)"
 cts-leaves-1,2026-12-25,stowage_dfe,clock tree,,,,,,,,9da7ad2,tree stage of 9da7ad2 on release-11 placement: gates far from their leaf and sinks on branch buffers get leaf buffers; top registers span 203.5 to 244.7 ps at the tree against 188.3 to 248.4 ps (placement parasitics); not routed
 ci-20,2026-12-25,processing_tile,global placement,,,,,,,,13096bc,".ci/run from a fresh clone with an empty HOME passes in 16 min beside the release-12 top placement on eight threads; bench 18 of 18 (twelve runs, 20 cases; the runs take 67 s in all), coverage, mutants pass (survivors 90, 92, 105, the same three mutants as before under new numbers)"
+ci-21,2026-12-25,processing_tile,global placement,,,,,,,,9ac8768,".ci/run from a fresh clone with an empty HOME passes in 17 min 12 s beside the release-12 top detailed route on eight threads; bench 18 of 18 (the runs take 66 s in all), coverage, mutants pass (survivors 90, 92, 105)"

@@ -76,7 +76,7 @@ The test command, which CI runs through .ci/run:
 
     make ci
 
-It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took about 16 min on 15 cores in its last recorded run (ci-20, commit 13096bc), from a fresh clone with an empty HOME, beside a layout run. On this machine the bench alone takes about 67 s.
+It runs the model's self-test and load model, `signoff run signoff/stowage_dfe.toml --only lock,design,bench,coverage,mutants`, the tile through global placement with the top's synthesis, the flow, floorplan, scan shift and cell-share checks with their failing inputs, and `signoff run --early` on both levels. It took 17 min 12 s on 15 cores in its last recorded run (ci-21, commit 9ac8768), from a fresh clone with an empty HOME, beside a detailed route on eight threads. On this machine the bench alone takes about 66 s.
 
 Other targets:
 - `make model` runs the reference model's self-test and the load model.

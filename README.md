@@ -4,7 +4,7 @@ Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC.
 
 Release 1.5, commit 5336e8c (run release-9), is **signed off**. One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure in the table comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
 
-Commits 033168b, c91895b and 323b6ae then changed the RTL of the input and baseband FIFO wrapper and the tile's last-context latency assertion, and d449906 and f09f149 the read-out path of the output scheduler and the burst buffers (see RTL freeze). The flow's clock gate placement and the top's leaf buffers changed too (a153ad9, 9da7ad2, 92a21fd). The current commit is therefore **not signed off**. Its release run, release-12, is one `make signoff` in a clone of the final commit. Its tile is release-10's tile bit for bit, and the tile's sign-off fails only on the two signoff/pending rows that this commit removes, because its IR drop now passes. signoff/pending is empty, because the release run must show every check passing. Release-11's clock report miss is open until release-12's clock report passes.
+Commits 033168b, c91895b and 323b6ae then changed the RTL of the input and baseband FIFO wrapper and the tile's last-context latency assertion, and d449906 and f09f149 the read-out path of the output scheduler and the burst buffers (see RTL freeze). The flow's clock gate placement and the top's leaf buffers changed too (a153ad9, 9da7ad2, 92a21fd). The current commit is therefore **not signed off**. Its release run, release-12, is one `make -j2 signoff` in a clone of commit 9ac8768 (see runs/release-12). The tile gives SIGNOFF PASS under `--release`, with its IR drop at 0.39% of its 0.5% share, and its floorplan, cell-share, scan shift and four-state steps pass. The top misses hold at FF by 0.097 ps on one path, from the ring_node_id[1] strap into its port register, and the project's clock report misses the plan's 335 ps for every sink with nine tile-switch registers at up to 336.9 ps, while its skew (73.7 ps) and the skew schedule pass. Both misses stand in signoff/pending. Every other check of the top that had reported at this commit passed, with setup +14.4 ps at SS. The top's DRC and RTL comparison, flat timing and the hand-off had not finished at this commit, so the figures in the table below are still release-9's unless a row names release-12.
 
 ![Routed top, run release-9: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-9/final.png)
 
@@ -46,8 +46,9 @@ Closed, in release 1.5 (release-9) where a figure is given:
 - The hand-off views (make handoff) of the release run: GDS, netlists, SPEF from sign-off's extraction, LEF and Liberty of both levels in three corners, SDC of both modes, scan chains, the skew schedule and the pin order. The integration notes take their figures from release-9, the path slacks and port-register spread through `make integration-timing`.
 - The thin margins of release 1.4. The converter inputs now arrive 20 ps early in the flow's own mode, as the scan inputs arrive 30 ps early, so the hold repair before routing gives their port registers a delay cell where needed (converter_data[102]: +0.27 ps in release-8, +49.0 ps now). The hold swaps on the routed database may no longer take the worst setup slack below 10 ps, and every path under 10 ps takes SLVT first (runs/port-hold-1, runs/eco-top-5, runs/release-9).
 
-Open or thin:
-- The current commit is not signed off until release-12 passes. Release-11's clock report failed on clk_core skew (91.4 ps against 80 ps) from a clock gate on a branch buffer and one 72 um from its leaf, which the flow now gives leaf buffers of their own (runs/cts-leaves-1).
+Open or thin. The first two stand in signoff/pending:
+- The top of release-12 misses hold at FF by 0.097 ps on ring_node_id[1] into ring.node_id[1], whose clock comes from a branch buffer of the ring's register tree 21 ps after the mean that the port's input delay counts from (signoff/pending). The hold ECO swaps thresholds only, and the port buffer is already RVT. The next step is a delay cell on the strap's port nets, or a leaf of the ring tree for the port registers, which needs a new layout of the top from its tree or an ECO that inserts cells.
+- The clock report of release-12 puts nine tile-switch registers behind one gate clone at 335.0 to 336.9 ps, over the plan's 335 ps for every sink, though within the specification's 350 ps (signoff/pending). Release-11's skew miss is gone: the leaf buffers for gates far from their leaf and for sinks on branch buffers (runs/cts-leaves-1) took clk_core skew from 91.4 to 73.7 ps, and every scheduled pin is within 15 ps of its plan.
 - Two core resets a few nanoseconds apart are not tested at the ports, because a converter word lost after the second leaves no trace there (test plan, Known weaknesses). The FIFO wrapper holds its flush rules only where its read clock is at most about 1.4 times slower than its write clock (design review T25), and a four-state simulation needs 20 ns of rst_core_n and rst_baseband_n at power-up (T26).
 - In release 1.5 the flat hold at FF has 2.6 ps of margin, and the tile's own hold at FF 2.7 ps, on a path inside the tile (metric.product_metric into metric.compare_metric). Release-11 gives +5.4 ps for both, on another path inside the tile. Release 1.5 did not change the tile. Its ECO runs only the slew and setup swaps of flow/eco.tcl, and the hold swaps of flow/eco_hold.tcl, which the top runs, would be the next step there. That rebuilds every level.
 - The results rest on the placement and route reproducing at eight threads, as they did in release-9 for the tile and for the top up to the tree.
@@ -83,7 +84,7 @@ Other targets:
 - `make tile`, `make top` place each level, and `make LEVEL-STAGE` stops at a stage (synth, floorplan, gpl, place, cts, grt, route, final, gds). `make report-LEVEL` writes placed timing, the delay-line and accumulator paths, congestion and a picture.
 - `make four-state` runs the four-state Icarus simulation, and `make scan-shift-LEVEL` the scan shift simulation.
 - `make flat-timing` and `make clock-report` time both levels flat and report every clock's arrivals against constraints/skew_schedule.tsv. `make integration-timing` gives the clock means, port-register spread and scheduled groups' paths for the integration notes.
-- `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on each, tile first, and then the project's own checks and the hand-off. Its last clean run took 2 h 38 min with eight flow threads and twelve for sign-off (release-9).
+- `make -j2 signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command on each with `--release`, and the project's own checks and the hand-off. The tile's steps run beside the top's flow, and the top's once both are done. It passes only when nothing is left open. Its last clean run without the split took 2 h 38 min with eight flow threads and twelve for sign-off (release-9).
 - `make handoff` writes the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC for both modes).
 
 Tools: the `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy. build/ is a link to a folder outside the checkout and is not committed.

@@ -32,7 +32,13 @@ The top's sign-off ran from 10:27 on fourteen threads. It fails one check::
            fail hold/func/FF: -9.7e-05 ns (at least 0), ring_node_id[1] to ring.node_id[1]$_DFF_P_/D; 1 of 21863 endpoints miss, by 9.7e-05 ns in all
            fail hold/shift/FF: -9.7e-05 ns (at least 0), ring_node_id[1] to ring.node_id[1]$_DFF_P_/D; 1 of 21863 endpoints miss, by 9.7e-05 ns in all
 
-Every other check of the top that had reported by 11:00 passed: clocks, electrical, corners, crossings, exceptions, constrained, sdc, macros, power, gatesim, equiv, LVS, IR, routing and mutants. Setup is +14.4 ps at SS, and hold +23.4 ps at SS and +9.3 ps at TT. The next worst hold endpoint at FF has +5.2 ps (resampler.history[11] into resampler.farrow_samples[11]).
+Every other check of the top passed, DRC on sampled windows, LVS, equivalence and the RTL and gate-level comparisons among them::
+
+   PASS  rtl          6 of 6 items passed, 2500 s
+   PASS  drc          3 of 3 items passed, 3192 s
+   SIGNOFF FAIL stowage_dfe (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The levels check passes on the tile's run. Setup is +14.4 ps at SS, and hold +23.4 ps at SS and +9.3 ps at TT. The next worst hold endpoint at FF has +5.2 ps (resampler.history[11] into resampler.farrow_samples[11]).
 
 Cause of the hold miss
 ----------------------
@@ -85,4 +91,15 @@ The skew and the schedule pass again: the leaf buffers for far and branch sinks 
      - -15.3 to +12.1 ps, 2 of 292 outside 15 ps
      - -11.8 to +9.6 ps, none outside
 
-Not run or not finished at this record's commit: the top's DRC and RTL comparison, flat timing and the hand-off views, which the run had not reached by 11:00. ``make integration-timing`` was not run, so the integration notes keep release-9's figures.
+The project's steps of the top::
+
+   utilization 52.6% (56963 of 108265 um2) at 2_floorplan, die 238.14 x 471.96 um
+   FLOORPLAN PASS
+   hold buffers: 2281 cells, 232.80 of 7923.97 um2, 2.94% (limit under 10%) PASS
+   SLVT cells: 4270 of 50225, 8.50% (limit 25%) PASS
+   setup func slow: WNS 14.4 ps, TNS 0.0 ps, 0 violating endpoints PASS
+   hold func fast: WNS -0.1 ps, TNS -0.1 ps, 1 violating endpoints FAIL
+   hold shift fast: WNS -0.1 ps, TNS -0.1 ps, 1 violating endpoints FAIL
+   FLAT FAIL
+
+Flat timing through the routed tiles fails on the same strap path only, so the hold inside the tiles is not shown by its worst line. The flat figures above were read from a second run of flow/flat_timing.tcl on the same sign-off netlists and parasitics in a folder of its own, and the clock report's likewise, while the target went on. The top's scan shift, the target's own clock report and the hand-off views had not finished at this record's commit. ``make integration-timing`` was not run, so the integration notes keep release-9's figures.

@@ -4,7 +4,7 @@ Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC.
 
 Release 1.5, commit 5336e8c (run release-9), is **signed off**. One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure in the table comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
 
-Commits 033168b, c91895b and 323b6ae then changed the RTL of the input and baseband FIFO wrapper and the tile's last-context latency assertion, and d449906 and f09f149 the read-out path of the output scheduler and the burst buffers (see RTL freeze). The flow's clock gate placement and the top's leaf buffers changed too (a153ad9, 9da7ad2, 92a21fd). The current commit is therefore **not signed off**. Its release run, release-12, is one `make -j2 signoff` in a clone of commit 9ac8768 (see runs/release-12). The tile gives SIGNOFF PASS under `--release`, with its IR drop at 0.39% of its 0.5% share, and its floorplan, cell-share, scan shift and four-state steps pass. The top misses hold at FF by 0.097 ps on one path, from the ring_node_id[1] strap into its port register, and the project's clock report misses the plan's 335 ps for every sink with nine tile-switch registers at up to 336.9 ps, while its skew (73.7 ps) and the skew schedule pass. Both misses stand in signoff/pending. Every other check of the top that had reported at this commit passed, with setup +14.4 ps at SS. The top's DRC and RTL comparison, flat timing and the hand-off had not finished at this commit, so the figures in the table below are still release-9's unless a row names release-12.
+Commits 033168b, c91895b and 323b6ae then changed the RTL of the input and baseband FIFO wrapper and the tile's last-context latency assertion, and d449906 and f09f149 the read-out path of the output scheduler and the burst buffers (see RTL freeze). The flow's clock gate placement and the top's leaf buffers changed too (a153ad9, 9da7ad2, 92a21fd). The current commit is therefore **not signed off**. Its release run, release-12, is one `make -j2 signoff` in a clone of commit 9ac8768 (see runs/release-12). The tile gives SIGNOFF PASS under `--release`, with its IR drop at 0.39% of its 0.5% share, and its floorplan, cell-share, scan shift and four-state steps pass. The top misses hold at FF by 0.097 ps on one path, from the ring_node_id[1] strap into its port register, and the project's clock report misses the plan's 335 ps for every sink with nine tile-switch registers at up to 336.9 ps, while its skew (73.7 ps) and the skew schedule pass. Flat timing fails on the same strap path (-0.1 ps at FF) and passes setup (+14.4 ps at SS). These misses stand in signoff/pending. Every other check of the top passed, DRC, LVS, equivalence and the RTL and gate-level comparisons among them (SIGNOFF FAIL, 28 passed, failed: slack), and so do its floorplan and cell-share steps (hold buffers 2.94%, SLVT 8.50%). The top's scan shift and the hand-off views had not finished at this commit, so the hand-off and the figures in the table below are still release 1.5's (release-9) unless a row names release-12.
 
 ![Routed top, run release-9: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-9/final.png)
 
@@ -46,7 +46,7 @@ Closed, in release 1.5 (release-9) where a figure is given:
 - The hand-off views (make handoff) of the release run: GDS, netlists, SPEF from sign-off's extraction, LEF and Liberty of both levels in three corners, SDC of both modes, scan chains, the skew schedule and the pin order. The integration notes take their figures from release-9, the path slacks and port-register spread through `make integration-timing`.
 - The thin margins of release 1.4. The converter inputs now arrive 20 ps early in the flow's own mode, as the scan inputs arrive 30 ps early, so the hold repair before routing gives their port registers a delay cell where needed (converter_data[102]: +0.27 ps in release-8, +49.0 ps now). The hold swaps on the routed database may no longer take the worst setup slack below 10 ps, and every path under 10 ps takes SLVT first (runs/port-hold-1, runs/eco-top-5, runs/release-9).
 
-Open or thin. The first two stand in signoff/pending:
+Open or thin. The first two stand in signoff/pending, the first as a sign-off row and a flat-timing row:
 - The top of release-12 misses hold at FF by 0.097 ps on ring_node_id[1] into ring.node_id[1], whose clock comes from a branch buffer of the ring's register tree 21 ps after the mean that the port's input delay counts from (signoff/pending). The hold ECO swaps thresholds only, and the port buffer is already RVT. The next step is a delay cell on the strap's port nets, or a leaf of the ring tree for the port registers, which needs a new layout of the top from its tree or an ECO that inserts cells.
 - The clock report of release-12 puts nine tile-switch registers behind one gate clone at 335.0 to 336.9 ps, over the plan's 335 ps for every sink, though within the specification's 350 ps (signoff/pending). Release-11's skew miss is gone: the leaf buffers for gates far from their leaf and for sinks on branch buffers (runs/cts-leaves-1) took clk_core skew from 91.4 to 73.7 ps, and every scheduled pin is within 15 ps of its plan.
 - Two core resets a few nanoseconds apart are not tested at the ports, because a converter word lost after the second leaves no trace there (test plan, Known weaknesses). The FIFO wrapper holds its flush rules only where its read clock is at most about 1.4 times slower than its write clock (design review T25), and a four-state simulation needs 20 ns of rst_core_n and rst_baseband_n at power-up (T26).

@@ -102,4 +102,4 @@ The project's steps of the top::
    hold shift fast: WNS -0.1 ps, TNS -0.1 ps, 1 violating endpoints FAIL
    FLAT FAIL
 
-Flat timing through the routed tiles fails on the same strap path only, so the hold inside the tiles is not shown by its worst line. The flat figures above were read from a second run of flow/flat_timing.tcl on the same sign-off netlists and parasitics in a folder of its own, and the clock report's likewise, while the target went on. The top's scan shift, the target's own clock report and the hand-off views had not finished at this record's commit. ``make integration-timing`` was not run, so the integration notes keep release-9's figures.
+Flat timing through the routed tiles fails on the same strap path only, so the hold inside the tiles is not shown by its worst line. The flat figures above were read from a second run of flow/flat_timing.tcl on the same sign-off netlists and parasitics in a folder of its own, and the clock report's likewise, while the target went on. The top's scan shift simulation passes through all 16 chains (SCAN PASS). The target was stopped at 11:27, after that step, to end the session between runs, so its own flat timing, clock report and hand-off steps did not run. The first two had already been run on the same inputs as above, and the hand-off stays release 1.5's, because this layout is not signed off. ``make integration-timing`` was not run, so the integration notes keep release-9's figures.

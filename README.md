@@ -4,7 +4,7 @@ Stowage-DFE is the receive digital front-end slice of a small-cell baseband SoC.
 
 Release 1.5, commit 5336e8c (run release-9), is **signed off**. One `make signoff` from a fresh clone of that commit, with an empty build folder and a pinned thread count, gave SIGNOFF PASS for the processing tile and for the top, and every check of the project's own passed: flat timing through the routed tiles, the clock report against the skew schedule, cell shares, the floorplan checks and the scan shift simulations (see runs/release-9). `signoff run --release` then passed on both levels. Every figure in the table comes from release-9 unless the table names another. Releases 1.4 (commit d316ffd, run release-8), 1.3, 1.2, 1.1 and 1.0 are superseded. Release 1.5 gives the top more margin than 1.4 at the same floorplan, placement and clock tree: hold at FF from +0.27 to +6.3 ps and setup at SS from +2.7 to +12.4 ps at sign-off.
 
-Commits 033168b, c91895b and 323b6ae then changed the RTL of the input and baseband FIFO wrapper and the tile's last-context latency assertion, and d449906 and f09f149 the read-out path of the output scheduler and the burst buffers (see RTL freeze). The flow's clock gate placement and the top's leaf buffers changed too (a153ad9, 9da7ad2, 92a21fd). The current commit is therefore **not signed off**. Its release run, release-12, is one `make -j2 signoff` in a clone of commit 9ac8768 (see runs/release-12). The tile gives SIGNOFF PASS under `--release`, with its IR drop at 0.39% of its 0.5% share, and its floorplan, cell-share, scan shift and four-state steps pass. The top misses hold at FF by 0.097 ps on one path, from the ring_node_id[1] strap into its port register, and the project's clock report misses the plan's 335 ps for every sink with nine tile-switch registers at up to 336.9 ps, while its skew (73.7 ps) and the skew schedule pass. Flat timing fails on the same strap path (-0.1 ps at FF) and passes setup (+14.4 ps at SS). These misses stand in signoff/pending. Every other check of the top passed, DRC, LVS, equivalence and the RTL and gate-level comparisons among them (SIGNOFF FAIL, 28 passed, failed: slack), and so do its floorplan and cell-share steps (hold buffers 2.94%, SLVT 8.50%). The top's scan shift and the hand-off views had not finished at this commit, so the hand-off and the figures in the table below are still release 1.5's (release-9) unless a row names release-12.
+Commits 033168b, c91895b and 323b6ae then changed the RTL of the input and baseband FIFO wrapper and the tile's last-context latency assertion, and d449906 and f09f149 the read-out path of the output scheduler and the burst buffers (see RTL freeze). The flow's clock gate placement and the top's leaf buffers changed too (a153ad9, 9da7ad2, 92a21fd). The current commit is therefore **not signed off**. Its release run, release-12, is one `make -j2 signoff` in a clone of commit 9ac8768 (see runs/release-12). The tile gives SIGNOFF PASS under `--release`, with its IR drop at 0.39% of its 0.5% share, and its floorplan, cell-share, scan shift and four-state steps pass. The top misses hold at FF by 0.097 ps on one path, from the ring_node_id[1] strap into its port register, and the project's clock report misses the plan's 335 ps for every sink with nine tile-switch registers at up to 336.9 ps, while its skew (73.7 ps) and the skew schedule pass. Flat timing fails on the same strap path (-0.1 ps at FF) and passes setup (+14.4 ps at SS). These misses stand in signoff/pending. Every other check of the top passed, DRC, LVS, equivalence and the RTL and gate-level comparisons among them (SIGNOFF FAIL, 28 passed, failed: slack), and so do its floorplan and cell-share steps (hold buffers 2.94%, SLVT 8.50%). The top's scan shift passes. The target was stopped after that step, so the hand-off views were not written from this layout, and the hand-off and the figures in the table below are still release 1.5's (release-9) unless a row names release-12.
 
 ![Routed top, run release-9: delay-line macros (blue) in four columns above the keep-out (hatched), burst buffers above them, the four tiles (green) in one column on the east](runs/release-9/final.png)
 
